@@ -37,6 +37,17 @@ TOP_NETLIST := $(TOP_SYNTH)/ohp_top.v
 # The partition's sizing parameter, for counting cells at each value
 POINTER_LANES ?=
 
+# Content stamps: a stage is redone when the content of a committed input
+# changes, not its date, so a fresh checkout keeps a build folder's results
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+unstamp = $(patsubst $(STAMPS)/%.sha,%,$(1))
+
+$(STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+
 include tools/tools.mk
 include flow/flow.mk
 
@@ -81,8 +92,8 @@ sim:
 synth-port: $(PORT_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(PORT_NETLIST): $(PORT_RTL) constraints/ohp_port_func.sdc constraints/ohp_port_interfaces.sdc \
-                 designs/ohp_port.json tools/synth.tcl tools/tools.mk
+$(PORT_NETLIST): $(call stamp,$(PORT_RTL) constraints/ohp_port_func.sdc constraints/ohp_port_interfaces.sdc \
+                 designs/ohp_port.json tools/synth.tcl tools/tools.mk)
 	mkdir -p $(PORT_SYNTH)
 	$(SYNTHESIZE) top=ohp_port out=$(PORT_SYNTH) sdc=constraints/ohp_port_func.sdc reset=rst_n \
 	    $(addprefix param=POINTER_LANES=,$(POINTER_LANES)) $(addprefix rtl=,$(PORT_RTL)) \
@@ -90,8 +101,8 @@ $(PORT_NETLIST): $(PORT_RTL) constraints/ohp_port_func.sdc constraints/ohp_port_
 	grep -h "^cells\|^registers\|^area\|slack" $(PORT_SYNTH)/results.txt
 
 # The top holds the partition as a hardened block.
-$(TOP_NETLIST): $(TOP_RTL) constraints/ohp_top_func.sdc constraints/ohp_top_interfaces.sdc \
-                design.json tools/synth.tcl tools/tools.mk
+$(TOP_NETLIST): $(call stamp,$(TOP_RTL) constraints/ohp_top_func.sdc constraints/ohp_top_interfaces.sdc \
+                design.json tools/synth.tcl tools/tools.mk)
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTHESIZE) top=ohp_top out=$(TOP_SYNTH) sdc=constraints/ohp_top_func.sdc \
 	    reset=rst_core_n reset=presetn blackbox=ohp_port $(addprefix rtl=,$(TOP_RTL)) \
@@ -118,12 +129,12 @@ equiv-port: $(PORT_PLACED_NETLIST) $(PORT_NETLIST)
 # The detail placement step writes the netlist beside the DEF
 $(PORT_PLACED_NETLIST): $(PORT_PLACED_DEF) ;
 
-# Sign-off: sources, bench, mutants and lock
+# Sign-off: sources, bench, coverage, mutants and lock
 check-port:
-	signoff run signoff/ohp_port.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_port.check
+	signoff run signoff/ohp_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_port.check
 
 check-top:
-	signoff run signoff/ohp_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_top.check
+	signoff run signoff/ohp_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_top.check
 
 # Constraints and taps before routing
 early-port: $(PORT_PLACED_DEF)
@@ -150,9 +161,9 @@ ci:
 
 # Whole sign-off, partition first
 signoff-port: $(PORT_FINAL)
-	signoff run signoff/ohp_port.toml -j $(THREADS)
+	signoff run signoff/ohp_port.toml -j $(THREADS) --out $(BUILD)/signoff/ohp_port.full
 
 signoff-top: $(TOP_FINAL)
-	signoff run signoff/ohp_top.toml -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS)
+	signoff run signoff/ohp_top.toml -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
 
 signoff: signoff-port signoff-top

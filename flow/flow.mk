@@ -31,29 +31,29 @@ top_stage = $(call layout_stage,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2
 # Partition
 place-port: $(PORT_LAYOUT)/placed.def
 
-$(PORT_LAYOUT)/1_floorplan.odb: flow/ohp_port/floorplan.tcl $(PORT_NETLIST) $(PORT_CONSTRAINTS) $(PORT_SCRIPTS)
-	$(call port_stage,$<,1_floorplan)
+$(PORT_LAYOUT)/1_floorplan.odb: $(call stamp,flow/ohp_port/floorplan.tcl) $(PORT_NETLIST) $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),1_floorplan)
 
-$(PORT_LAYOUT)/2_macros.odb: flow/ohp_port/macros.tcl $(PORT_LAYOUT)/1_floorplan.odb $(PORT_SCRIPTS)
-	$(call port_stage,$<,2_macros)
+$(PORT_LAYOUT)/2_macros.odb: $(call stamp,flow/ohp_port/macros.tcl) $(PORT_LAYOUT)/1_floorplan.odb $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),2_macros)
 
-$(PORT_LAYOUT)/3_pins.odb: flow/ohp_port/pins.tcl $(PORT_LAYOUT)/2_macros.odb $(PORT_SCRIPTS)
-	$(call port_stage,$<,3_pins)
+$(PORT_LAYOUT)/3_pins.odb: $(call stamp,flow/ohp_port/pins.tcl) $(PORT_LAYOUT)/2_macros.odb $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),3_pins)
 
-$(PORT_LAYOUT)/4_grid.odb: flow/ohp_port/grid.tcl $(PORT_LAYOUT)/3_pins.odb $(PORT_SCRIPTS)
-	$(call port_stage,$<,4_grid)
+$(PORT_LAYOUT)/4_grid.odb: $(call stamp,flow/ohp_port/grid.tcl) $(PORT_LAYOUT)/3_pins.odb $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),4_grid)
 
-$(PORT_LAYOUT)/5_scan.odb: flow/ohp_port/scan_swap.tcl $(PORT_LAYOUT)/4_grid.odb $(PORT_SCRIPTS)
-	$(call port_stage,$<,5_scan)
+$(PORT_LAYOUT)/5_scan.odb: $(call stamp,flow/ohp_port/scan_swap.tcl) $(PORT_LAYOUT)/4_grid.odb $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),5_scan)
 
-$(PORT_LAYOUT)/6_global.odb: flow/ohp_port/place.tcl $(PORT_LAYOUT)/5_scan.odb $(PORT_CONSTRAINTS) $(PORT_SCRIPTS)
-	$(call port_stage,$<,6_global)
+$(PORT_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_port/place.tcl) $(PORT_LAYOUT)/5_scan.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),6_global)
 
-$(PORT_LAYOUT)/7_stitch.odb: flow/ohp_port/scan_stitch.tcl $(PORT_LAYOUT)/6_global.odb $(PORT_SCRIPTS)
-	$(call port_stage,$<,7_stitch)
+$(PORT_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_port/scan_stitch.tcl) $(PORT_LAYOUT)/6_global.odb $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),7_stitch)
 
-$(PORT_LAYOUT)/placed.def: flow/ohp_port/detail.tcl $(PORT_LAYOUT)/7_stitch.odb $(PORT_CONSTRAINTS) $(PORT_SCRIPTS)
-	$(call port_stage,$<,8_placed)
+$(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),8_placed)
 
 # Clock tree, routing and the final layout
 cts-port: $(PORT_LAYOUT)/9_cts.odb
@@ -62,18 +62,18 @@ finish-port: $(PORT_LAYOUT)/final.gds
 
 PORT_CLOSING := $(PORT_SCRIPTS) flow/ohp_port/timing.tcl
 
-$(PORT_LAYOUT)/9_cts.odb: flow/ohp_port/cts.tcl $(PORT_LAYOUT)/placed.def $(PORT_CONSTRAINTS) $(PORT_CLOSING)
-	$(call port_stage,$<,9_cts)
+$(PORT_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_port/cts.tcl) $(PORT_LAYOUT)/placed.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_CLOSING))
+	$(call port_stage,$(call unstamp,$<),9_cts)
 
-$(PORT_LAYOUT)/10_global_route.odb: flow/ohp_port/global_route.tcl $(PORT_LAYOUT)/9_cts.odb $(PORT_CLOSING)
-	$(call port_stage,$<,10_global_route)
+$(PORT_LAYOUT)/10_global_route.odb: $(call stamp,flow/ohp_port/global_route.tcl) $(PORT_LAYOUT)/9_cts.odb $(call stamp,$(PORT_CLOSING))
+	$(call port_stage,$(call unstamp,$<),10_global_route)
 
-$(PORT_LAYOUT)/11_route.odb: flow/ohp_port/route.tcl $(PORT_LAYOUT)/10_global_route.odb $(PORT_CLOSING)
-	$(call port_stage,$<,11_route)
+$(PORT_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_port/route.tcl) $(PORT_LAYOUT)/10_global_route.odb $(call stamp,$(PORT_CLOSING))
+	$(call port_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(PORT_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(PORT_LAYOUT)/final.def: flow/ohp_port/finish.tcl $(PORT_LAYOUT)/11_route.odb $(PORT_CLOSING)
-	$(call port_stage,$<,12_final)
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING))
+	$(call port_stage,$(call unstamp,$<),12_final)
 
 $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
 
@@ -97,8 +97,8 @@ $(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def
 # Views of the routed partition for the top, one corner per session
 views-port: $(PORT_LAYOUT)/routed/ohp_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_LAYOUT)/routed/ohp_port_$(corner).lib)
 
-$(PORT_LAYOUT)/routed/ohp_port_%.lib: flow/ohp_port/abstract.tcl $(PORT_LAYOUT)/final.def $(PORT_CONSTRAINTS) $(PORT_SCRIPTS)
-	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$<,views_$*,\
+$(PORT_LAYOUT)/routed/ohp_port_%.lib: $(call stamp,flow/ohp_port/abstract.tcl) $(PORT_LAYOUT)/final.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$(call unstamp,$<),views_$*,\
 	    VIEW_STAGE=12_final VIEW_DIR=$(PORT_LAYOUT)/routed)
 
 $(PORT_LAYOUT)/routed/ohp_port.lef: $(PORT_LAYOUT)/routed/ohp_port_slow.lib ;
@@ -110,8 +110,8 @@ $(PORT_LAYOUT)/routed/ohp_port_typ.lib: CORNER = typ
 # Views of the placed partition for the top, one corner per session
 abstract-port: $(PORT_LAYOUT)/ohp_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_LAYOUT)/ohp_port_$(corner).lib)
 
-$(PORT_LAYOUT)/ohp_port_%.lib: flow/ohp_port/abstract.tcl $(PORT_LAYOUT)/placed.def $(PORT_CONSTRAINTS) $(PORT_SCRIPTS)
-	$(call port_stage,$<,abstract_$*)
+$(PORT_LAYOUT)/ohp_port_%.lib: $(call stamp,flow/ohp_port/abstract.tcl) $(PORT_LAYOUT)/placed.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+	$(call port_stage,$(call unstamp,$<),abstract_$*)
 
 $(PORT_LAYOUT)/ohp_port.lef: $(PORT_LAYOUT)/ohp_port_slow.lib ;
 
@@ -131,29 +131,29 @@ place-top: $(TOP_LAYOUT)/placed.def
 
 TOP_VIEWS := $(PORT_LAYOUT)/ohp_port.lef $(PORT_LAYOUT)/ohp_port_slow.lib
 
-$(TOP_LAYOUT)/1_floorplan.odb: flow/ohp_top/floorplan.tcl $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_SCRIPTS)
-	$(call top_stage,$<,1_floorplan)
+$(TOP_LAYOUT)/1_floorplan.odb: $(call stamp,flow/ohp_top/floorplan.tcl) $(TOP_NETLIST) $(TOP_VIEWS) $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),1_floorplan)
 
-$(TOP_LAYOUT)/2_macros.odb: flow/ohp_top/macros.tcl $(TOP_LAYOUT)/1_floorplan.odb $(TOP_SCRIPTS)
-	$(call top_stage,$<,2_macros)
+$(TOP_LAYOUT)/2_macros.odb: $(call stamp,flow/ohp_top/macros.tcl) $(TOP_LAYOUT)/1_floorplan.odb $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),2_macros)
 
-$(TOP_LAYOUT)/3_pins.odb: flow/ohp_top/pins.tcl $(TOP_LAYOUT)/2_macros.odb $(TOP_SCRIPTS)
-	$(call top_stage,$<,3_pins)
+$(TOP_LAYOUT)/3_pins.odb: $(call stamp,flow/ohp_top/pins.tcl) $(TOP_LAYOUT)/2_macros.odb $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),3_pins)
 
-$(TOP_LAYOUT)/4_scan.odb: flow/ohp_top/scan_swap.tcl $(TOP_LAYOUT)/3_pins.odb $(TOP_SCRIPTS)
-	$(call top_stage,$<,4_scan)
+$(TOP_LAYOUT)/4_scan.odb: $(call stamp,flow/ohp_top/scan_swap.tcl) $(TOP_LAYOUT)/3_pins.odb $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),4_scan)
 
-$(TOP_LAYOUT)/5_grid.odb: flow/ohp_top/grid.tcl $(TOP_LAYOUT)/4_scan.odb $(TOP_SCRIPTS)
-	$(call top_stage,$<,5_grid)
+$(TOP_LAYOUT)/5_grid.odb: $(call stamp,flow/ohp_top/grid.tcl) $(TOP_LAYOUT)/4_scan.odb $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),5_grid)
 
-$(TOP_LAYOUT)/6_global.odb: flow/ohp_top/place.tcl $(TOP_LAYOUT)/5_grid.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)
-	$(call top_stage,$<,6_global)
+$(TOP_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_top/place.tcl) $(TOP_LAYOUT)/5_grid.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),6_global)
 
-$(TOP_LAYOUT)/7_stitch.odb: flow/ohp_top/scan_stitch.tcl $(TOP_LAYOUT)/6_global.odb $(TOP_SCRIPTS)
-	$(call top_stage,$<,7_stitch)
+$(TOP_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_top/scan_stitch.tcl) $(TOP_LAYOUT)/6_global.odb $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),7_stitch)
 
-$(TOP_LAYOUT)/placed.def: flow/ohp_top/detail.tcl $(TOP_LAYOUT)/7_stitch.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)
-	$(call top_stage,$<,8_placed)
+$(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))
+	$(call top_stage,$(call unstamp,$<),8_placed)
 
 # Top closing: clock tree, routing and the final layout on the routed
 # partition's abstract and views
@@ -169,18 +169,18 @@ cts-top: $(TOP_LAYOUT)/9_cts.odb
 route-top: $(TOP_LAYOUT)/11_route.odb
 finish-top: $(TOP_LAYOUT)/final.gds
 
-$(TOP_LAYOUT)/9_cts.odb: flow/ohp_top/cts.tcl $(TOP_LAYOUT)/placed.def $(TOP_ROUTED_VIEWS) $(TOP_CONSTRAINTS) $(TOP_CLOSING)
-	$(call top_closing_stage,$<,9_cts)
+$(TOP_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_top/cts.tcl) $(TOP_LAYOUT)/placed.def $(TOP_ROUTED_VIEWS) $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_CLOSING))
+	$(call top_closing_stage,$(call unstamp,$<),9_cts)
 
-$(TOP_LAYOUT)/10_global_route.odb: flow/ohp_top/global_route.tcl $(TOP_LAYOUT)/9_cts.odb $(TOP_CLOSING)
-	$(call top_closing_stage,$<,10_global_route)
+$(TOP_LAYOUT)/10_global_route.odb: $(call stamp,flow/ohp_top/global_route.tcl) $(TOP_LAYOUT)/9_cts.odb $(call stamp,$(TOP_CLOSING))
+	$(call top_closing_stage,$(call unstamp,$<),10_global_route)
 
-$(TOP_LAYOUT)/11_route.odb: flow/ohp_top/route.tcl $(TOP_LAYOUT)/10_global_route.odb $(TOP_CLOSING)
-	$(call top_closing_stage,$<,11_route)
+$(TOP_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_top/route.tcl) $(TOP_LAYOUT)/10_global_route.odb $(call stamp,$(TOP_CLOSING))
+	$(call top_closing_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(TOP_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(TOP_LAYOUT)/final.def: flow/ohp_top/finish.tcl $(TOP_LAYOUT)/11_route.odb $(TOP_CLOSING)
-	$(call top_closing_stage,$<,12_final)
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING))
+	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
 
@@ -189,7 +189,7 @@ $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
 TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                  $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds flow/ohp_top/merge_gds.py
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(call stamp,flow/ohp_top/merge_gds.py)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/sg13g2.lyt \
 	    --output $(TOP_LAYOUT)/final.lyt --reference-dir $(TOP_LAYOUT) --map-files $(KIT_DIR)/sg13g2.map \
 	    --lef-files $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
