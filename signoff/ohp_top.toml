@@ -1,6 +1,8 @@
 # ohp_top: the top level, with the four port partitions as hardened blocks
 include = "signoff/ohp_top.limits.toml"
 design = "design.json"
+# DRC of the 6.4 mm2 die with the extra rules runs past the default time-outs
+patience = 4
 
 [vars]
 partition_views = "build/ohp_port/layout"
@@ -22,6 +24,76 @@ sdc = ["constraints/ohp_top_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ohp_top_mbist.sdc"]
 
+# Feed points: the taps that the grid stage prints, three points across
+# each tap's pin on TopMetal2 at the die edge, 4 um apart
+[power]
+sources.VDD = [
+    ["TopMetal2", 351.62, 4.00],
+    ["TopMetal2", 355.62, 4.00],
+    ["TopMetal2", 359.62, 4.00],
+    ["TopMetal2", 880.82, 4.00],
+    ["TopMetal2", 884.82, 4.00],
+    ["TopMetal2", 888.82, 4.00],
+    ["TopMetal2", 1746.98, 4.00],
+    ["TopMetal2", 1750.98, 4.00],
+    ["TopMetal2", 1754.98, 4.00],
+    ["TopMetal2", 790.67, 1421.06],
+    ["TopMetal2", 794.67, 1421.06],
+    ["TopMetal2", 798.67, 1421.06],
+    ["TopMetal2", 2271.96, 1421.06],
+    ["TopMetal2", 2275.96, 1421.06],
+    ["TopMetal2", 2279.96, 1421.06],
+    ["TopMetal2", 3741.77, 1421.06],
+    ["TopMetal2", 3745.77, 1421.06],
+    ["TopMetal2", 3749.77, 1421.06],
+]
+sources.VDD_SW = [
+    ["TopMetal2", 2537.06, 4.00],
+    ["TopMetal2", 2541.06, 4.00],
+    ["TopMetal2", 2545.06, 4.00],
+    ["TopMetal2", 3066.26, 4.00],
+    ["TopMetal2", 3070.26, 4.00],
+    ["TopMetal2", 3074.26, 4.00],
+    ["TopMetal2", 3630.02, 4.00],
+    ["TopMetal2", 3634.02, 4.00],
+    ["TopMetal2", 3638.02, 4.00],
+    ["TopMetal2", 4159.22, 4.00],
+    ["TopMetal2", 4163.22, 4.00],
+    ["TopMetal2", 4167.22, 4.00],
+]
+sources.VSS = [
+    ["TopMetal2", 389.42, 4.00],
+    ["TopMetal2", 393.42, 4.00],
+    ["TopMetal2", 397.42, 4.00],
+    ["TopMetal2", 918.62, 4.00],
+    ["TopMetal2", 922.62, 4.00],
+    ["TopMetal2", 926.62, 4.00],
+    ["TopMetal2", 1784.78, 4.00],
+    ["TopMetal2", 1788.78, 4.00],
+    ["TopMetal2", 1792.78, 4.00],
+    ["TopMetal2", 2499.26, 4.00],
+    ["TopMetal2", 2503.26, 4.00],
+    ["TopMetal2", 2507.26, 4.00],
+    ["TopMetal2", 3104.06, 4.00],
+    ["TopMetal2", 3108.06, 4.00],
+    ["TopMetal2", 3112.06, 4.00],
+    ["TopMetal2", 3667.82, 4.00],
+    ["TopMetal2", 3671.82, 4.00],
+    ["TopMetal2", 3675.82, 4.00],
+    ["TopMetal2", 4197.02, 4.00],
+    ["TopMetal2", 4201.02, 4.00],
+    ["TopMetal2", 4205.02, 4.00],
+    ["TopMetal2", 692.37, 1421.06],
+    ["TopMetal2", 696.37, 1421.06],
+    ["TopMetal2", 700.37, 1421.06],
+    ["TopMetal2", 2222.57, 1421.06],
+    ["TopMetal2", 2226.57, 1421.06],
+    ["TopMetal2", 2230.57, 1421.06],
+    ["TopMetal2", 3643.47, 1421.06],
+    ["TopMetal2", 3647.47, 1421.06],
+    ["TopMetal2", 3651.47, 1421.06],
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
@@ -35,6 +107,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "ohp_port"
 lef = "$partition_views/ohp_port.lef"
 gds = "build/ohp_port/layout/final.gds"
+report = "build/signoff/ohp_port.full/report.json"
 lib = { slow = "$partition_views/ohp_port_slow.lib", typical = "$partition_views/ohp_port_typ.lib", fast = "$partition_views/ohp_port_fast.lib" }
 
 # Scan

@@ -36,6 +36,7 @@ set block [ord::get_db_block]
 # partition pin. test_mode and mbist_en are held by case analysis in each
 # mode and get none.
 buffer_ports -inputs -outputs
+keep_isolation_cells
 repair_design
 detailed_placement
 

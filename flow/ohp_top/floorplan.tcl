@@ -6,6 +6,7 @@ source $flow_dir/ohp_top/setup.tcl
 read_kit $place_corner $macro_masters
 read_verilog $::env(NETLIST)
 link_design $top_module
+keep_isolation_cells
 read_constraints $::env(SDC)
 check_constraints 1_floorplan
 

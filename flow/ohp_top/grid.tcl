@@ -55,21 +55,29 @@ set switched_right [lindex [dict get $boxes [lindex $switched_partitions end]] 2
 
 # Rails and TopMetal1 by the grid generator
 # TopMetal1 runs only where the partitions are not: in the band, the west
-# strip, the east margin, the channels and the south margin. One pair sits
-# in the middle of each channel at the partition pitch. The others come
-# ten to a partition pitch, offset by half a step, so that none lands in
-# a channel; over the partitions their abstracts cut them.
+# strip, the east margin, the channels and the south margin. A 10 um VDD
+# strap runs the full height of each channel at the partition pitch, so
+# that the always-on rows of the south margin are fed from the band every
+# partition pitch and not only from the die's west and east edges (design
+# review DR-13). A VDD and VSS pair does not fit: the generator dropped
+# a pair of 5 um straps that came 2.6 um from the partitions. The other
+# straps come in pairs, ten to a partition pitch; over the partitions
+# their abstracts cut them.
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 set second_left [lindex [dict get $boxes [lindex $partitions 1]] 0]
-set channel_offset [expr {($first_right + $second_left) / 2 - ($tm1_strap_width + $tm2_spacing) / 2 - $core_left}]
-add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_strap_width -spacing $tm2_spacing \
-    -pitch $partition_pitch -offset $channel_offset -extend_to_boundary -nets {VDD VSS}
+set channel_offset [expr {($first_right + $second_left - $channel_strap_width) / 2}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap_width \
+    -pitch $partition_pitch -offset $channel_offset -extend_to_boundary -nets {VDD}
+
+# The band's pairs sit half a step from the channels, shifted west by the
+# core margin so that one VDD strap falls inside the east margin, where it
+# joins the TopMetal2 straps east of ports 2 and 3 to the band.
 set band_pitch [format %.2f [expr {$partition_pitch / 10}]]
+set band_offset [expr {($first_right + $second_left - $tm1_strap_width - $tm2_spacing + $band_pitch) / 2 - $core_left}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_strap_width -spacing $tm2_spacing \
-    -pitch $band_pitch -offset [format %.2f [expr {fmod($channel_offset + $band_pitch / 2, $band_pitch)}]] \
-    -nets {VDD VSS}
+    -pitch $band_pitch -offset [format %.2f [expr {fmod($band_offset, $band_pitch)}]] -nets {VDD VSS}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # Top SRAMs: Metal5 straps across their Metal4 supply pins, up to TopMetal1

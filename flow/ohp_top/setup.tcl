@@ -45,6 +45,7 @@ set scan_chain_clocks {8 clk_core 9 clk_core 10 pclk}
 
 # Power grid
 set tm1_strap_width 6.0
+set channel_strap_width 10.0
 set tm2_strap_width 8.0
 set tm2_strap_pitch 60.0
 set tm2_spacing 5.0
@@ -55,3 +56,34 @@ set south_taps {u_port0 2 u_port1 1 u_port2 2 u_port3 2}
 
 # Placement
 set density_margin 0.10
+
+# Isolation cells
+# The clamps of ports 2 and 3 are the isolation cells that the UPF names.
+# Repair must neither merge them into other gates nor buffer the wires
+# from the switched partitions into them, so both are dont_touch. A DEF
+# keeps no such flag, so a stage that starts from one sets it again, after
+# the port buffers: the resizer puts no buffer after a dont_touch cell.
+proc keep_isolation_cells {} {
+    set block [ord::get_db_block]
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[string first g_isolation [$inst getName]] == 0} {
+            $inst setDoNotTouch 1
+            incr cells
+        }
+    }
+    set wires 0
+    foreach name $::switched_partitions {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                $net setDoNotTouch 1
+                incr wires
+            }
+        }
+    }
+    if {$cells == 0 || $wires == 0} {
+        error "no isolation cells or switched outputs found"
+    }
+    puts "Top: $cells isolation cells and $wires switched outputs kept as they are"
+}
