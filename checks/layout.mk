@@ -1,0 +1,132 @@
+# Layout checks that the sign-off does not make at this scope: flat timing
+# through the partitions, clock slew, TopMetal2 spacing and floorplan figures
+
+CHECKS := $(BUILD)/checks
+TOP_LAYOUT_DIR ?= $(BUILD)/ohp_top/layout
+PORT_LAYOUT_DIR ?= $(BUILD)/ohp_port/layout
+PORT_SPEF_DIR ?= $(PORT_LAYOUT_DIR)/routed
+SIGNOFF_REPORT ?= $(BUILD)/signoff/ohp_top.full/report.json
+FLAT_CORNERS ?= slow fast
+
+# Corner wires: capacitance and resistance factors on the flow's nominal
+# extraction, from the kit's max and min rule sets against its nominal one
+RC_SCALE_slow := --cap 1.12 --res 1.17
+RC_SCALE_fast := --cap 0.88 --res 0.83
+
+# The partition's views write one nominal extraction under every corner's
+# name, so its SPEFs are scaled like the top's. Set 0 once they are real
+# corner extractions.
+PORT_SPEF_NOMINAL ?= 1
+
+.PHONY: check-flat-timing check-clock-slew check-tm2-spacing check-floorplan-figures layout-checks-faults
+.PHONY: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault
+
+# Wires at each corner
+.SECONDARY: $(foreach corner,slow fast,$(CHECKS)/wires/top_$(corner).spef $(CHECKS)/wires/port_$(corner).spef)
+
+$(CHECKS)/wires/top_nominal.spef: $(TOP_LAYOUT_DIR)/12_final.odb checks/layout/extract.tcl
+	mkdir -p $(@D)
+	ODB=$< SPEF=$@ THREADS=$(THREADS) $(LAYOUT_RUN) checks/layout/extract.tcl > $(@D)/top_extract.log 2>&1 \
+	    || { tail -n 20 $(@D)/top_extract.log; exit 1; }
+
+$(CHECKS)/wires/top_%.spef: $(CHECKS)/wires/top_nominal.spef checks/layout/scale_spef.py
+	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
+
+$(CHECKS)/wires/port_%.spef: $(PORT_SPEF_DIR)/ohp_port_%.spef checks/layout/scale_spef.py
+	mkdir -p $(@D)
+	checks/layout/scale_spef.py $< $@ $(if $(filter 1,$(PORT_SPEF_NOMINAL)),$(RC_SCALE_$*),--cap 1 --res 1)
+
+# Flat sessions, one a corner
+FLAT_DIR ?= $(CHECKS)/flat
+FLAT_SDCS ?= func constraints/ohp_top_func.sdc shift constraints/ohp_top_shift.sdc mbist constraints/ohp_top_mbist.sdc
+FLAT_PORT_SPEF ?=
+FLAT_TABLES := slack.tsv arrivals.tsv clock_slew.tsv
+
+$(FLAT_DIR)/%/slack.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef $(TOP_LAYOUT_DIR)/final.v \
+                         $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/flat_timing.tcl
+	mkdir -p $(@D)
+	CORNER=$* OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) MODE_SDCS="$(FLAT_SDCS)" \
+	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
+	    TOP_SPEF=$(CHECKS)/wires/top_$*.spef PORT_SPEF=$(or $(FLAT_PORT_SPEF),$(CHECKS)/wires/port_$*.spef) \
+	    $(LAYOUT_RUN) checks/layout/flat_timing.tcl > $(@D)/session.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(@D)/session.log; exit 1; }
+
+FLAT_RESULTS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/slack.tsv)
+
+check-flat-timing: $(FLAT_RESULTS)
+	python3 checks/layout/flat_report.py timing --signoff $(SIGNOFF_REPORT) $(dir $(FLAT_RESULTS))
+
+# The partition's wires at three times their capacitance must cost setup.
+check-flat-timing-fault: $(CHECKS)/wires/port_slow.spef
+	rm -rf $(CHECKS)/fault/flat
+	mkdir -p $(CHECKS)/fault
+	checks/layout/scale_spef.py $< $(CHECKS)/fault/port_heavy.spef --cap 3 --res 1
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing FLAT_CORNERS=slow FLAT_DIR=$(CHECKS)/fault/flat \
+	        FLAT_PORT_SPEF=$(CHECKS)/fault/port_heavy.spef > $(CHECKS)/fault/flat_timing.log 2>&1; then \
+	    echo "the flat timing check passed partition wires at three times their capacitance"; exit 1; \
+	fi
+	grep "^FAIL setup" $(CHECKS)/fault/flat_timing.log
+
+# Clock slew on every clock-tree pin of the flat die
+check-clock-slew: $(FLAT_RESULTS)
+	python3 checks/layout/flat_report.py slew $(dir $(FLAT_RESULTS))
+
+# A clock-path limit 10 ps under the worst measured slew must fail.
+check-clock-slew-fault: $(FLAT_DIR)/slow/slack.tsv
+	rm -rf $(CHECKS)/fault/slew
+	mkdir -p $(CHECKS)/fault/sdc
+	cp constraints/ohp_top_interfaces.sdc constraints/ohp_top_shift.sdc constraints/ohp_top_mbist.sdc $(CHECKS)/fault/sdc/
+	limit=$$(awk -F'\t' 'NR > 1 && $$1 == "func" { for (i = 6; i <= 7; i++) if ($$i > worst) worst = $$i } \
+	        END { printf "%.4f", worst - 0.010 }' $(FLAT_DIR)/slow/clock_slew.tsv); \
+	{ cat constraints/ohp_top_func.sdc; echo "set_max_transition -clock_path $$limit [get_clocks clk_core]"; } \
+	    > $(CHECKS)/fault/sdc/ohp_top_func.sdc
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-slew FLAT_CORNERS=slow FLAT_DIR=$(CHECKS)/fault/slew \
+	        FLAT_SDCS="func $(CHECKS)/fault/sdc/ohp_top_func.sdc shift constraints/ohp_top_shift.sdc mbist constraints/ohp_top_mbist.sdc" \
+	        > $(CHECKS)/fault/clock_slew.log 2>&1; then \
+	    echo "the clock slew check passed a limit under the worst clock slew"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS)/fault/clock_slew.log | head -n 5
+	grep "clock pins over their slew limit" $(CHECKS)/fault/clock_slew.log
+
+# TopMetal2 spacing on the merged GDS
+TM2_GDS ?= $(TOP_LAYOUT_DIR)/final.gds
+
+check-tm2-spacing: $(TM2_GDS)
+	klayout -zz -r checks/layout/tm2_spacing.py -rd gds=$<
+
+# A strap moved to 4 um from its neighbour must fail.
+check-tm2-spacing-fault: $(TOP_LAYOUT_DIR)/final.gds
+	mkdir -p $(CHECKS)/fault
+	klayout -zz -r checks/layout/move_strap.py -rd gds=$< -rd out=$(CHECKS)/fault/moved_strap.gds -rd gap_um=4
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-tm2-spacing TM2_GDS=$(CHECKS)/fault/moved_strap.gds \
+	        > $(CHECKS)/fault/tm2_spacing.log 2>&1; then \
+	    echo "the TopMetal2 check passed a strap 4 um from its neighbour"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS)/fault/tm2_spacing.log
+
+# Utilization, channels, and clock arrival across the hierarchy. The start
+# is the partition after the scan swap, before placement adds buffers; the
+# tolerance of one point is the floorplan's own.
+PORT_START_DEF ?= $(PORT_LAYOUT_DIR)/5_scan.def
+FLOORPLAN_TOP_DEF ?= $(TOP_LAYOUT_DIR)/final.def
+FLOORPLAN_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+                  $(PORT_SPEF_DIR)/ohp_port.lef
+
+check-floorplan-figures: $(PORT_START_DEF) $(PORT_LAYOUT_DIR)/final.def $(FLOORPLAN_TOP_DEF) $(FLAT_RESULTS)
+	python3 checks/layout/floorplan_figures.py --start $(PORT_START_DEF) --final $(PORT_LAYOUT_DIR)/final.def \
+	    --top $(FLOORPLAN_TOP_DEF) --lef $(FLOORPLAN_LEFS) --partitions u_port0 u_port1 u_port2 u_port3 \
+	    --utilization-pct 52 --utilization-tolerance 1 --channel-um 30
+	python3 checks/layout/flat_report.py arrival $(dir $(FLAT_RESULTS))
+
+# Port 1 moved 15 um east opens its west channel past 30 um.
+check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
+	mkdir -p $(CHECKS)/fault
+	awk '$$1 == "-" && $$2 == "u_port1" && $$3 == "ohp_port" && $$6 == "(" { $$7 += 15000 } { print }' $< \
+	    > $(CHECKS)/fault/moved_port.def
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan-figures FLOORPLAN_TOP_DEF=$(CHECKS)/fault/moved_port.def \
+	        > $(CHECKS)/fault/floorplan_figures.log 2>&1; then \
+	    echo "the floorplan figures passed a 35 um channel"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
+
+layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault
