@@ -50,6 +50,9 @@ $(STAMPS)/%.sha: %
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
+include checks/gatesim.mk
+include checks/layout.mk
 
 # Layout results, as the sign-off configurations name them
 PORT_PLACED_DEF := $(PORT_LAYOUT)/placed.def
@@ -166,4 +169,16 @@ signoff-port: $(PORT_FINAL)
 signoff-top: $(TOP_FINAL)
 	signoff run signoff/ohp_top.toml -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
 
+# The project's own checks of the final layouts and netlists, each with a
+# target that shows it failing on a bad input
+OWN_CHECKS := gatesim gatesim-faults check-flat-timing check-clock-slew check-tm2-spacing \
+              check-floorplan-figures layout-checks-faults check-upf check-upf-fault \
+              check-clamps check-clamps-fault handoff check-handoff-fault
+.PHONY: own-checks
+own-checks:
+	scripts/steps.sh $(OWN_CHECKS)
+
+# Every level from the sources to GDS, the sign-off command on each, then
+# the project's own checks and the hand-off views
 signoff: signoff-port signoff-top
+	$(MAKE) --no-print-directory own-checks
