@@ -29,7 +29,9 @@ and DR-13 from the top's first whole sign-off run.
        alone, the software reset bits are ignored and the clamps are held
        open.
      - Scan shift simulation of the final netlists through all 11 chains
-       with 1s in those registers (after layout; not run yet).
+       with 1s in those registers (``make gatesim-scan``; the fault
+       ``port-reset`` of ``make gatesim-faults`` shows it catching the
+       failing case).
    * - DR-02
      - high
      - With ports 2 and 3 unpowered, clamps that reset open let X into the
@@ -41,7 +43,7 @@ and DR-13 from the top's first whole sign-off run.
        controller counts a clamped port as done and not failed and marks its
        SRAMs as not tested.
      - Bench run ``test=mbist``; the four-state simulation of the final
-       netlist with ports 2 and 3 unpowered (after layout; not run yet).
+       netlist with ports 2 and 3 unpowered (``make gatesim-unpowered``).
    * - DR-03
      - high
      - A fibre cut that makes the SerDes hold ``rx_valid`` low stops the word
@@ -106,7 +108,8 @@ and DR-13 from the top's first whole sign-off run.
      - Partition TopMetal1 VDD and VSS full height with at least 25 um per
        net; the south TopMetal2 feed runs over the partitions' bottom rows;
        the limit is split 1.35% top and 0.25% partition.
-     - Top-level static IR with the real taps (after routing; not run yet).
+     - Top-level static IR of the whole sign-off run with the taps as the
+       feed points (runs/ohp_top_second_pass.rst).
    * - DR-11
      - high
      - BIST started from the ``mbist_en`` pin runs while ports 2 and 3 are
@@ -134,7 +137,10 @@ and DR-13 from the top's first whole sign-off run.
        only VDD_SW taps. They reach the VDD taps below ports 0 and 1 along
        the margin alone, and the top's static drop on VDD reads 2.37%
        (28.5 mV) at the ``rx2`` buffers, against the top's 1.35%.
-     - Not fixed yet. The margin's VDD feed needs more metal along the south
-       edge, or a feed from the band down the channels.
-     - Top-level static IR of the whole sign-off run (runs/ohp_top_first_pass.rst).
+     - Each channel carries a 10 um TopMetal1 VDD strap over the full die
+       height, which feeds the margin's rows from the band every partition
+       pitch. The first pass had meant a VDD and VSS pair there, but the
+       grid generator had dropped it for lying too close to a partition.
+     - Top-level static IR of the whole sign-off run
+       (runs/ohp_top_second_pass.rst).
 
