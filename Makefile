@@ -60,7 +60,7 @@ PORT_PLACED_NETLIST := $(PORT_LAYOUT)/placed.v
 PORT_FINAL ?= $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds
 TOP_FINAL ?= $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
-.PHONY: all cases model sim sim-aps picture check-floorplan-fault synth-port synth-top lanes early-port early-top \
+.PHONY: all cases model sim sim-aps picture picture-final check-floorplan-fault synth-port synth-top lanes early-port early-top \
         equiv-port check-port check-top ci signoff-port signoff-top signoff
 
 all: synth-port synth-top
@@ -85,6 +85,12 @@ sim-aps:
 picture: $(TOP_LAYOUT)/placed.def $(PORT_LAYOUT)/ohp_port.lef flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(TOP_LAYOUT)/placed.def \
 	    -rd partition_lef=$(PORT_LAYOUT)/ohp_port.lef -rd image=runs/ohp_top_placed.png \
+	    -rd width=1000 -rd height=320
+
+# Picture of the routed top, with the routed partition's abstract
+picture-final: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/routed/ohp_port.lef flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(TOP_LAYOUT)/final.def \
+	    -rd partition_lef=$(PORT_LAYOUT)/routed/ohp_port.lef -rd image=runs/ohp_top_final.png \
 	    -rd width=1000 -rd height=320
 
 # Testbench on the RTL

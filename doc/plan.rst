@@ -307,6 +307,10 @@ long runs, so the top gets 1.35% (about 16 mV, taps to partition pins) and
 the partition 0.25% (about 3 mV, pins to cells). The partition's TopMetal1
 VDD and VSS straps run its full height with at least 25 um of width per net,
 because VDD_SW reaches the north half of ports 2 and 3 only through them.
+The south margin's always-on rows lie below the partitions, and below ports
+2 and 3 the south edge has only VDD_SW taps, so each channel carries a 10 um
+TopMetal1 VDD strap over the full die height, which feeds those rows from
+the band every partition pitch.
 
 APS protocol model
 ------------------
@@ -502,3 +506,28 @@ Pointer lanes
 a default in ``ohp_port`` itself, because the top instantiates the hardened
 block with no override. The value is chosen at the first synthesis to bring
 the partition nearest the planned 18,000 cells (see runs/).
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on: both levels went from the
+RTL to GDS, through the whole sign-off run and the project's own checks
+(runs/ohp_top_second_pass.rst). Any later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outline at the freeze, as the floorplan stages of ``make finish-top``
+measure it (run "second pass" in runs/runs.rst):
+
+======================  ============  ============  ==========
+outline                 width         height        area
+======================  ============  ============  ==========
+``ohp_port`` die        1,072.80 um   1,073.52 um   1.152 mm2
+``ohp_top`` die         4,521.60 um   1,425.06 um   6.444 mm2
+======================  ============  ============  ==========
+
+The partition's core starts at 52.3% utilization (cells and SRAMs over the
+core), and the channels between the partitions are 20.16, 19.68 and
+20.16 um wide, against at most 30 um. The die is larger than the first
+estimate of about 4.15 x 1.35 mm, because the partition holds 5,904
+registers where about 4,400 were planned.
+

@@ -18,6 +18,9 @@ ohp_top     top scan stitched      placed    -0.760    -4.489    --        --   
 ohp_top     register file fixed    placed    -0.020    -0.020    --        --         --     --            placement.rst, 93d0e63
 ohp_port    first pass, sign-off   GDS       +0.299    0         +0.092    0          0      622,333       ohp_port_first_pass.rst, 0bbaf5a
 ohp_top     first pass, flow       GDS       +0.894    0         +0.075    0          0      --            ohp_top_first_pass.rst, 201518b
+ohp_port    second pass, sign-off  GDS       +0.299    0         +0.092    0          0      622,333       ohp_top_second_pass.rst, 4103856
+ohp_top     second pass, flow      GDS       +0.907    0         +0.092    0          0      --            ohp_top_second_pass.rst, 7e7b344
+ohp_top     second pass, sign-off  GDS       +0.575    0         +0.066    0          0      --            ohp_top_second_pass.rst, fa9345a
 ==========  =====================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The top runs "top scan stitched" and "register file fixed" used the top's

@@ -10,63 +10,93 @@ and event log, the APB3 registers, memory BIST for all ten SRAMs and a
 272-bit pipeline for the neighbouring cross-connect's bus. It is built in IHP
 SG13G2 for 133 MHz at the slow corner.
 
-![Placed top: the four port partitions along the south edge, the band with the top's logic and its two SRAMs above them](runs/ohp_top_placed.png)
+![Routed top: the four port partitions along the south edge, the band with the top's logic and its two SRAMs above them](runs/ohp_top_final.png)
 
-The picture is the placed top of the run "scan_out budget" in runs/runs.rst (`make picture`, drawn from the placed DEF), before the top's own scan chains were added.
+The picture is the routed top of the run "second pass" in runs/runs.rst
+(`make picture-final`, drawn from the final DEF with the partitions as
+their abstracts).
 
-**Status: not signed off.** The port partition `ohp_port` gives SIGNOFF
-PASS in a whole sign-off run (runs/ohp_port_first_pass.rst). The top
-`ohp_top` reaches a routed, merged GDS. Its first whole sign-off run passed
-every check that finished except the static drop on VDD (2.37% against
-1.35%, below port 2), and its DRC and LVS did not finish
-(runs/ohp_top_first_pass.rst), so the design as a whole is not signed off. The open items are listed at the end of
-this page.
+**Status: signed off at both levels, first full pass.** The port
+partition `ohp_port` and the top `ohp_top` each give SIGNOFF PASS in a whole
+sign-off run, in every mode at the slow and fast corners, with DRC (the
+kit's extra rules included) and LVS clean (runs/ohp_top_second_pass.rst).
+The project's own checks pass on the same layouts, and the RTL is frozen.
+The kit's density rules were not run, and the open items at the end of this
+page list what is still weak.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload` (CI `check-top`) | 7d3602d |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload` (CI `check-top`) | 7d3602d |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps` (CI `check-top`) | 7d3602d |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | fa9345a |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | fa9345a |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | fa9345a |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, top | 7d3602d |
-| partition cells | about 18,000 | 18,095 (`POINTER_LANES` = 4) | runs/cells.rst | db816f4 |
-| top cells (own) | about 14,000 | 15,855 | `make synth-top` | 93d0e63 |
-| partition utilization | 52% at the start | 52.3% | runs/placement.rst | db816f4 |
-| channels between partitions | at most 30 um | 20 um | runs/placement.rst | 8c7edbd |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.299 ns, hold +0.092 ns, 0 DRC, LVS clean | runs/ohp_port_first_pass.rst | 0bbaf5a |
-| partition IR drop | at most 0.25% | 0.048% | runs/ohp_port_first_pass.rst | 0bbaf5a |
-| partition coverage | 90% lines and branches | 98.1% lines, 96.5% branches | runs/ohp_port_first_pass.rst | 0bbaf5a |
-| placed slack, top | 7.5 ns (trial: within 5%) | -0.020 ns | runs/placement.rst | 93d0e63 |
-| routed top, slack and electrical | every mode and corner | pass: setup +0.577 ns, hold +0.057 ns | `signoff --only slack,electrical`, runs/ohp_top_first_pass.rst | f593422 |
-| top IR drop | at most 1.35% | VDD 2.37% (missed), VDD_SW passes | whole top run, runs/ohp_top_first_pass.rst | f593422 |
-| unpowered four-state simulation | top registers known | not run | | |
-| top DRC, LVS | clean | run not finished | whole top run | f593422 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run, runs/ohp_top_second_pass.rst | fa9345a |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` on the tightened bench, tb/README.rst | 624cd77 |
+| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs | 4103856, fa9345a |
+| partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | whole partition run | 4103856 |
+| top cells (own) | about 14,000 | 15,855 after synthesis | `make synth-top` | 93d0e63 |
+| partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures` | 8575215 |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 8575215 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.299 ns, hold +0.092 ns, no DRC marker, LVS clean | runs/ohp_top_second_pass.rst | 4103856 |
+| partition IR drop | at most 0.25% | 0.048% at 21.06 mW | whole partition run | 4103856 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/ohp_top_second_pass.rst | fa9345a |
+| top slack, every mode and corner | 0 or more | setup +0.575 ns (slow), hold +0.066 ns (fast), on the partitions' views | whole top run | fa9345a |
+| flat timing through the partitions | 0 or more | setup +0.210 ns (slow), hold +0.064 ns (fast) | `make check-flat-timing` | 8575215 |
+| top IR drop | at most 1.35% | VDD 0.81%, VDD_SW 0.11%, VSS 0.77%, at the taps, 95.3 / 42.1 / 137 mW | whole top run | fa9345a |
+| top DRC, LVS | clean | no DRC marker in 862 rules (density not run), LVS clean | whole top run | fa9345a |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers | `make gatesim-scan` | 8575215 |
+| unpowered four-state simulation | top registers known | every top register with a reset known, ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 8575215 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 8575215 |
 
-The partition's die is 1072.8 x 1073.5 um and the top's 4521.6 x 1425.1 um,
-larger than the plan's 980 um and 4.15 x 1.35 mm because the partition has
-5,904 registers against the 4,400 planned.
+The partition's die is 1,072.80 x 1,073.52 um (1.152 mm2) and the top's
+4,521.60 x 1,425.06 um (6.444 mm2), larger than the plan's 980 um and
+4.15 x 1.35 mm because the partition has 5,904 registers against the 4,400
+planned. The RTL is frozen (specification, section RTL freeze).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs, and fails on the first failure of:
+needs. It runs each step and fails if any fails:
 
-- `signoff run --only lock,design,bench` on both levels (the bench in Verilator);
+- `signoff run --only lock,design,bench,coverage,mutants` on both levels
+  (the bench in Verilator, 90% line and branch coverage, the mutant bars);
 - synthesis and placement of `ohp_port`, which stop on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
 - equivalence of the placed partition netlist with its RTL;
 - `signoff run --early` on both levels;
 - `flow/check_floorplan.py`, which holds the placed partition to its
-  floorplan and scan targets.
+  floorplan and scan targets, and a step that shows it failing on a
+  misplaced pin.
+
+`make signoff` builds both levels from the sources to GDS, runs the whole
+sign-off of the partition and then of the top, and then the project's own
+checks, each with a target that shows it failing on a bad input:
+
+| target | what it checks |
+|---|---|
+| `gatesim-scan` | scan shift through all 11 chains of the final netlists, with 1s in the reset and clamp registers (design review DR-01) |
+| `gatesim-reset` | no control output unknown after the reset sequence, four-state from X |
+| `gatesim-unpowered` | ports 2 and 3 at X from time 0: top registers known, ports 0 and 1 and the bus pass data, BIST ends (DR-02) |
+| `check-flat-timing` | setup and hold through the partitions, both netlists with corner extractions, every mode |
+| `check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit (the SDCs set none) |
+| `check-tm2-spacing` | the kit's TopMetal2 wide-line spacing (TM2.bR) on the merged GDS |
+| `check-floorplan-figures` | partition utilization, channel widths, clock insertion and skew over every register of the die |
+| `check-upf`, `check-clamps` | the UPF reads on the final netlist, and each output of ports 2 and 3 passes a clamp of its strategy |
+| `handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDCs, UPF and a manifest in `build/handoff` |
+
+The faults are `gatesim-faults`, `layout-checks-faults`, `check-upf-fault`,
+`check-clamps-fault` and `check-handoff-fault`. make redoes a stage only
+when the content of one of its committed inputs changes (stamps under
+`build/stamps`), so a fresh checkout keeps the results in its build folder.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
 (the APS controller's unit testbench), `make cases` (regenerates
 `tests/cases/` from the reference model), `make model` (the Murphi models of
 the APS protocol, outside CI; needs the Debian package `rumur`),
-`make place-top`, `make picture`.
+`make finish-top`, `make picture-final`.
 
 ## Tools
 
@@ -74,8 +104,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. Synthesis, layout, simulation and
 equivalence use the tools described in [tools/README.rst](tools/README.rst),
 with their versions and the step each one runs. The open tools used directly
-are OpenROAD (timing views), KLayout (pictures, GDS), Verilator and the IHP
-SG13G2 kit under `$PDK_ROOT`.
+are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
+(through the sign-off) and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -86,7 +116,9 @@ SG13G2 kit under `$PDK_ROOT`.
 | `model/` | reference model, case generator and the APS protocol models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level, and the floorplan check |
+| `upf/` | power intent of the top |
+| `checks/` | the project's own gate-level and layout checks |
+| `flow/` | layout scripts by level, hand-off views and the floorplan check |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification (`plan.rst`), interface, design review |
@@ -94,22 +126,25 @@ SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The top misses the static drop on VDD (2.37% against 1.35%) in the south
-  margin below port 2 (design review DR-13), and its DRC and LVS have not
-  finished; `signoff/pending` lists them. Flat timing across the partitions
-  is not run, and the top's hand-off views (LEF, Liberty, SPEF, UPF) are not
-  built yet.
+- The partition's timing views carry one nominal extraction under every
+  corner's name, so the top's sign-off reads the partitions' boundary arcs
+  without the wires' corner spread. Flat timing scales both extractions and
+  passes, 0.37 ns below the sign-off's setup figure, on a path inside the
+  partitions.
+- The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
+- The top got no clock gates from synthesis (runs/placement.rst).
+- The flow's antenna check warns that its guides differ from the routes
+  (GRT-1282). A stricter copy of the kit's antenna deck, which credits no diode
+  that only a higher metal joins, found no marker on the merged GDS of the
+  second pass (runs/ohp_top_second_pass.rst); it is not part of
+  `make signoff`.
+- The bench can't reach a failing SRAM, since the sign-off keeps testbenches
+  out of the design's hierarchy, so two BIST mutants survive, with two lost
+  resets of the top and two more of the partition (tb/README.rst).
+- The unpowered simulation leaves 368 flops without a reset unknown after
+  BIST, because nothing loads them, and does not tell those from flops that
+  ports 2 and 3 would make unknown.
 - The two levels' scan, timing, clock tree and routing scripts repeat each
   other; they should share procedures in `flow/common.tcl`.
-- The project's own checks that the sign-off command does not make are not
-  written yet: the scan shift simulation through all 11 chains, the
-  four-state simulation of the final netlist with ports 2 and 3 unpowered,
-  flat timing across the hierarchy, the clock slew measurement and the
-  TopMetal2 spacing measurement.
-- The top got no clock gates from synthesis (runs/placement.rst).
-- Three drawn mutants and one control mutant of the top survive
-  (tb/README.rst).
-- CI takes about 55 minutes on a loaded machine, mostly the mutants at both
-  levels, against an aim of 20.
-- make decides what to rebuild by file dates, so a new checkout rebuilds
-  every stage.
+- No ECO script exists yet for either level.
+- CI took 22 minutes on a clean checkout, against an aim of 20.
