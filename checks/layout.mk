@@ -13,10 +13,6 @@ FLAT_CORNERS ?= slow fast
 RC_SCALE_slow := --cap 1.12 --res 1.17
 RC_SCALE_fast := --cap 0.88 --res 0.83
 
-# The partition's views write one nominal extraction under every corner's
-# name, so its SPEFs are scaled like the top's. Set 0 once they are real
-# corner extractions.
-PORT_SPEF_NOMINAL ?= 1
 
 .PHONY: check-flat-timing check-clock-slew check-tm2-spacing check-floorplan-figures layout-checks-faults
 .PHONY: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault
@@ -32,9 +28,11 @@ $(CHECKS)/wires/top_nominal.spef: $(TOP_LAYOUT_DIR)/12_final.odb checks/layout/e
 $(CHECKS)/wires/top_%.spef: $(CHECKS)/wires/top_nominal.spef checks/layout/scale_spef.py
 	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
 
-$(CHECKS)/wires/port_%.spef: $(PORT_SPEF_DIR)/ohp_port_%.spef checks/layout/scale_spef.py
+# The partition's views keep its nominal extraction beside their corner
+# SPEFs, which scale capacitance alone, so it is scaled here like the top's.
+$(CHECKS)/wires/port_%.spef: $(PORT_SPEF_DIR)/ohp_port_nominal.spef checks/layout/scale_spef.py
 	mkdir -p $(@D)
-	checks/layout/scale_spef.py $< $@ $(if $(filter 1,$(PORT_SPEF_NOMINAL)),$(RC_SCALE_$*),--cap 1 --res 1)
+	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
 
 # Flat sessions, one a corner
 FLAT_DIR ?= $(CHECKS)/flat

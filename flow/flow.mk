@@ -101,7 +101,7 @@ $(PORT_LAYOUT)/routed/ohp_port_%.lib: $(call stamp,flow/ohp_port/abstract.tcl) $
 	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$(call unstamp,$<),views_$*,\
 	    VIEW_STAGE=12_final VIEW_DIR=$(PORT_LAYOUT)/routed)
 
-$(PORT_LAYOUT)/routed/ohp_port.lef: $(PORT_LAYOUT)/routed/ohp_port_slow.lib ;
+$(PORT_LAYOUT)/routed/ohp_port.lef $(PORT_LAYOUT)/routed/ohp_port_nominal.spef: $(PORT_LAYOUT)/routed/ohp_port_slow.lib ;
 
 $(PORT_LAYOUT)/routed/ohp_port_slow.lib: CORNER = slow
 $(PORT_LAYOUT)/routed/ohp_port_fast.lib: CORNER = fast

@@ -22,7 +22,23 @@ unset_case_analysis [get_ports {scan_en mbist_en}]
 if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics
-    write_spef $view_dir/${top_module}_$corner.spef
+
+    # The extraction rules hold one nominal model, so each corner's view
+    # scales the wire capacitance in the SPEF's unit line, by the spread
+    # that the sign-off applies to them. The nominal extraction stays beside
+    # the views for flat timing.
+    array set capacitance_scale {slow 1.12 fast 0.88 typ 1}
+    set nominal $view_dir/${top_module}_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale($corner) PF" text] != 1} {
+        error "no capacitance unit line of 1 PF in $nominal"
+    }
+    set channel [open $view_dir/${top_module}_$corner.spef w]
+    puts -nonewline $channel $text
+    close $channel
     read_spef $view_dir/${top_module}_$corner.spef
 } else {
     estimate_parasitics -placement
