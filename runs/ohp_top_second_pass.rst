@@ -7,13 +7,15 @@ fixed the drop, kept the clamps of ports 2 and 3 through repair, rebuilt
 the top from its synthesis and ran the whole sign-off of both levels. The
 commands were::
 
-    make THREADS=8 finish-top
+    make THREADS=8 views-port finish-top
     signoff run signoff/ohp_port.toml -j 4 --out build/signoff/ohp_port.full
     signoff run signoff/ohp_top.toml -D partition_views=build/ohp_port/layout/routed \
         -j 12 --record --out build/signoff/ohp_top.full
 
-The layout files are those of commit 7e7b344. The partition was not
-rebuilt: none of its inputs changed since its first pass, which make now
+The top's layout was built twice in this pass: with the files of commit
+7e7b344, and again with those of 1e63c64, whose partition views scale the
+wire capacitance by corner (see below). The figures here are from the
+second build unless a line says otherwise. The partition was not rebuilt: none of its inputs changed since its first pass, which make now
 tells by content (each committed input is a prerequisite through a SHA-256
 stamp).
 
@@ -59,6 +61,18 @@ resizer puts no buffer after a dont_touch cell (74 ports were left without
 one on the first try). On the new layout every crossing is on its clamp
 (``make check-clamps``).
 
+Partition views by corner
+-------------------------
+
+The partition's timing views were written from one nominal extraction at
+every corner, so the top's sign-off read the partitions' boundary arcs
+without the wires' corner spread (their slow and fast SPEFs differed in the
+sixth digit). Each view's SPEF now scales capacitance by 1.12 at the slow
+corner and 0.88 at the fast one, in its unit line, as the sign-off scales
+its own extraction. The views' clock insertion grew, the top's tree was
+built again against it, and the top's setup slack at sign-off fell from
++0.575 to +0.438 ns, and hold from +0.066 to +0.065 ns.
+
 Layout
 ------
 
@@ -66,10 +80,10 @@ Layout
 stage                  setup slow  setup fast  hold slow  hold fast
 =====================  ==========  ==========  =========  =========
 placed (ideal clock)   +0.380      --          --         --
-tree built             -0.072      +2.241      -0.673     -0.280
-after repair           +0.598      +2.351      +0.240     +0.100
-global route           +0.722      +2.340      +0.248     +0.104
-final, extracted       +0.907      +2.356      +0.218     +0.092
+tree built             -0.187      +2.200      -0.721     -0.356
+after repair           +0.522      +2.311      +0.248     +0.100
+global route           +0.486      +2.270      +0.235     +0.102
+final, extracted       +0.621      +2.306      +0.225     +0.092
 =====================  ==========  ==========  =========  =========
 
 Slack in ns from the flow's own timing. The router's first pass of 7,888
@@ -80,8 +94,8 @@ Sign-off
 --------
 
 The top's whole run gave SIGNOFF PASS, as did the partition's. The top
-run took 32 minutes with 12 jobs, most of it in the DRC decks, whose extra
-rules ran one to a core::
+run took about 35 minutes with 12 jobs, most of it in the DRC decks, whose
+extra rules ran one to a core::
 
     PASS  slack        72 of 72 items passed
     PASS  ir           3 of 3 items passed
@@ -92,22 +106,24 @@ rules ran one to a core::
     SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The run wrote its figures to runs/signoff.csv (``--record``). Its files are
-those of commit fa9345a, with the top's four rows taken out of
-``signoff/pending``, because the sign-off fails a pending row under which
-nothing fails.
+those of commit 1e63c64. The top's four rows had been taken out of
+``signoff/pending`` before, because the sign-off fails a pending row under
+which nothing fails. The first build of this pass (commit fa9345a) had
+also given SIGNOFF PASS, with setup +0.575 ns, hold +0.066 ns and 0.81% of
+drop on VDD.
 
 ====================  ==================================================
 check                 figure
 ====================  ==================================================
 coverage              96.0% of lines, 93.6% of branches
 mutants               27 of 30 drawn, 19 of 20 in control logic
-slack                 72 of 72: setup +0.575 ns (slow), hold +0.066 ns (fast),
+slack                 72 of 72: setup +0.438 ns (slow), hold +0.065 ns (fast),
                       on the partitions' timing views
-IR, VDD               0.81% (9.7 mV at a fill cell in the south margin
-                      below port 3, 3915 x 11 um), at 95.3 mW
+IR, VDD               0.90% (10.8 mV at an input buffer in the south
+                      margin below port 3, 3915 x 12 um), at 97.7 mW
 IR, VDD_SW            0.11% (1.3 mV), at 42.1 mW
-IR, VSS               0.77% (9.2 mV in the east margin), at 137 mW
-power                 137.4 mW at the typical corner: the top's own
+IR, VSS               0.85% (10.2 mV in the east margin), at 140 mW
+power                 139.9 mW at the typical corner: the top's own
                       cells and 21.06 mW for each partition from its own
                       run
 LVS                   clean; the partitions are black boxes that passed
@@ -121,7 +137,7 @@ on the final netlist), with the 20 taps as the only feed points (three
 points across each tap's pin). The partitions' currents enter at their
 TopMetal1 pins, each partition drawing the 21.06 mW of its own run. The
 partition's own run gave 0.048% from its pins to its cells, so the two
-levels add to at most 0.86% against the 1.6% that the specification allows
+levels add to at most 0.95% against the 1.6% that the specification allows
 at the workload's power.
 
 The partition's whole run (commit 4103856, before the bench was
@@ -146,18 +162,18 @@ check                         result on this layout
                               register with a reset known, ports 0 and 1
                               descramble 9,820 words each without error,
                               BIST ends with ``MBIST_STATUS`` 0x00000c3d
-``check-flat-timing``         setup +0.210 ns (slow), hold +0.064 ns (fast)
+``check-flat-timing``         setup +0.210 ns (slow), hold +0.065 ns (fast)
 ``check-clock-slew``          no clock-path limit in the SDC, so nothing is
-                              judged; worst of 48,649 tree pins 272 ps
-                              (slow) and 96 ps (fast), at one ``clk_core``
-                              buffer
+                              judged; worst of 48,190 tree pins 205 ps
+                              (slow) and 86 ps (fast), at a gated clock's
+                              root inverter in port 2
 ``check-tm2-spacing``         87 lines, closest pair 5.000 um apart over
                               2,270 um (meets TM2.bR with no margin)
 ``check-floorplan-figures``   partition 52.5% at the start, 56.5% at the
                               end; channels 20.16, 19.68 and 20.16 um;
-                              ``clk_core`` at all 27,698 registers 2.754 to
-                              2.987 ns (slow, skew 0.233 ns) and 1.131 to
-                              1.238 ns (fast, 0.107 ns)
+                              ``clk_core`` at all 27,698 registers 3.768 to
+                              4.086 ns (slow, skew 0.318 ns) and 1.621 to
+                              1.747 ns (fast, 0.126 ns)
 ``check-upf``,                two domains and four isolation strategies read;
 ``check-clamps``              286 crossings, each on a clamp of its strategy
 ============================  ================================================
@@ -166,7 +182,7 @@ Each of these also has a fault target that shows it failing on a broken
 input (``gatesim-faults``, ``layout-checks-faults``, ``check-upf-fault``,
 ``check-clamps-fault``), and all of them passed.
 
-Flat timing is 0.37 ns worse than the sign-off's slack at the slow corner.
+Flat timing is 0.23 ns worse than the sign-off's slack at the slow corner.
 Its worst path lies inside every partition (pointer lane to the merge's
 ``flags_q``), which the partition's own run met by 0.299 ns with an ideal
 clock and capacitance alone scaled. The flat session scales resistance too
@@ -175,10 +191,10 @@ and brings the clock through the top's tree.
 Not checked or weak
 -------------------
 
-- The partition's timing views carry one nominal extraction under every
-  corner's name, so the top's sign-off reads the partitions' boundary arcs
-  without the corner spread of the wires inside them. Flat timing scales
-  both extractions and gives the figures above.
+- The partition's timing views scale the wire capacitance by corner but
+  not the resistance, as the sign-off does. Flat timing scales both.
+- No die-wide bound on clock skew is specified. Over every register of the
+  die it is 0.318 ns at the slow corner, reported only.
 - The flow's antenna check warned that its guides differ from the routes in
   8,968 places (GRT-1282). A stricter copy of the kit's
   antenna deck, which credits no diode that only a higher metal joins,

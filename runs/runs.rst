@@ -7,21 +7,23 @@ hold at the fast corner. Placement figures use estimated wires and ideal
 clocks. Area is the standard-cell and macro area of the level, the top's
 without the partitions. The commit is the one whose files made the run.
 
-==========  =====================  ========  ========  ========  ========  =========  =====  ============  ===================
-level       run                    stage     WNS (ns)  TNS (ns)  hold      overflow   DRC    area (um2)    record
-==========  =====================  ========  ========  ========  ========  =========  =====  ============  ===================
-ohp_port    first synthesis        synth     --        --        --        --         --     490,350       cells.rst, db816f4
-ohp_port    trial placement        placed    +0.553    0         --        0.098      --     578,243       placement.rst, db816f4
-ohp_top     first placement        placed    -0.807    -1.341    --        --         --     --            placement.rst, db816f4
-ohp_top     scan_out budget        placed    +0.077    0         --        --         --     --            placement.rst, 5ad0499
-ohp_top     top scan stitched      placed    -0.760    -4.489    --        --         --     --            placement.rst, 5ad0499
-ohp_top     register file fixed    placed    -0.020    -0.020    --        --         --     --            placement.rst, 93d0e63
-ohp_port    first pass, sign-off   GDS       +0.299    0         +0.092    0          0      622,333       ohp_port_first_pass.rst, 0bbaf5a
-ohp_top     first pass, flow       GDS       +0.894    0         +0.075    0          0      --            ohp_top_first_pass.rst, 201518b
-ohp_port    second pass, sign-off  GDS       +0.299    0         +0.092    0          0      622,333       ohp_top_second_pass.rst, 4103856
-ohp_top     second pass, flow      GDS       +0.907    0         +0.092    0          0      --            ohp_top_second_pass.rst, 7e7b344
-ohp_top     second pass, sign-off  GDS       +0.575    0         +0.066    0          0      --            ohp_top_second_pass.rst, fa9345a
-==========  =====================  ========  ========  ========  ========  =========  =====  ============  ===================
+==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
+level       run                        stage     WNS (ns)  TNS (ns)  hold      overflow   DRC    area (um2)    record
+==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
+ohp_port    first synthesis            synth     --        --        --        --         --     490,350       cells.rst, db816f4
+ohp_port    trial placement            placed    +0.553    0         --        0.098      --     578,243       placement.rst, db816f4
+ohp_top     first placement            placed    -0.807    -1.341    --        --         --     --            placement.rst, db816f4
+ohp_top     scan_out budget            placed    +0.077    0         --        --         --     --            placement.rst, 5ad0499
+ohp_top     top scan stitched          placed    -0.760    -4.489    --        --         --     --            placement.rst, 5ad0499
+ohp_top     register file fixed        placed    -0.020    -0.020    --        --         --     --            placement.rst, 93d0e63
+ohp_port    first pass, sign-off       GDS       +0.299    0         +0.092    0          0      622,333       ohp_port_first_pass.rst, 0bbaf5a
+ohp_top     first pass, flow           GDS       +0.894    0         +0.075    0          0      --            ohp_top_first_pass.rst, 201518b
+ohp_port    second pass, sign-off      GDS       +0.299    0         +0.092    0          0      622,333       ohp_top_second_pass.rst, 4103856
+ohp_top     second pass, flow          GDS       +0.907    0         +0.092    0          0      --            ohp_top_second_pass.rst, 7e7b344
+ohp_top     second pass, sign-off      GDS       +0.575    0         +0.066    0          0      --            ohp_top_second_pass.rst, fa9345a
+ohp_top     views by corner, flow      GDS       +0.621    0         +0.092    0          0      --            ohp_top_second_pass.rst, 1e63c64
+ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0          0      --            ohp_top_second_pass.rst, 1e63c64
+==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The top runs "top scan stitched" and "register file fixed" used the top's
 scan scripts, which commit 8c7edbd adds after the commits named here.

@@ -17,16 +17,16 @@ ohp_port,wire_length_um,1.32297e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,489057
+ohp_top,cell_area_um2,494239
 ohp_top,core_area_um2,6.3603e+06
 ohp_top,die_area_um2,6.44355e+06
 ohp_top,excepted_endpoints,814
 ohp_top,exceptions,16
-ohp_top,hold_slack_ns,0.065836
+ohp_top,hold_slack_ns,0.065171
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
-ohp_top,power_mw,137.41
-ohp_top,setup_slack_ns,0.574774
+ohp_top,power_mw,139.869
+ohp_top,setup_slack_ns,0.437678
 ohp_top,synth_cells,15849
 ohp_top,timed_endpoints,43926
-ohp_top,wire_length_um,4.31553e+06
+ohp_top,wire_length_um,4.31299e+06

@@ -28,27 +28,27 @@ page list what is still weak.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | fa9345a |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | fa9345a |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | fa9345a |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 1e63c64 |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 1e63c64 |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 1e63c64 |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run, runs/ohp_top_second_pass.rst | fa9345a |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run, runs/ohp_top_second_pass.rst | 1e63c64 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` on the tightened bench, tb/README.rst | 624cd77 |
-| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs | 4103856, fa9345a |
+| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs | 4103856, 1e63c64 |
 | partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | whole partition run | 4103856 |
 | top cells (own) | about 14,000 | 15,855 after synthesis | `make synth-top` | 93d0e63 |
-| partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures` | 8575215 |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 8575215 |
+| partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures` | 1e63c64 |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 1e63c64 |
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.299 ns, hold +0.092 ns, no DRC marker, LVS clean | runs/ohp_top_second_pass.rst | 4103856 |
 | partition IR drop | at most 0.25% | 0.048% at 21.06 mW | whole partition run | 4103856 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/ohp_top_second_pass.rst | fa9345a |
-| top slack, every mode and corner | 0 or more | setup +0.575 ns (slow), hold +0.066 ns (fast), on the partitions' views | whole top run | fa9345a |
-| flat timing through the partitions | 0 or more | setup +0.210 ns (slow), hold +0.064 ns (fast) | `make check-flat-timing` | 8575215 |
-| top IR drop | at most 1.35% | VDD 0.81%, VDD_SW 0.11%, VSS 0.77%, at the taps, 95.3 / 42.1 / 137 mW | whole top run | fa9345a |
-| top DRC, LVS | clean | no DRC marker in 862 rules (density not run), LVS clean | whole top run | fa9345a |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers | `make gatesim-scan` | 8575215 |
-| unpowered four-state simulation | top registers known | every top register with a reset known, ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 8575215 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 8575215 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/ohp_top_second_pass.rst | 1e63c64 |
+| top slack, every mode and corner | 0 or more | setup +0.438 ns (slow), hold +0.065 ns (fast), on the partitions' views | whole top run | 1e63c64 |
+| flat timing through the partitions | 0 or more | setup +0.210 ns (slow), hold +0.065 ns (fast) | `make check-flat-timing` | 1e63c64 |
+| top IR drop | at most 1.35% | VDD 0.90%, VDD_SW 0.11%, VSS 0.85%, at the taps, 97.7 / 42.1 / 140 mW | whole top run | 1e63c64 |
+| top DRC, LVS | clean | no DRC marker in 862 rules (density not run), LVS clean | whole top run | 1e63c64 |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers | `make gatesim-scan` | 1e63c64 |
+| unpowered four-state simulation | top registers known | every top register with a reset known, ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 1e63c64 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 1e63c64 |
 
 The partition's die is 1,072.80 x 1,073.52 um (1.152 mm2) and the top's
 4,521.60 x 1,425.06 um (6.444 mm2), larger than the plan's 980 um and
@@ -126,11 +126,12 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- The partition's timing views carry one nominal extraction under every
-  corner's name, so the top's sign-off reads the partitions' boundary arcs
-  without the wires' corner spread. Flat timing scales both extractions and
-  passes, 0.37 ns below the sign-off's setup figure, on a path inside the
+- The partition's timing views scale the wires' capacitance by corner but
+  not their resistance, as the sign-off does. Flat timing scales both and
+  passes, 0.23 ns below the sign-off's setup figure, on a path inside the
   partitions.
+- No die-wide clock skew bound is specified; over every register of the
+  die the skew is 0.318 ns at the slow corner (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
 - The top got no clock gates from synthesis (runs/placement.rst).
 - The flow's antenna check warns that its guides differ from the routes
@@ -147,4 +148,5 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 - The two levels' scan, timing, clock tree and routing scripts repeat each
   other; they should share procedures in `flow/common.tcl`.
 - No ECO script exists yet for either level.
-- CI took 22 minutes on a clean checkout, against an aim of 20.
+- CI took 41 minutes on a clean checkout of 1b40db2 while a whole sign-off
+  ran beside it, against an aim of 20.
