@@ -12,7 +12,7 @@ SG13G2 for 133 MHz at the slow corner.
 
 ![Routed top: the four port partitions along the south edge, the band with the top's logic and its two SRAMs above them](runs/ohp_top_final.png)
 
-The picture is the routed top of the run "second pass" in runs/runs.rst
+The picture is the routed top of the run "views by corner, flow" in runs/runs.rst
 (`make picture-final`, drawn from the final DEF with the partitions as
 their abstracts).
 
@@ -46,7 +46,7 @@ page list what is still weak.
 | flat timing through the partitions | 0 or more | setup +0.210 ns (slow), hold +0.065 ns (fast) | `make check-flat-timing` | 1e63c64 |
 | top IR drop | at most 1.35% | VDD 0.90%, VDD_SW 0.11%, VSS 0.85%, at the taps, 97.7 / 42.1 / 140 mW | whole top run | 1e63c64 |
 | top DRC, LVS | clean | no DRC marker in 862 rules (density not run), LVS clean | whole top run | 1e63c64 |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers | `make gatesim-scan` | 1e63c64 |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, whole top run | 1e63c64 |
 | unpowered four-state simulation | top registers known | every top register with a reset known, ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 1e63c64 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 1e63c64 |
 
