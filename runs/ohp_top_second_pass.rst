@@ -145,7 +145,15 @@ tightened) gave the same figures as its first pass: setup +0.299 ns, hold
 +0.092 ns, 0.048% of drop, 21.06 mW, 98.1% of lines and 96.5% of branches
 covered. Its GDS had been streamed again from the same DEF since that pass,
 and the top's DRC and LVS take a partition as clean only on a GDS that its
-own whole run passed, so the run was needed for the top's.
+own whole run passed, so the run was needed for the top's::
+
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS ohp_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 The project's own checks
 ------------------------
