@@ -172,7 +172,9 @@ ci:
 signoff-port: $(PORT_FINAL)
 	signoff run signoff/ohp_port.toml -j $(THREADS) --out $(BUILD)/signoff/ohp_port.full
 
-signoff-top: $(TOP_FINAL)
+# The top's sign-off reads the partition's views at every corner, the
+# typical one too, which the top's layout does not need
+signoff-top: $(TOP_FINAL) views-port
 	signoff run signoff/ohp_top.toml -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
 
 # The project's own checks of the final layouts and netlists, each with a

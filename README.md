@@ -148,5 +148,6 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 - The two levels' scan, timing, clock tree and routing scripts repeat each
   other; they should share procedures in `flow/common.tcl`.
 - No ECO script exists yet for either level.
-- CI took 41 minutes on a clean checkout of 1b40db2 while a whole sign-off
-  ran beside it, against an aim of 20.
+- CI took 31 minutes on a clean checkout of 925ed48, with a clean
+  `make signoff` running beside it, against an aim of 20. The mutant runs
+  of both levels take most of it.
