@@ -111,11 +111,20 @@ def check_sdc(path, top, options):
     text = path.read_text()
     if not re.search(rf"\b{re.escape(top)}\b", text):
         raise Fault(f"{path} does not name {top}")
+    installed = []
     for source in re.findall(r"^\s*source\s+(.+?)\s*$", text, re.M):
+        # The sign-off's SDC procedures are sourced by their installed path,
+        # which the receiving team must have; they are not handed off.
+        if source.startswith("/"):
+            if not Path(source).is_file():
+                raise Fault(f"{path} sources {source}, which is not installed here")
+            installed.append(source)
+            continue
         name = Path(re.sub(r"^\[file join \[file dirname \[info script\]\]\s+(\S+)\]$", r"\1", source)).name
         if not (path.parent / name).is_file():
             raise Fault(f"{path} sources {name}, which is not beside it")
-    return f"names {top}, every sourced file beside it"
+    needs = f", needs the installed {', '.join(installed)}" if installed else ""
+    return f"names {top}, every sourced project file beside it{needs}"
 
 
 def check_upf(path, top, options):
