@@ -88,7 +88,14 @@ checks, each with a target that shows it failing on a bad input:
 | `handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDCs, UPF and a manifest in `build/handoff` |
 
 The faults are `gatesim-faults`, `layout-checks-faults`, `check-upf-fault`,
-`check-clamps-fault` and `check-handoff-fault`. make redoes a stage only
+`check-clamps-fault` and `check-handoff-fault`. From a clean checkout of
+925ed48, `make THREADS=4 signoff` rebuilt both levels and gave SIGNOFF PASS
+on the partition in 67 minutes, then stopped in the top's run on a missing
+typical view, which 37aeefb fixes. Called again with that fix, it gave
+SIGNOFF PASS on the top, its figures within 2% of runs/signoff.csv, and 12
+of the 13 own-check steps passed in 48 minutes; the hand-off's SDC check
+failed on the sign-off's procedures, which 2e119b1 fixes, and the hand-off
+then passed in the same folder. make redoes a stage only
 when the content of one of its committed inputs changes (stamps under
 `build/stamps`), so a fresh checkout keeps the results in its build folder.
 
