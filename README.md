@@ -155,6 +155,5 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 - The two levels' scan, timing, clock tree and routing scripts repeat each
   other; they should share procedures in `flow/common.tcl`.
 - No ECO script exists yet for either level.
-- CI took 31 minutes on a clean checkout of 925ed48, with a clean
-  `make signoff` running beside it, against an aim of 20. The mutant runs
-  of both levels take most of it.
+- CI took 36 minutes on a clean checkout of 273d86e, against an aim of
+  20. The bench, coverage and mutant runs of both levels take 34 of them.
