@@ -22,11 +22,12 @@ define layout_stage
 endef
 
 port_stage = $(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$(1),$(2))
+port_eco_stage = $(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$(1),$(2),ECO_STEP=$(3))
 top_stage = $(call layout_stage,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),\
                 PARTITION_LEF=$(PORT_LAYOUT)/ohp_port.lef PARTITION_LIB=$(PORT_LAYOUT)/ohp_port_slow.lib)
 
 .PHONY: place-port abstract-port place-top check-floorplan
-.PHONY: cts-port route-port finish-port views-port
+.PHONY: cts-port route-port eco-port eco-port-demo finish-port views-port
 
 # Partition
 place-port: $(PORT_LAYOUT)/placed.def
@@ -58,6 +59,7 @@ $(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)
 # Clock tree, routing and the final layout
 cts-port: $(PORT_LAYOUT)/9_cts.odb
 route-port: $(PORT_LAYOUT)/11_route.odb
+eco-port: $(PORT_LAYOUT)/11_eco.odb
 finish-port: $(PORT_LAYOUT)/final.gds
 
 PORT_CLOSING := $(PORT_SCRIPTS) flow/ohp_port/timing.tcl
@@ -72,7 +74,25 @@ $(PORT_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_port/route.tcl) $(PORT_LAYOUT
 	$(call port_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(PORT_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING))
+# Timing ECO on the routed database: one session judges, a second one
+# repairs only where the first found a violation
+$(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge,judge)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco,repair)
+
+# The ECO's repair path on a copy of the routed partition, with a hold
+# margin that the routed layout does not meet
+PORT_ECO_DEMO := $(BUILD)/ohp_port/eco_demo
+eco-port-demo: $(PORT_LAYOUT)/11_route.odb
+	rm -rf $(PORT_ECO_DEMO)
+	mkdir -p $(PORT_ECO_DEMO)
+	cp $(PORT_LAYOUT)/11_route.odb $(PORT_LAYOUT)/11_route.def $(PORT_ECO_DEMO)/
+	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco_judge,ECO_STEP=judge ECO_HOLD_MARGIN=0.15)
+	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco,ECO_STEP=repair ECO_HOLD_MARGIN=0.15)
+	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/finish.tcl,12_final)
+	grep -h "^ECO\|Number of violations =\|Inserted" $(PORT_ECO_DEMO)/logs/11_eco*.log
+
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING))
 	$(call port_stage,$(call unstamp,$<),12_final)
 
 $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
@@ -157,16 +177,17 @@ $(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_
 
 # Top closing: clock tree, routing and the final layout on the routed
 # partition's abstract and views
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 
 PORT_ROUTED := $(PORT_LAYOUT)/routed
 TOP_CLOSING := $(TOP_SCRIPTS) flow/ohp_top/timing.tcl
 TOP_ROUTED_VIEWS := $(PORT_ROUTED)/ohp_port.lef $(foreach corner,slow fast,$(PORT_ROUTED)/ohp_port_$(corner).lib)
 top_closing_stage = $(call layout_stage,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),$(1),$(2),\
-                        PARTITION_LEF=$(PORT_ROUTED)/ohp_port.lef PARTITION_LIB=$(PORT_ROUTED)/ohp_port_slow.lib)
+                        PARTITION_LEF=$(PORT_ROUTED)/ohp_port.lef PARTITION_LIB=$(PORT_ROUTED)/ohp_port_slow.lib $(3))
 
 cts-top: $(TOP_LAYOUT)/9_cts.odb
 route-top: $(TOP_LAYOUT)/11_route.odb
+eco-top: $(TOP_LAYOUT)/11_eco.odb
 finish-top: $(TOP_LAYOUT)/final.gds
 
 $(TOP_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_top/cts.tcl) $(TOP_LAYOUT)/placed.def $(TOP_ROUTED_VIEWS) $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_CLOSING))
@@ -179,7 +200,11 @@ $(TOP_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_top/route.tcl) $(TOP_LAYOUT)/1
 	$(call top_closing_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(TOP_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING))
+$(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
+
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING))
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
 source $flow_dir/ohp_top/timing.tcl
 
-open_stage 11_route $repair_corners
+open_stage 11_eco $repair_corners
 set ::clock_tree_built 1
 read_flow_constraints
 

@@ -1,0 +1,175 @@
+# Timing ECO on a routed database, for both levels
+#
+# The ECO runs in two sessions. The first extracts the routed wires, times
+# them at each corner and decides. With no violation it copies the routed
+# stage unchanged, because an extraction drops the router's patches from
+# the database and a session that has extracted must not save it. Otherwise
+# a second session reads the routed database again with the first one's
+# corner SPEFs, repairs, and routes only the nets whose pins changed.
+
+# Wire capacitance by corner, the spread that the sign-off applies to the
+# nominal extraction rules
+array set corner_capacitance {slow 1.12 fast 0.88 typ 1}
+
+# A corner's SPEF is the nominal one with its capacitance unit scaled.
+proc write_corner_spef {nominal corner spef} {
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    set unit "*C_UNIT $::corner_capacitance($corner) PF"
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text $unit text] != 1} {
+        error "no capacitance unit line of 1 PF in $nominal"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc eco_spef {corner} {
+    return $::run_dir/eco/$corner.spef
+}
+
+proc eco_verdict {} {
+    set channel [open $::run_dir/eco/verdict]
+    set verdict [string trim [read $channel]]
+    close $channel
+    return $verdict
+}
+
+proc eco_margins {} {
+    set setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::eco_setup_margin}]
+    set hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::eco_hold_margin}]
+    return [list $setup $hold]
+}
+
+# First session: extract, time and decide
+proc judge_timing_eco {routed stage} {
+    global run_dir repair_corners
+    file mkdir $run_dir/eco
+    extract_parasitics
+    write_spef $run_dir/eco/nominal.spef
+    foreach corner $repair_corners {
+        write_corner_spef $run_dir/eco/nominal.spef $corner [eco_spef $corner]
+        read_spef -corner $corner [eco_spef $corner]
+    }
+    report_stage_timing ${stage}_before
+
+    lassign [eco_margins] setup_margin hold_margin
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set verdict [expr {$setup < $setup_margin || $hold < $hold_margin ? "repair" : "clean"}]
+    puts [format "ECO: worst setup slack %.3f ns against %.3f, worst hold slack %.3f ns against %.3f: %s" \
+              $setup $setup_margin $hold $hold_margin $verdict]
+    set channel [open $run_dir/eco/verdict w]
+    puts $channel $verdict
+    close $channel
+
+    if {$verdict eq "clean"} {
+        foreach suffix {def odb} {
+            file copy -force $run_dir/$routed.$suffix $run_dir/$stage.$suffix
+            file mtime $run_dir/$stage.$suffix [clock seconds]
+        }
+    }
+}
+
+# Instances by name, with master, origin and orientation
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc changed_instances {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Signal nets on the pins of the given instances
+proc instance_nets {instances} {
+    set nets [dict create]
+    foreach inst $instances {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# Second session: repair, place the new and resized cells, and route the
+# nets on their pins
+proc run_timing_eco {stage} {
+    global run_dir repair_corners signal_layers
+    foreach corner $repair_corners {
+        read_spef -corner $corner [eco_spef $corner]
+    }
+    lassign [eco_margins] setup_margin hold_margin
+    set before [instance_states]
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Only new and resized cells may move: the rest are locked while the
+    # legalizer runs, then released.
+    set resized [changed_instances $before]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set changed [changed_instances $before]
+    set nets [instance_nets $changed]
+    puts "ECO: [llength $changed] cells new, resized or moved, [llength $nets] nets routed again"
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    # Rerouted nets can break the antenna rule again, and each repair needs
+    # another route. A round ends clean or the stage fails.
+    lassign $signal_layers bottom_layer top_layer
+    set drc_report $run_dir/reports/$stage.drc.rpt
+    for {set round 1} {1} {incr round} {
+        detailed_route -output_drc $drc_report \
+            -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+        set antennas [check_antennas -report_file $run_dir/reports/$stage.antenna.rpt]
+        set routing_clean [expr {[file size $drc_report] == 0}]
+        if {$antennas == 0 && $routing_clean} {
+            break
+        }
+        if {$round == 3} {
+            error "$stage: routing or antenna violations left after three rounds, see $drc_report"
+        }
+        if {$antennas > 0} {
+            repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+            global_connect
+        }
+    }
+
+    save_stage $stage
+    extract_parasitics
+    report_stage_timing $stage
+}
