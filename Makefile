@@ -61,7 +61,7 @@ PORT_FINAL ?= $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds
 TOP_FINAL ?= $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
 .PHONY: all cases model sim sim-aps picture picture-final check-floorplan-fault synth-port synth-top lanes early-port early-top \
-        equiv-port check-port check-top ci signoff-port signoff-top signoff
+        equiv-port check-port check-top check-levels ci signoff-port signoff-top signoff
 
 all: synth-port synth-top
 
@@ -163,8 +163,13 @@ check-floorplan-fault: $(PORT_LAYOUT)/placed.def
 	fi
 	grep -i "dsc_data\[0\]" $(BUILD)/ohp_port/fault/check.log
 
+# Both levels' bench, coverage and mutant runs side by side, seven
+# threads each
+check-levels:
+	$(MAKE) --no-print-directory -k -j 2 check-port check-top THREADS=7
+
 # What CI runs at every landing
-CI_STEPS := check-port check-top synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
+CI_STEPS := check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
 ci:
 	scripts/steps.sh $(CI_STEPS)
 
