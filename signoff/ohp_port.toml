@@ -2,10 +2,15 @@
 include = "signoff/ohp_port.limits.toml"
 design = "designs/ohp_port.json"
 
+# The layout folder can be another one's, such as the ECO demonstration's:
+# -D layout=build/ohp_port/eco_demo.
+[vars]
+layout = "build/ohp_port/layout"
+
 [files]
 synth = "build/ohp_port/synth/ohp_port.v"
-def = "build/ohp_port/layout/final.def"
-gds = "build/ohp_port/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
