@@ -507,6 +507,28 @@ a default in ``ohp_port`` itself, because the top instantiates the hardened
 block with no override. The value is chosen at the first synthesis to bring
 the partition nearest the planned 18,000 cells (see runs/).
 
+Layout stages
+-------------
+
+Both levels run the same stages, one script each under ``flow/``, and each
+stage saves its database, so a change reruns only the stages after it:
+floorplan, macros, pins, scan register swap, power grid, global placement,
+scan stitching by location, detailed placement, clock tree, global route
+with timing and antenna repair, detailed route, timing ECO, then fill and
+the final database. The partition's views for the top (abstract, Liberty
+and SPEF at each corner, each corner in a session of its own) come from
+its final database.
+
+The timing ECO works on the routed database. We extract the wires, scale
+their capacitance by corner as the sign-off does, and time both corners.
+Where setup is under 0.05 ns or hold under 0.03 ns, the ECO repairs
+timing, lets only new and resized cells move, and routes the nets on their
+pins again, repeating antenna repair until the route is clean. Otherwise
+the routed database passes through unchanged, because a session that has
+extracted can no longer save the router's patches. ``make eco-port-demo``
+runs the repair path on a copy of the partition with a hold margin that the
+layout does not meet.
+
 RTL freeze
 ----------
 
