@@ -23,7 +23,11 @@ ohp_top     second pass, flow          GDS       +0.907    0         +0.092    0
 ohp_top     second pass, sign-off      GDS       +0.575    0         +0.066    0          0      --            ohp_top_second_pass.rst, fa9345a
 ohp_top     views by corner, flow      GDS       +0.621    0         +0.092    0          0      --            ohp_top_second_pass.rst, 1e63c64
 ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0          0      --            ohp_top_second_pass.rst, 1e63c64
+ohp_port    ECO repair path, sign-off  GDS       +0.300    0         +0.143    --         0      --            eco_demo.rst, ed4ed42
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
+
+The ECO row's DRC is the router's count after fill, since the sign-off ran
+only its slack check there.
 
 The top runs "top scan stitched" and "register file fixed" used the top's
 scan scripts, which commit 8c7edbd adds after the commits named here.
