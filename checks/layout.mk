@@ -1,5 +1,6 @@
 # Layout checks that the sign-off does not make at this scope: flat timing
-# through the partitions, clock slew, TopMetal2 spacing and floorplan figures
+# through the partitions, clock slew, TopMetal2 spacing, strict antenna rules
+# and floorplan figures
 
 CHECKS := $(BUILD)/checks
 TOP_LAYOUT_DIR ?= $(BUILD)/ohp_top/layout
@@ -127,4 +128,60 @@ check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	fi
 	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
 
-layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault
+layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault
+
+# Strict antenna rules on the merged top. The deck is derived from the kit's
+# at every run, because the kit's files all carry the same 1970 date and a
+# changed kit deck would not look newer than the derived one.
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_CELLS_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+ANTENNA_DECK := $(CHECKS)/antenna/strict.drc
+ANTENNA_GDS ?= $(TOP_LAYOUT_DIR)/final.gds
+ANTENNA_TOP_CELL ?= ohp_top
+ANTENNA_DIR ?= $(CHECKS)/antenna
+
+.PHONY: check-antenna-strict check-antenna-strict-fault
+
+check-antenna-strict: $(ANTENNA_GDS)
+	checks/layout/antenna_strict.py $(ANTENNA_KIT_DECK) $(ANTENNA_DECK)
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/strict.lyrdb
+	start=$$SECONDS; \
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP_CELL) \
+	    -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
+	    || { tail -n 20 $(ANTENNA_DIR)/strict.log; exit 1; }; \
+	echo "strict antenna deck on $(ANTENNA_TOP_CELL): $$((SECONDS - start)) s"
+	checks/layout/antenna_report.py $(ANTENNA_DIR)/strict.lyrdb --cell $(ANTENNA_TOP_CELL)
+
+# An inverter input with a 400 um2 Metal2 plate must fail twice: with no
+# diode, and with a diode that only Metal3 joins. The kit's deck is run on
+# the second case too, to show the credit that the strict deck takes away.
+# A kit deck with a changed layer loop must stop the deck generator.
+ANTENNA_FAULT_DIR := $(CHECKS)/fault/antenna
+
+check-antenna-strict-fault:
+	rm -rf $(ANTENNA_FAULT_DIR)
+	mkdir -p $(ANTENNA_FAULT_DIR)
+	for case in plain late_diode; do \
+	    klayout -zz -r checks/layout/antenna_fault.py -rd cells=$(ANTENNA_CELLS_GDS) \
+	        -rd out=$(ANTENNA_FAULT_DIR)/$$case.gds -rd case=$$case || exit 1; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-antenna-strict \
+	            ANTENNA_GDS=$(ANTENNA_FAULT_DIR)/$$case.gds ANTENNA_TOP_CELL=antenna_fault \
+	            ANTENNA_DIR=$(ANTENNA_FAULT_DIR)/$$case > $(ANTENNA_FAULT_DIR)/$$case.log 2>&1; then \
+	        echo "the strict antenna check passed an inverter input with a 400 um2 plate ($$case)"; exit 1; \
+	    fi; \
+	    grep "^FAIL Ant.b_Metal2" $(ANTENNA_FAULT_DIR)/$$case.log || { tail -n 20 $(ANTENNA_FAULT_DIR)/$$case.log; exit 1; }; \
+	done
+	klayout -b -r $(ANTENNA_KIT_DECK) -rd input=$(ANTENNA_FAULT_DIR)/late_diode.gds -rd topcell=antenna_fault \
+	    -rd report=$(ANTENNA_FAULT_DIR)/kit.lyrdb -rd threads=$(THREADS) > $(ANTENNA_FAULT_DIR)/kit.log 2>&1 \
+	    || { tail -n 20 $(ANTENNA_FAULT_DIR)/kit.log; exit 1; }
+	checks/layout/antenna_report.py $(ANTENNA_FAULT_DIR)/kit.lyrdb --cell antenna_fault > $(ANTENNA_FAULT_DIR)/kit_report.log; \
+	status=$$?; [ $$status -le 1 ] || { cat $(ANTENNA_FAULT_DIR)/kit_report.log; exit 1; }
+	echo "late diode, strict deck: $$(grep "^FAIL [0-9]* antenna markers" $(ANTENNA_FAULT_DIR)/late_diode.log)"
+	echo "late diode, kit deck: $$(tail -n 1 $(ANTENNA_FAULT_DIR)/kit_report.log)"
+	sed 's/{ var => eval/{ key => eval/' $(ANTENNA_KIT_DECK) > $(ANTENNA_FAULT_DIR)/changed_kit.drc
+	if checks/layout/antenna_strict.py $(ANTENNA_FAULT_DIR)/changed_kit.drc $(ANTENNA_FAULT_DIR)/changed_strict.drc \
+	        > $(ANTENNA_FAULT_DIR)/changed_kit.log 2>&1 || [ -e $(ANTENNA_FAULT_DIR)/changed_strict.drc ]; then \
+	    echo "the deck generator took a kit deck whose layer loop it does not know"; exit 1; \
+	fi
+	grep "^FAIL" $(ANTENNA_FAULT_DIR)/changed_kit.log
