@@ -126,6 +126,17 @@ proc read_constraints {sdc {skip {}}} {
     set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
 
+# The flow times the functional SDC with two mode pins freed, so that
+# repair also sees the other modes' paths at the functional clock. scan_en
+# brings in the shift paths for hold repair, and its own setup belongs to
+# the shift mode, so only that side is cut. mbist_en brings in the BIST
+# paths. It is constant in every mode, so its own paths are cut.
+proc free_mode_pins {} {
+    unset_case_analysis [get_ports {scan_en mbist_en}]
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports mbist_en]
+}
+
 # Unclocked registers, unconstrained endpoints, loops and stray generated
 # clocks stop the flow. Missing port delays are left to the SDC's owner.
 proc check_constraints {stage} {
@@ -140,6 +151,20 @@ proc check_constraints {stage} {
     }
 }
 
+# Supplies
+# A switched partition's rule comes first: global_connect leaves a pin that
+# is already on a net, so the general VDD rule passes it over.
+proc add_supply_connections {switched_partitions} {
+    foreach name $switched_partitions {
+        add_global_connection -net VDD_SW -inst_pattern "^$name\$" -pin_pattern {^VDD$} -power
+    }
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+}
+
 # Stages
 proc open_stage {stage {corners slow}} {
     global run_dir
@@ -152,6 +177,23 @@ proc save_stage {stage} {
     global run_dir
     write_db $run_dir/$stage.odb
     write_def $run_dir/$stage.def
+}
+
+# After the clock tree a stage opens at the repair corners, and the port
+# delays count from the tree's mean arrival.
+proc open_clocked_stage {stage} {
+    open_stage $stage $::repair_corners
+    set ::clock_tree_built 1
+    read_flow_constraints
+}
+
+# A stage that ends a part of the flow also leaves its netlist, and its DEF
+# under the name that make and the checks read
+proc save_result {stage name} {
+    global run_dir
+    save_stage $stage
+    write_verilog $run_dir/$name.v
+    file copy -force $run_dir/$stage.def $run_dir/$name.def
 }
 
 # Reports
@@ -193,6 +235,169 @@ proc report_worst_paths {stage count} {
     set channel [open $report]
     puts [read $channel]
     close $channel
+}
+
+# Both corners' slack, skew and latency, then the worst paths and the
+# design rule violators
+proc report_stage_timing {stage} {
+    global run_dir repair_corners
+    set report $run_dir/reports/$stage.timing.rpt
+    set channel [open $report w]
+    foreach corner $repair_corners {
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold [sta::worst_slack -min -corner $corner]
+        set line [format "%s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" \
+                      $stage $corner $setup $hold]
+        puts $line
+        puts $channel $line
+    }
+    set total [format "%s: total negative setup slack %.3f ns, hold %.3f ns" $stage \
+                   [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
+    puts $total
+    puts $channel $total
+    close $channel
+    report_tns -max -digits 3 >> $report
+    foreach corner $repair_corners {
+        report_clock_skew -scenes $corner -digits 3 >> $report
+        report_clock_latency -scenes $corner -digits 3 >> $report
+    }
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -format end >> $report
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -format end >> $report
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 3 >> $report
+    report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# The routed layout's own wires: extracted, kept as SPEF and timed
+proc report_extracted_timing {stage} {
+    global run_dir
+    extract_parasitics
+    write_spef $run_dir/$stage.spef
+    read_spef $run_dir/$stage.spef
+    report_stage_timing $stage
+    report_worst_paths $stage 20
+}
+
+# Rising clk_core arrival at a pin, midway between early and late
+proc rising_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk_core arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# An SRAM hangs its clock pins on a leaf of the register tree. The SRAM read
+# path and the hold into the SRAMs count on that, so a pin further than the
+# skew bound from the registers' mean arrival is a fault.
+proc sram_clock_faults {inst corner mean max_skew} {
+    set faults {}
+    foreach name {A_CLK A_BIST_CLK} {
+        set pin [get_pins [$inst getName]/$name]
+        set arrival [rising_arrival $pin $corner]
+        puts [format "Clock: %s %s at %.3f ns, registers' mean %.3f ns" \
+                  [get_full_name $pin] $corner $arrival $mean]
+        if {abs($arrival - $mean) > $max_skew} {
+            lappend faults [format "%s is %.3f ns from the mean at %s" \
+                                [get_full_name $pin] [expr {$arrival - $mean}] $corner]
+        }
+    }
+    return $faults
+}
+
+# Stage bodies that both levels run alike
+
+# Buffering and legal placement. scan_en is held at 0 in the functional
+# mode, and without -case_ports its loads (5,000 in a partition) would stay
+# on one unbuffered net.
+proc buffer_and_legalize {stage supply_nets} {
+    estimate_parasitics -placement
+    repair_design -case_ports
+    detailed_placement
+    check_placement
+    global_connect
+
+    report_placed_timing $stage
+    report_worst_paths $stage 20
+    stop_on [check_macros] "macro placement"
+    stop_on [check_supplies $supply_nets] "supply connections"
+}
+
+# The margins need names of their own, because every read of an SDC sets
+# a global setup_margin of 0.25 ns.
+proc repair_setup_and_hold {} {
+    global repair_setup_margin repair_hold_margin
+    repair_design
+    repair_timing -setup -setup_margin $repair_setup_margin
+    repair_timing -hold -hold_margin $repair_hold_margin
+    detailed_placement
+}
+
+# Once the tree is built, port delays count from its mean arrival. Setup
+# and hold are then repaired at both corners.
+proc repair_on_clock_tree {stage supply_nets} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    estimate_parasitics -placement
+    report_stage_timing ${stage}_built
+
+    repair_setup_and_hold
+    check_placement
+    global_connect
+
+    estimate_parasitics -placement
+    report_stage_timing $stage
+    stop_on [check_supplies $supply_nets] "supply connections"
+    stop_on [check_port_buffers] "port buffers"
+}
+
+# Global route, then repair and antenna diodes on the routes. The guides
+# are kept for the detailed route.
+proc route_globally {stage} {
+    global run_dir
+    global_route -congestion_report_file $run_dir/reports/$stage.congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage_timing ${stage}_first
+
+    global_route -start_incremental
+    repair_setup_and_hold
+    global_route -end_incremental
+    check_placement
+
+    repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+    check_placement
+    global_connect
+    check_antennas -report_file $run_dir/reports/$stage.antenna.rpt
+
+    estimate_parasitics -global_routing
+    report_stage_timing $stage
+    write_guides $run_dir/$stage.guide
+}
+
+proc route_details {guides stage} {
+    global run_dir signal_layers
+    read_guides $guides
+    lassign $signal_layers bottom_layer top_layer
+    detailed_route -output_drc $run_dir/reports/$stage.drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    check_antennas -report_file $run_dir/reports/$stage.antenna.rpt
+}
+
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b)
+# in the DRC deck.
+proc fill_and_check {stage supply_nets} {
+    global run_dir
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    drt::check_drc -output_file $run_dir/reports/$stage.drc.rpt
+    stop_on [check_macros] "macro placement"
+    stop_on [check_supplies $supply_nets] "supply connections"
+    stop_on [check_port_buffers] "port buffers"
 }
 
 proc design_area {} {
@@ -285,6 +490,56 @@ proc check_supplies {nets} {
         }
     }
     return $faults
+}
+
+# Sign-off wants a buffer between every switching port and the logic or,
+# at the top, a partition pin. test_mode and mbist_en are held by case
+# analysis in every mode, and pins without timing arcs (antenna diodes)
+# don't count.
+proc check_port_buffers {} {
+    set faults {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {test_mode mbist_en}} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set cell [[$pin instance] liberty_cell]
+            if {$cell eq "NULL" || [llength [$cell timing_arc_sets]] == 0} {
+                continue
+            }
+            if {![$cell is_buffer] && ![$cell is_inverter]} {
+                lappend faults "$name meets [get_full_name $pin] ([get_name $cell])"
+            }
+        }
+    }
+    return $faults
+}
+
+# Pins
+# Port names that match any of the patterns, in dictionary order
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return [lsort -dictionary -unique $names]
+}
+
+proc unplaced_pins {} {
+    set unplaced {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    return $unplaced
 }
 
 proc stop_on {faults what} {

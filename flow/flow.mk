@@ -43,13 +43,13 @@ $(PORT_LAYOUT)/3_pins.odb: $(call stamp,flow/ohp_port/pins.tcl) $(PORT_LAYOUT)/2
 $(PORT_LAYOUT)/4_grid.odb: $(call stamp,flow/ohp_port/grid.tcl) $(PORT_LAYOUT)/3_pins.odb $(call stamp,$(PORT_SCRIPTS))
 	$(call port_stage,$(call unstamp,$<),4_grid)
 
-$(PORT_LAYOUT)/5_scan.odb: $(call stamp,flow/ohp_port/scan_swap.tcl) $(PORT_LAYOUT)/4_grid.odb $(call stamp,$(PORT_SCRIPTS))
+$(PORT_LAYOUT)/5_scan.odb: $(call stamp,flow/ohp_port/scan_swap.tcl) $(PORT_LAYOUT)/4_grid.odb $(call stamp,$(PORT_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call port_stage,$(call unstamp,$<),5_scan)
 
 $(PORT_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_port/place.tcl) $(PORT_LAYOUT)/5_scan.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
 	$(call port_stage,$(call unstamp,$<),6_global)
 
-$(PORT_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_port/scan_stitch.tcl) $(PORT_LAYOUT)/6_global.odb $(call stamp,$(PORT_SCRIPTS))
+$(PORT_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_port/scan_stitch.tcl) $(PORT_LAYOUT)/6_global.odb $(call stamp,$(PORT_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call port_stage,$(call unstamp,$<),7_stitch)
 
 $(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
@@ -140,7 +140,7 @@ $(TOP_LAYOUT)/2_macros.odb: $(call stamp,flow/ohp_top/macros.tcl) $(TOP_LAYOUT)/
 $(TOP_LAYOUT)/3_pins.odb: $(call stamp,flow/ohp_top/pins.tcl) $(TOP_LAYOUT)/2_macros.odb $(call stamp,$(TOP_SCRIPTS))
 	$(call top_stage,$(call unstamp,$<),3_pins)
 
-$(TOP_LAYOUT)/4_scan.odb: $(call stamp,flow/ohp_top/scan_swap.tcl) $(TOP_LAYOUT)/3_pins.odb $(call stamp,$(TOP_SCRIPTS))
+$(TOP_LAYOUT)/4_scan.odb: $(call stamp,flow/ohp_top/scan_swap.tcl) $(TOP_LAYOUT)/3_pins.odb $(call stamp,$(TOP_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call top_stage,$(call unstamp,$<),4_scan)
 
 $(TOP_LAYOUT)/5_grid.odb: $(call stamp,flow/ohp_top/grid.tcl) $(TOP_LAYOUT)/4_scan.odb $(call stamp,$(TOP_SCRIPTS))
@@ -149,7 +149,7 @@ $(TOP_LAYOUT)/5_grid.odb: $(call stamp,flow/ohp_top/grid.tcl) $(TOP_LAYOUT)/4_sc
 $(TOP_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_top/place.tcl) $(TOP_LAYOUT)/5_grid.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))
 	$(call top_stage,$(call unstamp,$<),6_global)
 
-$(TOP_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_top/scan_stitch.tcl) $(TOP_LAYOUT)/6_global.odb $(call stamp,$(TOP_SCRIPTS))
+$(TOP_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_top/scan_stitch.tcl) $(TOP_LAYOUT)/6_global.odb $(call stamp,$(TOP_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call top_stage,$(call unstamp,$<),7_stitch)
 
 $(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))

@@ -13,14 +13,10 @@ foreach {net use} {VDD POWER VSS GROUND} {
         $created setSigType $use
     }
 }
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # The SRAMs' VDDARRAY! joins the partition's own supply, so the array is
 # switched with the rest of ports 2 and 3.
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_supply_connections {}
 global_connect
 
 set_voltage_domain -power VDD -ground VSS

@@ -10,16 +10,6 @@ set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return [lsort -dictionary -unique $names]
-}
-
 # Puts a list of ports along the south or north edge from x onwards and
 # returns the next free x. Pins sit on the cell grid's vertical tracks.
 proc place_row {names edge x} {
@@ -81,12 +71,6 @@ foreach group $groups {
 }
 
 # Every port is placed
-set unplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        lappend unplaced [$bterm getName]
-    }
-}
-stop_on $unplaced "unplaced pins"
+stop_on [unplaced_pins] "unplaced pins"
 
 save_stage 3_pins

@@ -4,14 +4,6 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_port/setup.tcl
 source $flow_dir/ohp_port/timing.tcl
 
-open_stage 10_global_route $repair_corners
-set ::clock_tree_built 1
-read_flow_constraints
-read_guides $run_dir/10_global_route.guide
-
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc $run_dir/reports/11_route.drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-
-check_antennas -report_file $run_dir/reports/11_route.antenna.rpt
+open_clocked_stage 10_global_route
+route_details $run_dir/10_global_route.guide 11_route
 save_stage 11_route

@@ -13,18 +13,10 @@ read_kit $repair_corners $macro_masters
 read_def $run_dir/8_placed.def
 set_routing_layers -signal [join $signal_layers -]
 
-# Supply rules
 # A DEF keeps no global connection rules, so those of the grid stage are
-# given again, the switched partitions' first. Without them the fill cells
-# of the last stage stay off the supplies.
-foreach name $switched_partitions {
-    add_global_connection -net VDD_SW -inst_pattern "^$name\$" -pin_pattern {^VDD$} -power
-}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+# given again. Without them the fill cells of the last stage stay off the
+# supplies.
+add_supply_connections $switched_partitions
 global_connect
 
 read_flow_constraints
@@ -42,59 +34,29 @@ detailed_placement
 
 # Clock tree
 # The cells' fanout limit of 8 holds on clock nets too, so no leaf cluster
-# takes more than 8 sinks. The tree builder reads each partition's clock
-# insertion delay from its view (max and min clock tree paths on clk_core)
-# and balances the partitions' pins that much earlier than the top's
-# registers. The skew bound keeps it from spending skew on timing.
-set cluster_size 8
-set buffer_distance 160.0
+# takes more than 8 sinks, and buffers go every 160 um. The tree builder
+# reads each partition's clock insertion delay from its view (max and min
+# clock tree paths on clk_core) and balances the partitions' pins that much
+# earlier than the top's registers. The skew bound keeps it from spending
+# skew on timing.
 set max_skew 0.15
 source $::env(LAYOUT_HOOKS)
-build_clock_tree $cluster_size $buffer_distance $max_skew
-
-# Port delays now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
-report_stage_timing 9_cts_built
+build_clock_tree 8 160.0 $max_skew
 
 # Repair at both corners
-# Hold is repaired with 0.1 ns in hand, which the SRAMs' inputs need on
-# this kit.
-set setup_margin 0.05
-set hold_margin 0.1
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_connect
-
-estimate_parasitics -placement
-report_stage_timing 9_cts
-stop_on [check_supplies {VDD VDD_SW VSS}] "supply connections"
-stop_on [check_port_buffers] "port buffers"
+repair_on_clock_tree 9_cts {VDD VDD_SW VSS}
 
 # Clock arrivals at the macros
-# The top's SRAM clock pins sit on the register tree, so a pin further than
-# the skew bound from the registers' mean arrival stops here. The
-# partitions' pins are reported for the record against the mean.
+# The top's SRAM clock pins are held to the skew bound like the
+# partition's. The partitions' pins are reported for the record against the
+# mean.
 set faults {}
 foreach corner $repair_corners {
     set mean [mean_clock_arrival clk_core $corner]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master in $macro_masters} {
-            foreach name {A_CLK A_BIST_CLK} {
-                set pin [get_pins [$inst getName]/$name]
-                set arrival [rising_arrival $pin $corner]
-                puts [format "Clock: %s %s at %.3f ns, registers' mean %.3f ns" \
-                          [get_full_name $pin] $corner $arrival $mean]
-                if {abs($arrival - $mean) > $max_skew} {
-                    lappend faults [format "%s is %.3f ns from the mean at %s" \
-                                        [get_full_name $pin] [expr {$arrival - $mean}] $corner]
-                }
-            }
+            lappend faults {*}[sram_clock_faults $inst $corner $mean $max_skew]
         } elseif {$master eq $partition_master} {
             set pin [get_pins [$inst getName]/clk_core]
             set arrival [rising_arrival $pin $corner]

@@ -16,16 +16,7 @@ foreach {net use} {VDD POWER VDD_SW POWER VSS GROUND} {
 }
 
 # Supplies
-# The switched partitions' rule comes first: global_connect leaves a pin
-# that is already on a net, so the general VDD rule passes them over.
-foreach name $switched_partitions {
-    add_global_connection -net VDD_SW -inst_pattern "^$name\$" -pin_pattern {^VDD$} -power
-}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_supply_connections $switched_partitions
 global_connect
 foreach name $switched_partitions {
     set net [[[$block findInst $name] findITerm VDD] getNet]

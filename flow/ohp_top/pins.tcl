@@ -10,16 +10,6 @@ set die_width [microns [[$block getDieArea] xMax]]
 set die_height [microns [[$block getDieArea] yMax]]
 set partition_top [microns [[[$block findInst [lindex $partitions 0]] getBBox] yMax]]
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return [lsort -dictionary -unique $names]
-}
-
 # The partition pin that a top port reaches through at most three cells
 # (port buffers, clamps), as {x y}; empty if there is none.
 proc partition_pin_of {name} {
@@ -104,12 +94,6 @@ foreach name $west_row {
     set y [expr {$y + $pin_pitch}]
 }
 
-set unplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        lappend unplaced [$bterm getName]
-    }
-}
-stop_on $unplaced "unplaced pins"
+stop_on [unplaced_pins] "unplaced pins"
 
 save_stage 3_pins

@@ -2,19 +2,11 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
+source $flow_dir/scan.tcl
 
 open_stage 6_global
 
 set block [ord::get_db_block]
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_register {inst} {
-    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
-}
 
 # The clock port behind a register, back through buffers and clock gates
 proc clock_port {inst} {
@@ -45,7 +37,7 @@ proc clock_port {inst} {
 set domains [dict create]
 set unclocked {}
 foreach inst [$block getInsts] {
-    if {![is_register $inst]} {
+    if {![is_scan_register $inst]} {
         continue
     }
     set clock [clock_port $inst]
@@ -62,75 +54,20 @@ foreach clock [dict keys $domains] {
     }
 }
 
-# A chain must not end on the first stage of a synchronizer (meta in the
-# sync wrappers), nor on any register whose only load is another
-# register's D, which is how such a stage looks once flattened. Registers
-# that already drive a port are kept off the ends as well.
-proc may_end_chain {inst} {
+# A chain must not end on a sync wrapper's meta register either
+proc may_end_top_chain {inst} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {(^|\.)meta(\[\d+\])?\$} $name]} {
         return 0
     }
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-        return 0
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] == 1} {
-        set load [lindex $loads 0]
-        if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc sort_by {axis insts} {
-    set index [expr {$axis eq "x" ? 0 : 1}]
-    set keyed [lmap inst $insts {list [lindex [center $inst] $index] $inst}]
-    return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-}
-
-proc halves {insts} {
-    set half [expr {[llength $insts] / 2}]
-    return [list [lrange $insts 0 [expr {$half - 1}]] [lrange $insts $half end]]
-}
-
-# A strip of the band is walked along x, east or west, snaking up and down
-# across columns about one register pitch wide.
-proc order_strip {insts eastwards} {
-    if {[llength $insts] == 0} {
-        return {}
-    }
-    set xs [lmap inst $insts {lindex [center $inst] 0}]
-    set ys [lmap inst $insts {lindex [center $inst] 1}]
-    set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0)
-                    * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0)}]
-    set column [expr {max(1.0, sqrt($area / [llength $insts]))}]
-    set west [tcl::mathfunc::min {*}$xs]
-    set keyed {}
-    foreach inst $insts {
-        lassign [center $inst] x y
-        set index [expr {int(($x - $west) / $column)}]
-        if {!$eastwards} {
-            set index [expr {-$index}]
-        }
-        set along [expr {($index % 2) ? -$y : $y}]
-        lappend keyed [list $index $along $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+    return [may_end_chain $inst]
 }
 
 # The scan pins are on the west edge, so each chain runs east along the
 # lower half of its registers and comes back west along the upper half.
 proc order_loop {insts} {
     lassign [halves [sort_by y $insts]] lower upper
-    return [concat [order_strip $lower 1] [order_strip $upper 0]]
+    return [concat [snake_order $lower x min 1] [snake_order $upper x min 0]]
 }
 
 # The two clk_core chains split that clock's registers by height, so they
@@ -145,19 +82,6 @@ dict for {chain clock} $scan_chain_clocks {
     if {$clock ne "clk_core"} {
         dict set members $chain [dict get $domains $clock]
     }
-}
-
-proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
 }
 
 # Cells left driving nothing go, back to the tie cell that fed them.
@@ -188,39 +112,10 @@ proc remove_unloaded {net} {
 
 set report [open $run_dir/reports/scan_chains.rpt w]
 dict for {chain clock} $scan_chain_clocks {
-    set order [order_loop [dict get $members $chain]]
-
-    # Move the last register that may end the chain to the end
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        if {[may_end_chain [lindex $order $last]]} {
-            break
-        }
-    }
-    if {$last < 0} {
-        error "chain $chain has no register that may end it"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-    set previous [port_net "scan_in\[$chain\]"]
-    foreach inst $order {
-        set scan_data [$inst findITerm SCD]
-        if {[$scan_data getNet] ne "NULL"} {
-            $scan_data disconnect
-        }
-        $scan_data connect $previous
-        set previous [[$inst findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
-            [$inst findITerm Q] connect $previous
-        }
-    }
+    lassign [stitch_chain $chain [order_loop [dict get $members $chain]] may_end_top_chain] order tie
 
     # Synthesis ties these outputs to 0 through a buffer each. The buffers
     # go, and so does the tie cell once nothing else reads it.
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    set tie [$out getNet]
-    $out disconnect
-    $out connect $previous
     if {$tie ne "NULL"} {
         remove_unloaded $tie
     }
