@@ -79,6 +79,24 @@ proc read_kit {corners macros} {
     }
 }
 
+# Wire capacitance by corner, the spread that the sign-off applies to the
+# nominal extraction rules. A corner's SPEF is the nominal one with its
+# capacitance unit scaled.
+array set corner_capacitance {slow 1.12 fast 0.88 typ 1}
+
+proc write_corner_spef {nominal corner spef} {
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    set unit "*C_UNIT $::corner_capacitance($corner) PF"
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text $unit text] != 1} {
+        error "no capacitance unit line of 1 PF in $nominal"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 # Constraints
 #
 # A query in the SDC that finds nothing is only a warning in the timer, so

@@ -7,24 +7,6 @@
 # a second session reads the routed database again with the first one's
 # corner SPEFs, repairs, and routes only the nets whose pins changed.
 
-# Wire capacitance by corner, the spread that the sign-off applies to the
-# nominal extraction rules
-array set corner_capacitance {slow 1.12 fast 0.88 typ 1}
-
-# A corner's SPEF is the nominal one with its capacitance unit scaled.
-proc write_corner_spef {nominal corner spef} {
-    set channel [open $nominal]
-    set text [read $channel]
-    close $channel
-    set unit "*C_UNIT $::corner_capacitance($corner) PF"
-    if {[regsub -line {^\*C_UNIT 1 PF$} $text $unit text] != 1} {
-        error "no capacitance unit line of 1 PF in $nominal"
-    }
-    set channel [open $spef w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
 proc eco_spef {corner} {
     return $::run_dir/eco/$corner.spef
 }
@@ -172,4 +154,19 @@ proc run_timing_eco {stage} {
     save_stage $stage
     extract_parasitics
     report_stage_timing $stage
+}
+
+# ECO_STEP names the session: judge, or repair
+proc run_eco_step {routed stage} {
+    set step $::env(ECO_STEP)
+    if {$step eq "repair" && [eco_verdict] eq "clean"} {
+        puts "ECO: nothing to repair"
+        return
+    }
+    open_clocked_stage $routed
+    if {$step eq "judge"} {
+        judge_timing_eco $routed $stage
+    } else {
+        run_timing_eco $stage
+    }
 }

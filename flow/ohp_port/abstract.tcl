@@ -23,22 +23,15 @@ if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics
 
-    # The extraction rules hold one nominal model, so each corner's view
-    # scales the wire capacitance in the SPEF's unit line, by the spread
-    # that the sign-off applies to them. The nominal extraction stays beside
-    # the views for flat timing.
-    array set capacitance_scale {slow 1.12 fast 0.88 typ 1}
-    set nominal $view_dir/${top_module}_nominal.spef
+    # Each corner's view scales the nominal extraction's capacitance. The
+    # extraction differs slightly with the corner loaded, so only the slow
+    # session leaves its nominal SPEF beside the views, for flat timing.
+    set nominal $run_dir/views_$corner.nominal.spef
     write_spef $nominal
-    set channel [open $nominal]
-    set text [read $channel]
-    close $channel
-    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale($corner) PF" text] != 1} {
-        error "no capacitance unit line of 1 PF in $nominal"
+    write_corner_spef $nominal $corner $view_dir/${top_module}_$corner.spef
+    if {$corner eq $place_corner} {
+        file copy -force $nominal $view_dir/${top_module}_nominal.spef
     }
-    set channel [open $view_dir/${top_module}_$corner.spef w]
-    puts -nonewline $channel $text
-    close $channel
     read_spef $view_dir/${top_module}_$corner.spef
 } else {
     estimate_parasitics -placement

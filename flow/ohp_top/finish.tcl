@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
 source $flow_dir/ohp_top/timing.tcl
 
-open_stage 11_eco $repair_corners
-set ::clock_tree_built 1
-read_flow_constraints
+open_clocked_stage 11_eco
 
 fill_and_check 12_final {VDD VDD_SW VSS}
 
