@@ -521,8 +521,9 @@ its final database.
 
 The timing ECO works on the routed database. We extract the wires, scale
 their capacitance by corner as the sign-off does, and time both corners.
-Where setup is under 0.05 ns or hold under 0.03 ns, the ECO repairs
-timing, lets only new and resized cells move, and routes the nets on their
+Where hold is under 0.03 ns or setup under 0.05 ns (0.1 ns at the top,
+whose setup the flow's extraction read 0.075 ns better than the sign-off
+did), the ECO repairs timing, lets only new and resized cells move, and routes the nets on their
 pins again, repeating antenna repair until the route is clean. Otherwise
 the routed database passes through unchanged, because a session that has
 extracted can no longer save the router's patches. ``make eco-port-demo``
