@@ -142,13 +142,15 @@ ANTENNA_DIR ?= $(CHECKS)/antenna
 
 .PHONY: check-antenna-strict check-antenna-strict-fault
 
+# The deck saves its report relative to the GDS's folder, and a failed save
+# still exits 0, so both paths are absolute and the parser finds no report.
 check-antenna-strict: $(ANTENNA_GDS)
 	checks/layout/antenna_strict.py $(ANTENNA_KIT_DECK) $(ANTENNA_DECK)
 	mkdir -p $(ANTENNA_DIR)
 	rm -f $(ANTENNA_DIR)/strict.lyrdb
 	start=$$SECONDS; \
-	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP_CELL) \
-	    -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP_CELL) \
+	    -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
 	    || { tail -n 20 $(ANTENNA_DIR)/strict.log; exit 1; }; \
 	echo "strict antenna deck on $(ANTENNA_TOP_CELL): $$((SECONDS - start)) s"
 	checks/layout/antenna_report.py $(ANTENNA_DIR)/strict.lyrdb --cell $(ANTENNA_TOP_CELL)
@@ -172,8 +174,8 @@ check-antenna-strict-fault:
 	    fi; \
 	    grep "^FAIL Ant.b_Metal2" $(ANTENNA_FAULT_DIR)/$$case.log || { tail -n 20 $(ANTENNA_FAULT_DIR)/$$case.log; exit 1; }; \
 	done
-	klayout -b -r $(ANTENNA_KIT_DECK) -rd input=$(ANTENNA_FAULT_DIR)/late_diode.gds -rd topcell=antenna_fault \
-	    -rd report=$(ANTENNA_FAULT_DIR)/kit.lyrdb -rd threads=$(THREADS) > $(ANTENNA_FAULT_DIR)/kit.log 2>&1 \
+	klayout -b -r $(ANTENNA_KIT_DECK) -rd input=$(abspath $(ANTENNA_FAULT_DIR))/late_diode.gds -rd topcell=antenna_fault \
+	    -rd report=$(abspath $(ANTENNA_FAULT_DIR))/kit.lyrdb -rd threads=$(THREADS) > $(ANTENNA_FAULT_DIR)/kit.log 2>&1 \
 	    || { tail -n 20 $(ANTENNA_FAULT_DIR)/kit.log; exit 1; }
 	checks/layout/antenna_report.py $(ANTENNA_FAULT_DIR)/kit.lyrdb --cell antenna_fault > $(ANTENNA_FAULT_DIR)/kit_report.log; \
 	status=$$?; [ $$status -le 1 ] || { cat $(ANTENNA_FAULT_DIR)/kit_report.log; exit 1; }
