@@ -24,6 +24,8 @@ ohp_top     second pass, sign-off      GDS       +0.575    0         +0.066    0
 ohp_top     views by corner, flow      GDS       +0.621    0         +0.092    0          0      --            ohp_top_second_pass.rst, 1e63c64
 ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0          0      --            ohp_top_second_pass.rst, 1e63c64
 ohp_port    ECO repair path, sign-off  GDS       +0.300    0         +0.143    --         0      --            eco_demo.rst, ed4ed42
+ohp_port    third pass, sign-off       GDS       +0.299    0         +0.092    0          0      622,333       third_pass.rst, acc6c52
+ohp_top     third pass, sign-off       GDS       +0.438    0         +0.065    0          0      --            third_pass.rst, c8720d2
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
