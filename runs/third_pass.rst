@@ -105,6 +105,22 @@ must. With absolute paths (commit 991e2a8) the fault target passed in
     strict antenna deck on ohp_top: 2257 s
     no antenna marker on ohp_top in 31 rules
 
+Clean checkout
+--------------
+
+From a clean checkout of c8720d2, ``make THREADS=4 signoff`` rebuilt both
+levels from the RTL and ran everything again. Commit 991e2a8, which
+touches only the antenna check's make rules, was pulled into the checkout
+before its own checks began. It took 158 minutes::
+
+    SIGNOFF PASS ohp_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS ohp_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS check-antenna-strict (2260 s)
+    14 passed, 0 failed
+
+The record check passed at both levels, so each figure lies within 2% of
+runs/signoff.csv.
+
 CI
 --
 

@@ -98,7 +98,11 @@ The faults are `gatesim-faults`, `layout-checks-faults`, `check-upf-fault`,
 12 of the 14 own-check steps passed at c8720d2. The strict antenna check and
 its fault target failed there, because the antenna deck wrote its report
 relative to the GDS's folder; with absolute paths (991e2a8) both passed,
-the check in 38 minutes with no marker. make redoes a stage only
+the check in 38 minutes with no marker. From a clean checkout of c8720d2,
+with that fix pulled in before its own checks began, `make THREADS=4
+signoff` rebuilt both levels from the RTL, gave SIGNOFF PASS on both (the
+record check within 2% of runs/signoff.csv) and passed all 14 own-check
+steps, in 158 minutes. make redoes a stage only
 when the content of one of its committed inputs changes (stamps under
 `build/stamps`), so a fresh checkout keeps the results in its build folder.
 
