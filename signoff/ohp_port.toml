@@ -2,13 +2,14 @@
 include = "signoff/ohp_port.limits.toml"
 design = "designs/ohp_port.json"
 
-# The layout folder can be another one's, such as the ECO demonstration's:
-# -D layout=build/ohp_port/eco_demo.
+# Folders can be another build's (-D build=OTHER), and the layout folder
+# another one's, such as the ECO demonstration's (-D layout=build/ohp_port/eco_demo).
 [vars]
-layout = "build/ohp_port/layout"
+build = "build"
+layout = "$build/ohp_port/layout"
 
 [files]
-synth = "build/ohp_port/synth/ohp_port.v"
+synth = "$build/ohp_port/synth/ohp_port.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

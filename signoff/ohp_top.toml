@@ -4,13 +4,15 @@ design = "design.json"
 # DRC of the 6.4 mm2 die with the extra rules runs past the default time-outs
 patience = 4
 
+# Folders can be another build's: -D build=OTHER sets all of them.
 [vars]
-partition_views = "build/ohp_port/layout"
+build = "build"
+partition_views = "$build/ohp_port/layout"
 
 [files]
-synth = "build/ohp_top/synth/ohp_top.v"
-def = "build/ohp_top/layout/final.def"
-gds = "build/ohp_top/layout/final.gds"
+synth = "$build/ohp_top/synth/ohp_top.v"
+def = "$build/ohp_top/layout/final.def"
+gds = "$build/ohp_top/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -106,8 +108,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "ohp_port"
 lef = "$partition_views/ohp_port.lef"
-gds = "build/ohp_port/layout/final.gds"
-report = "build/signoff/ohp_port.full/report.json"
+gds = "$build/ohp_port/layout/final.gds"
+report = "$build/signoff/ohp_port.full/report.json"
 lib = { slow = "$partition_views/ohp_port_slow.lib", typical = "$partition_views/ohp_port_typ.lib", fast = "$partition_views/ohp_port_fast.lib" }
 
 # Scan
