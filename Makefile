@@ -140,17 +140,17 @@ $(PORT_PLACED_NETLIST): $(PORT_PLACED_DEF) ;
 
 # Sign-off: sources, bench, coverage, mutants and lock
 check-port:
-	signoff run signoff/ohp_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_port.check
+	signoff run signoff/ohp_port.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_port.check
 
 check-top:
-	signoff run signoff/ohp_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_top.check
+	signoff run signoff/ohp_top.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ohp_top.check
 
 # Constraints and taps before routing
 early-port: $(PORT_PLACED_DEF)
-	signoff run signoff/ohp_port.toml --early $(PORT_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ohp_port.early
+	signoff run signoff/ohp_port.toml -D build=$(BUILD) --early $(PORT_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ohp_port.early
 
 early-top: $(TOP_NETLIST) abstract-port
-	signoff run signoff/ohp_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/ohp_top.early
+	signoff run signoff/ohp_top.toml -D build=$(BUILD) --early $(TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/ohp_top.early
 
 # The floorplan check must fail on a placed partition with a north pin moved
 # to the south edge.
@@ -173,14 +173,15 @@ CI_STEPS := check-levels synth-port place-port equiv-port early-port check-floor
 ci:
 	scripts/steps.sh $(CI_STEPS)
 
-# Whole sign-off, partition first
+# Whole sign-off, partition first; SIGNOFF_FLAGS can add --record or --release
+SIGNOFF_FLAGS ?=
 signoff-port: $(PORT_FINAL)
-	signoff run signoff/ohp_port.toml -j $(THREADS) --out $(BUILD)/signoff/ohp_port.full
+	signoff run signoff/ohp_port.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/ohp_port.full
 
 # The top's sign-off reads the partition's views at every corner, the
 # typical one too, which the top's layout does not need
 signoff-top: $(TOP_FINAL) views-port
-	signoff run signoff/ohp_top.toml -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
+	signoff run signoff/ohp_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
 
 # The project's own checks of the final layouts and netlists, each with a
 # target that shows it failing on a bad input

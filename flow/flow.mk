@@ -91,7 +91,7 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco,ECO_STEP=repair ECO_HOLD_MARGIN=0.15)
 	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/finish.tcl,12_final)
 	grep -h "^ECO\|Number of violations =\|Inserted" $(PORT_ECO_DEMO)/logs/11_eco*.log
-	signoff run signoff/ohp_port.toml -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
+	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
 	    --out $(BUILD)/signoff/ohp_port.eco_demo
 
 $(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING))
