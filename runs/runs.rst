@@ -21,15 +21,17 @@ ohp_top     first pass, flow           GDS       +0.894    0         +0.075    0
 ohp_port    second pass, sign-off      GDS       +0.299    0         +0.092    0          0      622,333       ohp_top_second_pass.rst, 4103856
 ohp_top     second pass, flow          GDS       +0.907    0         +0.092    0          0      --            ohp_top_second_pass.rst, 7e7b344
 ohp_top     second pass, sign-off      GDS       +0.575    0         +0.066    0          0      --            ohp_top_second_pass.rst, fa9345a
-ohp_top     views by corner, flow      GDS       +0.621    0         +0.092    0          0      --            ohp_top_second_pass.rst, 1e63c64
-ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0          0      --            ohp_top_second_pass.rst, 1e63c64
+ohp_top     views by corner, flow      GDS       +0.621    0         +0.092    0          0      593,216       ohp_top_second_pass.rst, 1e63c64
+ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0          0      593,216       ohp_top_second_pass.rst, 1e63c64
 ohp_port    ECO repair path, sign-off  GDS       +0.300    0         +0.143    --         0      --            eco_demo.rst, ed4ed42
 ohp_port    third pass, sign-off       GDS       +0.299    0         +0.092    0          0      622,333       third_pass.rst, acc6c52
-ohp_top     third pass, sign-off       GDS       +0.438    0         +0.065    0          0      --            third_pass.rst, c8720d2
+ohp_top     third pass, sign-off       GDS       +0.438    0         +0.065    0          0      593,216       third_pass.rst, c8720d2
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
-only its slack check there.
+only its slack check there. The top's area is the sign-off's cell area
+plus its two SRAMs (494,239 + 98,977 um2). The top's earlier runs kept no
+area figure, and their layouts were not kept, so those cells stay empty.
 
 The top runs "top scan stitched" and "register file fixed" used the top's
 scan scripts, which commit 8c7edbd adds after the commits named here.
