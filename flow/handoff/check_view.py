@@ -107,24 +107,105 @@ def check_spef(path, top, options):
     return f"design {top}, {nets} nets, capacitance unit {unit} PF"
 
 
+# A plain SDC holds SDC commands alone, with object queries in brackets
+# and every name in braces, as write_sdc gives it.
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero",
+    "set_max_area", "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow",
+    "set_max_transition", "set_min_delay", "set_min_pulse_width", "set_multicycle_path",
+    "set_operating_conditions", "set_output_delay", "set_port_fanout_number", "set_propagated_clock",
+    "set_resistance", "set_sense", "set_timing_derate", "set_units", "set_wire_load_mode", "set_wire_load_model",
+}
+SDC_QUERIES = {"all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells",
+               "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list"}
+
+
 def check_sdc(path, top, options):
-    text = path.read_text()
-    if not re.search(rf"\b{re.escape(top)}\b", text):
-        raise Fault(f"{path} does not name {top}")
-    installed = []
-    for source in re.findall(r"^\s*source\s+(.+?)\s*$", text, re.M):
-        # The sign-off's SDC procedures are sourced by their installed path,
-        # which the receiving team must have; they are not handed off.
-        if source.startswith("/"):
-            if not Path(source).is_file():
-                raise Fault(f"{path} sources {source}, which is not installed here")
-            installed.append(source)
+    text = re.sub(r"\\\n", " ", path.read_text())
+    commands = {}
+    for number, line in enumerate(text.splitlines(), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
             continue
-        name = Path(re.sub(r"^\[file join \[file dirname \[info script\]\]\s+(\S+)\]$", r"\1", source)).name
-        if not (path.parent / name).is_file():
-            raise Fault(f"{path} sources {name}, which is not beside it")
-    needs = f", needs the installed {', '.join(installed)}" if installed else ""
-    return f"names {top}, every sourced project file beside it{needs}"
+        # Names in braces are taken literally, so they are left out first.
+        bare = line
+        while True:
+            stripped = re.sub(r"\{[^{}]*\}", "{}", bare)
+            if stripped == bare:
+                break
+            bare = stripped
+        command = bare.split()[0]
+        if command not in SDC_COMMANDS:
+            raise Fault(f"{path}:{number} runs {command}, which is no SDC command")
+        if "$" in bare:
+            raise Fault(f"{path}:{number} reads a variable: {line.strip()[:80]}")
+        for query in re.findall(r"\[\s*(\S+)", bare):
+            if query not in SDC_QUERIES:
+                raise Fault(f"{path}:{number} calls {query}, which is no SDC query")
+        commands[command] = commands.get(command, 0) + 1
+    if not re.search(rf"^current_design\s+{re.escape(top)}\s*$", text, re.M):
+        raise Fault(f"{path} does not set {top} as its current design")
+    if not commands.get("create_clock"):
+        raise Fault(f"{path} creates no clock")
+    clocks = commands['create_clock']
+    return (f"plain SDC of {top}, {clocks} clock{'s' if clocks != 1 else ''}, "
+            f"{commands.get('set_input_delay', 0)} input and {commands.get('set_output_delay', 0)} output delays")
+
+
+def def_figures(path, top):
+    """Design name, component and net counts and the signal pins of a DEF."""
+    figures = {}
+    pins = {}
+    section = None
+    with path.open() as design:
+        for line in design:
+            if line.startswith("DESIGN "):
+                figures["design"] = line.split()[1]
+            match = re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) (\d+) ;", line)
+            if match:
+                section = match.group(1)
+                figures[section] = int(match.group(2))
+            elif line.startswith("END "):
+                section = None
+            elif section == "PINS" and line.lstrip().startswith("- "):
+                name = line.split()[1]
+                use = re.search(r"\+ USE (\w+)", line)
+                direction = re.search(r"\+ DIRECTION (\w+)", line)
+                if not (use and use.group(1) in ("POWER", "GROUND")):
+                    pins[name.replace("\\", "")] = direction.group(1).lower() if direction else None
+    if figures.get("design") != top:
+        raise Fault(f"{path} is the layout of {figures.get('design')}, not {top}")
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if section not in figures:
+            raise Fault(f"{path} has no {section} section")
+    return figures, pins
+
+
+def check_def(path, top, options):
+    figures, pins = def_figures(path, top)
+    count = compare_ports(path, pins, options.netlist, top)
+    return f"design {top}, {figures['COMPONENTS']} components, {figures['NETS']} nets, {count} signal pins"
+
+
+# The database is binary: a layout session writes its figures into a
+# summary, which must agree with the DEF of the same stage.
+def check_odb(path, top, options):
+    if not options.summary or not options.layout:
+        raise Fault(f"a database is checked against its session summary and DEF: give --summary and --layout")
+    summary = {}
+    for line in options.summary.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        summary[key] = value
+    figures, _ = def_figures(options.layout, top)
+    wanted = {"design": top, "instances": str(figures["COMPONENTS"]), "pins": str(figures["PINS"]),
+              "nets": str(figures["NETS"])}
+    for key, value in wanted.items():
+        if summary.get(key) != value:
+            raise Fault(f"{path} reads as {key} {summary.get(key)}, its DEF has {value}")
+    return f"design {top}, {summary['instances']} instances and {summary['nets']} nets, as in {options.layout.name}"
 
 
 def check_upf(path, top, options):
@@ -159,7 +240,8 @@ def check_manifest(path, top, options):
 
 
 CHECKS = {"gds": check_gds, "lef": check_lef, "lib": check_lib, "verilog": check_verilog,
-          "spef": check_spef, "sdc": check_sdc, "upf": check_upf, "manifest": check_manifest}
+          "spef": check_spef, "sdc": check_sdc, "upf": check_upf, "manifest": check_manifest,
+          "def": check_def, "odb": check_odb}
 
 
 def main():
@@ -167,14 +249,16 @@ def main():
     parser.add_argument("kind", choices=sorted(CHECKS))
     parser.add_argument("view", type=Path)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", type=Path, help="netlist whose ports a LEF or Liberty view must have")
+    parser.add_argument("--netlist", type=Path, help="netlist whose ports a LEF, Liberty or DEF view must have")
+    parser.add_argument("--summary", type=Path, help="a layout session's figures of a database")
+    parser.add_argument("--layout", type=Path, help="DEF of the same stage as a database")
     options = parser.parse_args()
     try:
         if not options.view.is_file():
             raise Fault(f"{options.view} is missing")
         if options.view.stat().st_size == 0:
             raise Fault(f"{options.view} is empty")
-        if options.kind in ("lef", "lib") and not options.netlist:
+        if options.kind in ("lef", "lib", "def") and not options.netlist:
             raise Fault(f"a {options.kind} view is checked against a netlist: give --netlist")
         summary = CHECKS[options.kind](options.view, options.top, options)
     except Fault as fault:
