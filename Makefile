@@ -93,6 +93,57 @@ picture-final: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/routed/ohp_port.lef flow/p
 	    -rd partition_lef=$(PORT_LAYOUT)/routed/ohp_port.lef -rd image=runs/ohp_top_final.png \
 	    -rd width=1000 -rd height=320
 
+# Pictures drawn from the merged top's GDS and the routed partition's, with
+# the regions marked; the README's picture stays the DEF one
+PICTURE_DIR ?= runs
+
+.PHONY: picture-gds
+picture-gds: $(TOP_LAYOUT_DIR)/final.gds $(TOP_LAYOUT_DIR)/final.def $(PORT_LAYOUT_DIR)/final.gds \
+             $(PORT_LAYOUT_DIR)/final.def flow/picture_gds.py
+	klayout -zz -r flow/picture_gds.py -rd level=top -rd gds=$(TOP_LAYOUT_DIR)/final.gds \
+	    -rd def_file=$(TOP_LAYOUT_DIR)/final.def -rd image=$(PICTURE_DIR)/ohp_top_gds.png -rd width=1400 -rd height=460
+	klayout -zz -r flow/picture_gds.py -rd level=port -rd gds=$(PORT_LAYOUT_DIR)/final.gds \
+	    -rd def_file=$(PORT_LAYOUT_DIR)/final.def -rd image=$(PICTURE_DIR)/ohp_port_gds.png -rd width=800 -rd height=800
+
+# Tables of the integration notes, from the hand-off views, the sign-off
+# configuration, the scan trace and flat timing at every corner
+INTEGRATION := $(BUILD)/integration
+INTEGRATION_VIEWS ?= $(HANDOFF)
+INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/ohp_top.lef
+INTEGRATION_TABLES ?= doc/generated
+INTEGRATION_CORNERS := slow typ fast
+INTEGRATION_LIBS := $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_VIEWS)/ohp_top_$(corner).lib)
+INTEGRATION_FLAT := $(foreach corner,$(INTEGRATION_CORNERS),$(FLAT_DIR)/$(corner)/slack.tsv)
+
+# The typical corner times the nominal extraction as it is
+RC_SCALE_typ := --cap 1 --res 1
+.SECONDARY: $(CHECKS)/wires/top_typ.spef $(CHECKS)/wires/port_typ.spef
+
+.PHONY: integration-tables integration-tables-fault
+integration-tables: $(INTEGRATION_LEF) $(INTEGRATION_VIEWS)/manifest.txt $(INTEGRATION_LIBS) $(INTEGRATION_FLAT) \
+                    gatesim-netlists flow/handoff/integration_tables.py signoff/ohp_top.toml constraints/ohp_top_shift.sdc
+	mkdir -p $(INTEGRATION)
+	python3 $(GATESIM_DIR)/scan_chains.py $(GATESIM_READ) --plusargs $(INTEGRATION)/chains.f \
+	    --report $(INTEGRATION)/chains.rpt > $(INTEGRATION)/chains.log || { tail -n 20 $(INTEGRATION)/chains.log; exit 1; }
+	python3 flow/handoff/integration_tables.py --lef $(INTEGRATION_LEF) --manifest $(INTEGRATION_VIEWS)/manifest.txt \
+	    --config signoff/ohp_top.toml --chains $(INTEGRATION)/chains.rpt --shift-sdc constraints/ohp_top_shift.sdc \
+	    --arrivals $(foreach corner,$(INTEGRATION_CORNERS),$(FLAT_DIR)/$(corner)/arrivals.tsv) \
+	    --liberty $(INTEGRATION_LIBS) --out $(INTEGRATION_TABLES)
+
+# The tables must fail on a LEF that lost one of the VDD_SW taps that the
+# sign-off feeds.
+integration-tables-fault: $(INTEGRATION_VIEWS)/ohp_top.lef
+	mkdir -p $(INTEGRATION)/fault
+	awk '/^  PIN VDD_SW/ { pin = 1 } pin && /PORT/ && !done { skip = 1 } !skip { print } \
+	     skip && $$1 == "END" && NF == 1 { skip = 0; done = 1 } /^  END VDD_SW/ { pin = 0 }' $< > $(INTEGRATION)/fault/ohp_top.lef
+	test $$(grep -c PORT $(INTEGRATION)/fault/ohp_top.lef) -eq $$(($$(grep -c PORT $<) - 1))
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory integration-tables \
+	        INTEGRATION_LEF=$(INTEGRATION)/fault/ohp_top.lef INTEGRATION_TABLES=$(INTEGRATION)/fault/tables \
+	        > $(INTEGRATION)/fault/tables.log 2>&1; then \
+	    echo "the integration tables took a LEF without one VDD_SW tap"; exit 1; \
+	fi
+	grep "^FAIL VDD_SW tap" $(INTEGRATION)/fault/tables.log
+
 # Testbench on the RTL
 sim:
 	$(SIMULATE) design.json $(BUILD)/sim $(SIM_MODELS)

@@ -1,0 +1,409 @@
+Pielinen-OHP integration notes
+==============================
+
+``ohp_top`` is placed on the chip as one hard block of 4,521.60 x 1,425.06 um
+in IHP SG13G2. Four copies of the port partition ``ohp_port`` sit in a row
+along its south edge, with 20 um channels between them, and a band of top
+logic above them holds the APB registers, the APS controller, the BER
+monitors, the counter and log SRAMs and the three stages of the 272-bit bus
+pipeline. The block runs on two asynchronous clocks, ``clk_core`` (7.5 ns)
+and ``pclk`` (20 ns), and three supplies: ``VDD`` for everything but ports 2
+and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
+two-port card, and ``VSS``. We wrote this page for the team that places
+the block on the chip.
+
+.. figure:: ../runs/ohp_top_gds.png
+   :width: 100%
+
+   The merged, routed top. Shades of grey give the density of logic cells,
+   orange the SRAMs, green the channels and red the three bus stages. The
+   white area low in each port is the framer's placement region.
+
+.. figure:: ../runs/ohp_port_gds.png
+   :width: 60%
+
+   One routed ``ohp_port``, with its two DCC SRAMs in the north corners, the
+   framer region over the receive pins, and the pins (purple) on the north
+   and south edges.
+
+The functions, registers and timing at the pins are in the interface
+description (Pielinen-OHP interface), and the reasons behind the floorplan
+and the budgets are in the specification (Pielinen-OHP specification,
+sections Floorplan and Sizes and margins).
+
+Pins and routing
+----------------
+
+Every signal pin is a rectangle at the die edge, on Metal4 along the north
+and south edges and on Metal3 along the west and east edges. The table is
+read from the hand-off LEF.
+
+.. include:: generated/pins.rst
+
+The pins follow the interfaces. Each port's receive word enters from the
+south, below its partition. The descrambled words and the selector outputs
+leave on the north edge, where ``clk_core`` and ``rst_core_n`` also enter.
+The APB, ``pclk``, ``presetn``, the test pins and ``bus_in`` use the west
+edge, and ``bus_out`` leaves on the east edge.
+
+The block routes its signals on Metal1 to Metal5 and its power grid on
+TopMetal1 and TopMetal2, and its abstract closes all seven layers over the
+whole die. The chip therefore routes nothing over the block. Signals and
+supplies come round it and join it at the edge pins only.
+
+Clocks
+------
+
+``clk_core`` clocks everything but the APB slave, which runs on ``pclk``
+together with ``irq`` and scan chain 10. The two clocks have no phase
+relation, and every path between them ends in a synchronizer or in a
+holding register of the APB bridge. In the shift mode both clocks run at 50 ns.
+
+.. include:: generated/clocks.rst
+
+The chip's clock tree should balance each clock pin against the model's
+clock tree path at the corner it closes timing at. The register figures
+show the spread behind that path. No bound on the skew across the block is
+specified, so the skew in the table is reported only. The
+boundary budgets count from the mean arrival at the block's registers
+(Pielinen-OHP specification, section Sizes and margins).
+
+Timing models
+-------------
+
+The hand-off holds one Liberty model a corner, each with its SPEF. Each is
+written from the final layout with the partitions' own views of the same
+corner, the functional constraints without ``set_driving_cell``, and
+propagated clocks. The wires' capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as the sign-off does.
+
+.. include:: generated/models.rst
+
+A model carries arcs and checks at the pins, so some of the exceptions in
+the mode constraints cannot go into it. The constraints hold no multicycle
+paths.
+
+===================================  =========================================
+constraint                           in the model
+===================================  =========================================
+``test_mode`` held at 0              kept, so ``test_mode`` has no arc at all
+``scan_en``, ``mbist_en`` held at 0  freed before the model is written, so
+                                     both have setup and hold checks
+one core period from ``rst_core_n``  not carried. The model has setup checks
+and ``presetn``, clock latency       of ``rst_core_n`` against ``clk_core``
+ignored                              and ``pclk``, and of ``presetn`` against
+                                     ``pclk``
+no hold check from ``rst_core_n``    kept, so neither pin has a hold check
+and ``presetn``
+one core period between the clocks,  left out, because the model writer drops
+and no hold check between them       exceptions with ``-to``. These paths
+                                     stay inside the block.
+the shift mode (50 ns, test mode)    not modelled. The plain constraints
+                                     of the hand-off give it.
+===================================  =========================================
+
+``test_mode`` is a static pin, and the chip must constrain it itself. The
+sign-off gives it 3.75 ns of outside delay in the functional modes and
+20 ns in the shift mode.
+
+The hand-off also holds the constraints as plain SDC, one file a mode and
+corner, and scan test is timed with the shift mode's files. Each port delay
+in them counts from a named register clock pin near the mean clock
+arrival, so the files hold for these netlists only (Power intent and
+hand-off views, section Plain constraints).
+
+Supplies
+--------
+
+Each supply enters at TopMetal2 taps on the north and south edges of the
+die. A tap is a 12 um wide pin, 8 um deep, on a TopMetal2 stub that lands on
+a TopMetal1 strap of its own net. ``VDD_SW`` has only south taps, below
+ports 2 and 3, and every supply tap has a ``VSS`` tap beside it.
+
+.. include:: generated/taps.rst
+
+Inside, TopMetal2 runs in horizontal pairs of power and ground across the
+die, and the power strap breaks with a 10 um gap at each end of the switched
+domain. TopMetal1 straps run vertically in pairs, ten to a partition pitch,
+and stop at the partitions, whose own TopMetal1 straps run their full
+height. Each channel carries a 10 um ``VDD`` strap over the full height of
+the die, which feeds the always-on rows of the south margin.
+
+The sign-off's static IR analysis feeds each tap at three points across its
+pin, 4 um apart, so the chip must connect every tap. With that, the drop of
+the third pass stays inside the block's 1.35%:
+
+========  ==========  ======  ===========
+rail      drop        limit   power
+========  ==========  ======  ===========
+VDD       0.90%       1.35%   97.7 mW
+VDD_SW    0.11%       1.35%   42.1 mW
+VSS       0.85%       1.35%   140 mW
+========  ==========  ======  ===========
+
+The figures are those of the whole top run of the third pass
+(Pielinen-OHP, section Targets and results).
+
+Power intent and the switched domain
+------------------------------------
+
+The UPF of the hand-off declares the two domains and the isolation of the
+switched ports' outputs. The block has no power switch, so ``VDD_SW`` is
+switched on the chip, and the UPF declares none.
+
+===============  ==========================  ==========  =======
+domain           elements                    power       ground
+===============  ==========================  ==========  =======
+``PD_TOP``       the top                     ``VDD``     ``VSS``
+``PD_SWITCHED``  ``u_port2``, ``u_port3``    ``VDD_SW``  ``VSS``
+===============  ==========================  ==========  =======
+
+Every output of ports 2 and 3 passes a clamp in the top, on ``VDD``. The
+fail flags (``st_los``, ``st_lof``, ``st_oof``, ``st_sf``) clamp to 1 and
+every other output to 0, so a clamped port reads as a failed span. The
+clamps already exist in the netlist, and the UPF binds its strategies to
+their kit cells. The inputs of ports 2 and 3, the receive buffers of
+``rx2`` and ``rx3`` included, are driven from ``VDD`` and need no
+isolation. The details are in Power intent and hand-off views, section
+Power intent.
+
+Software controls the clamps and the ports' resets through PORT_CTRL
+(APB address 0x004). Bits 3:0 hold each port in software reset, bits 7:6
+are ``port_enable[3:2]``, and a clamp is open while its enable bit is 1.
+Bits 5:4 read as 1, and a core reset clears the register, so the clamps
+close. Both switched ports share ``VDD_SW``, so both are clamped before it
+goes off. The values below leave ports 0 and 1 running.
+
+Power-down:
+
+====  ===========================================  ===========================
+step  action                                       PORT_CTRL write
+====  ===========================================  ===========================
+1     close the clamps of ports 2 and 3 and hold   0x0000000C
+      both ports in reset
+2     switch ``VDD_SW`` off, once step 1's write
+      has completed (``apb_pready``)
+====  ===========================================  ===========================
+
+Power-up:
+
+====  ===========================================  ===========================
+step  action                                       PORT_CTRL write
+====  ===========================================  ===========================
+1     switch ``VDD_SW`` on and wait until it is
+      stable
+2     hold ports 2 and 3 in reset, clamps closed   0x0000000C
+3     release both resets, clamps still closed     0x00000000
+4     open both clamps                             0x000000C0
+====  ===========================================  ===========================
+
+Step 2 repeats the power-down write because a core reset while ``VDD_SW``
+was off clears PORT_CTRL, which leaves the ports out of reset. Each write
+must complete before the next step. The APB bridge raises ``apb_pready``
+only after the core has taken the write, so the shortest wait between two
+steps is one APB write. The interface sets no other waits. It gives no
+settling time for ``VDD_SW`` before step 2, no time between closing the
+clamps and switching the supply off, and no order of ``VDD`` and ``VDD_SW``
+at the chip's own power-up. After step 4 the ports' registers hold their
+reset values, and software sets them up again.
+
+While a port is clamped or in software reset, the APS controller sees its
+span as failed, APB accesses to it end at once with ``apb_pslverr``, and
+memory BIST counts it as done and untested. In test mode the clamps are
+held open, so the tester must power ``VDD_SW``.
+
+Resets
+------
+
+``rst_core_n`` and ``presetn`` are asserted asynchronously and released
+through their own two-stage synchronizers. The interface describes each
+alone and asks for no order between them.
+
+=================  ====================  ==========================================
+reset              shortest              after release
+=================  ====================  ==========================================
+``rst_core_n``     4 ``clk_core``        the top's registers first change at the
+                   cycles                fourth edge and each partition at the
+                                         fifth. ``bus_out`` is zero up to the
+                                         sixth edge. The counter SRAM clears
+                                         itself in 256 cycles before it serves
+                                         updates and reads.
+``presetn``        4 ``pclk`` cycles     the APB slave first changes at the third
+                   (80 ns)               ``pclk`` edge
+port software      one APB write         that port leaves reset, at an edge that
+reset (PORT_CTRL                         the interface does not give
+bits 3:0)
+=================  ====================  ==========================================
+
+An APB access during a core reset is never served. If the reset lasts
+3 ``pclk`` cycles into the access, the access ends with ``apb_pslverr`` and
+no effect, and otherwise it is served after the release. Software therefore
+starts once both pins are released. The software resets are APB writes, so
+they come after both, and they reset that port alone. The interface does
+not say how soon after a core reset the bridge takes its first access.
+
+In test mode the synchronizers are bypassed. Each port's reset then
+follows the ``rst_core_n`` pin, the software reset bits and the clamp
+enables are ignored, and the tester drives both reset pins like the scan
+pins.
+
+Scan test
+---------
+
+The shift mode sets ``test_mode`` to 1 and ``mbist_en`` to 0, runs both
+clocks at 50 ns (20 MHz) and shifts while ``scan_en`` is 1. Modes change only
+with both clocks stopped or under reset. Every register is a scan register,
+and each partition keeps its two chains inside it. The top adds two chains
+on ``clk_core`` and one on ``pclk``. All scan pins are on the west edge.
+
+.. include:: generated/chains.rst
+
+The sign-off times the test pins and the shift mode's ports with these
+outside delays, which the chip's test logic must meet:
+
+.. include:: generated/budgets.rst
+
+``make gatesim-scan`` shifts patterns through all 11 chains of the final
+netlists, with 1s loaded into the software reset and clamp registers, and
+every bit arrived where it should in the third pass. The release holds no
+test patterns.
+
+Memory BIST
+-----------
+
+The BIST controller in the top runs March C- on the top's two SRAMs and on
+the two SRAMs of every port that is open at the start. MBIST_STATUS
+(0x014) numbers the SRAMs and reports each in a tested and a failed bit:
+
+==========================  ======  ===========  ===========
+SRAM                        number  tested bit   failed bit
+==========================  ======  ===========  ===========
+section DCC of port ``p``   2p      2 + 2p       12 + 2p
+line DCC of port ``p``      2p + 1  3 + 2p       13 + 2p
+counters                    8       10           20
+event log                   9       11           21
+==========================  ======  ===========  ===========
+
+On a four-port card, and in production test, all ten SRAMs are tested as
+follows:
+
+====  ==================================================  ================================
+step  action                                              register
+====  ==================================================  ================================
+1     with both clocks stopped or ``rst_core_n``
+      asserted, set ``mbist_en`` to 1 and ``test_mode``
+      to 0, then release the resets
+2     power ports 2 and 3 and open their clamps, as in    PORT_CTRL (0x004) = 0x000000C0
+      the power-up steps 2 to 4
+3     to be told by ``irq`` at the end, enable the BIST   IRQ_ENABLE (0x00c) bit 12 = 1
+      interrupt
+4     start the run                                       MBIST_CTRL (0x010) = 0x00000001
+5     wait for MBIST_STATUS bit 0, ``mbist_done`` or      MBIST_STATUS (0x014)
+      IRQ_STATUS bit 12
+6     read the result                                     MBIST_STATUS = 0x00000FFD
+7     with the clocks stopped or under reset, set
+      ``mbist_en`` back to 0
+====  ==================================================  ================================
+
+0x00000FFD is done, not running, all ten SRAMs tested and none failed, and
+``mbist_fail`` then stays low. A port reports one fail flag, so a failing
+port marks both its SRAMs as failed, and the port's BIST register (APB
+address 0x4018 + 0x1000p) tells which one failed. A start while
+``mbist_en`` is low does nothing. A two-port card, whose ports 2 and 3 stay
+clamped, reads 0x00000C3D, which is done with SRAMs 0 to 3, 8 and 9
+tested. While BIST runs, DCC capture, counter updates and log writes are
+dropped, and APB accesses to the SRAM windows end with ``apb_pslverr``. The interface gives
+no run time, so software waits for done rather than for a fixed time.
+
+Density, fill and antennas
+--------------------------
+
+Metal fill is being added for this release, and the
+sign-off's limits for the top now run the kit's density rules on the
+merged GDS. No density result is recorded yet, because the third pass ran
+without fill and without those rules.
+
+The abstract gives the antenna data of every pin to the chip's antenna
+check. An input carries the gate area that it drives, and an output or a
+pin with an antenna diode carries its diffusion area. Each pin also carries
+the largest area ratio that its net already reaches inside the block. The
+kit's limit without a diode is 200.
+
+.. include:: generated/antenna.rst
+
+Inside the block, the strict antenna check of the merged GDS credits a
+diode to a layer only where the net already reaches it on that layer. On
+the last signed-off top it found no marker in any of its 31 rules (Layout
+checks across the hierarchy, section Strict antenna rules).
+
+Not checked and known limits
+----------------------------
+
+* The kit's density rules have not run on a filled layout yet.
+* The models' clock tree path lies below the register arrivals of flat
+  timing, most at the slow corner, with about the same spread (section
+  Clocks). We have not traced the difference.
+* ``test_mode`` has no arc in the models, and the shift mode is in no
+  model.
+* The partitions' timing views scale the wires' capacitance by corner and
+  not their resistance. Flat timing scales both and passes, 0.23 ns below
+  the sign-off's setup figure (Pielinen-OHP, section Open items).
+* No skew bound across the block is specified.
+* The TopMetal2 straps keep exactly the 5 um of the kit's rule TM2.bR,
+  with no margin.
+* The flow's antenna check warns that its guides differ from the routes.
+  The strict check stands in for the nets that cross a partition's edge,
+  and its fault cases are single inverters, not nets of the real top.
+* The testbench cannot make an SRAM fail, so a BIST mutant survives at each
+  level, and a BIST run's length is unspecified.
+* The unpowered simulation leaves 368 flops without a reset unknown after
+  BIST and cannot tell them from flops that ports 2 and 3 would make
+  unknown.
+* The timing ECO's repair path has run only on a copy of the partition.
+* The power sequence of ``VDD_SW`` has no specified settling time, and the
+  order of ``VDD`` and ``VDD_SW`` at the chip's power-up is not specified.
+* Scan shift is simulated on the final netlists, but no capture patterns
+  were made or simulated.
+
+Release notes
+-------------
+
+The release is the hand-off folder that ``make handoff`` builds from the
+final layout, with a manifest of the commit, the layouts and every file's
+SHA-256:
+
+.. include:: generated/views.rst
+
+The third pass changed no RTL. Since the RTL freeze these changes went
+into the flow and the hand-off:
+
+* A timing ECO stage on the routed database at both levels. It passed both
+  levels through unchanged in the third pass.
+* The strict antenna check of the merged top, run by ``make signoff``.
+* Clock gates at the top, which synthesis had not inserted before.
+* A clock-path slew limit in the constraints, to which the clock slew check
+  holds every clock pin of the die.
+* Metal fill, with the kit's density rules at sign-off.
+* Hand-off constraints as plain SDC, one file a mode and corner, each
+  proved to time the design alone as the project's own files do, and the
+  routed layouts as DEF and database, with the partition's own views, in
+  the hand-off.
+
+The figures of the last recorded sign-off are below (Third pass: timing
+ECO, shared layout procedures and the strict antenna check). The final
+layouts will replace them.
+
+=================================  ===================================
+figure                             third pass
+=================================  ===================================
+top setup, slow corner             +0.438 ns
+top hold, fast corner              +0.065 ns
+flat setup / hold                  +0.210 / +0.065 ns
+top DRC (862 rules), LVS           clean, density not run
+strict antenna check               no marker in 31 rules
+scan shift, 11 chains              intact
+=================================  ===================================
+
+``make integration-tables`` refreshes every generated table on this page
+from the hand-off views, the sign-off configuration, the scan trace of the
+final netlists and flat timing at the three corners.

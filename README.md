@@ -115,7 +115,9 @@ Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
 (the APS controller's unit testbench), `make cases` (regenerates
 `tests/cases/` from the reference model), `make model` (the Murphi models of
 the APS protocol, outside CI; needs the Debian package `rumur`),
-`make finish-top`, `make picture-final`, and `make eco-port-demo`, which
+`make finish-top`, `make picture-final`, `make picture-gds` (the merged top
+and the routed partition drawn from their GDS), `make integration-tables`
+(the generated tables of the integration notes), and `make eco-port-demo`, which
 runs the timing ECO's repair path on a copy of the routed partition with a
 hold margin that it does not meet (runs/eco_demo.rst).
 
@@ -147,7 +149,7 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 | `flow/` | layout scripts by level, hand-off views and the floorplan check |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits and pending items |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table and run records |
 
 ## Open items
