@@ -25,9 +25,15 @@ for lib in "$@"; do
     lib_words+=(--lib "$lib")
 done
 
+# Hardened blocks (BLACKBOX, a list of modules) stay boxes, as in synthesis
+box_words=()
+for module in ${BLACKBOX:-}; do
+    box_words+=(--blackbox "$module")
+done
+
 # The RTL ties scan_out low and the layout stitches the chains to it, so
 # both sides lose that port.
-"$SYNTH" ref --top "$top" "${lib_words[@]}" --remove-port scan_out --threads "$THREADS" \
+"$SYNTH" ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out --threads "$THREADS" \
     --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "${rtl[@]}" > "$folder/ref.log" 2>&1
 python3 tools/drop_output.py scan_out < "$netlist" > "$folder/in/net.v"
 cp -r "$stages" "$folder/in/stages"

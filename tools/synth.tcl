@@ -1,7 +1,7 @@
 # Synthesis of one level, run by the synthesis tool as a script
 #
 #   top=MODULE out=FOLDER sdc=FILE lib=FILE.. lef=FILE threads=N
-#   [reset=PORT].. [param=NAME=VALUE].. [blackbox=MODULE].. rtl=FILE..
+#   [reset=PORT[@CLOCK]].. [param=NAME=VALUE].. [blackbox=MODULE].. rtl=FILE..
 
 foreach word $argv {
     if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} {
@@ -43,8 +43,19 @@ set_clock_gating -cells sg13g2_lgcp_1 -min_bits 8
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-if {[llength [dict get $words reset]]} {
-    set_reset_inputs [dict get $words reset]
+
+# Reset inputs, each with the clock of its synchronizer where one is given
+set resets {}
+set reset_clocks {}
+foreach reset [dict get $words reset] {
+    lassign [split $reset @] port clock
+    lappend resets $port
+    if {$clock ne ""} {
+        dict set reset_clocks $port $clock
+    }
+}
+if {[llength $resets]} {
+    set_reset_inputs $resets
 }
 
 # Sources
@@ -61,6 +72,19 @@ read_sdc -read_dir /opt/signoff [dict get $words sdc]
 # Port budgets count from the registers' mean clock arrival, so the clock
 # tree's depth must not be charged to the port paths as well.
 set_clock_latency 0 [all_clocks]
+
+# Asynchronous reset pins
+# The constraints bound these pins by a delay limit alone, so synthesis
+# takes them as untimed. Through the test-mode bypass, which synthesis
+# builds and times whatever the case value on test_mode, such a pin reaches
+# every clear, and an enable behind an untimed clear keeps its multiplexer
+# rather than getting a clock gate. Synthesis therefore times the pin from
+# the edge of its synchronizer's clock. Layout and sign-off read the
+# constraints as written.
+dict for {port clock} $reset_clocks {
+    unset_path_exceptions -from [get_ports $port]
+    set_input_delay -clock [get_clocks $clock] 0 [get_ports $port]
+}
 
 # Clock gates of the RTL stay, also those that are always enabled
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
