@@ -61,7 +61,7 @@ PORT_FINAL ?= $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds
 TOP_FINAL ?= $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
 .PHONY: all cases model sim sim-aps picture picture-final check-floorplan-fault synth-port synth-top lanes early-port early-top \
-        equiv-port check-port check-top check-levels ci signoff-port signoff-top signoff
+        equiv-port equiv-top check-port check-top check-levels ci signoff-port signoff-top signoff
 
 all: synth-port synth-top
 
@@ -165,7 +165,7 @@ $(TOP_NETLIST): $(call stamp,$(TOP_RTL) constraints/ohp_top_func.sdc constraints
                 design.json tools/synth.tcl tools/tools.mk)
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTHESIZE) top=ohp_top out=$(TOP_SYNTH) sdc=constraints/ohp_top_func.sdc \
-	    reset=rst_core_n reset=presetn blackbox=ohp_port $(addprefix rtl=,$(TOP_RTL)) \
+	    reset=rst_core_n@clk_core reset=presetn@pclk blackbox=ohp_port $(addprefix rtl=,$(TOP_RTL)) \
 	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep -h "^cells\|^registers\|^area\|slack" $(TOP_SYNTH)/results.txt
 
@@ -185,6 +185,12 @@ lanes:
 equiv-port: $(PORT_PLACED_NETLIST) $(PORT_NETLIST)
 	$(EQUIVALENCE) designs/ohp_port.json $(PORT_PLACED_NETLIST) $(PORT_SYNTH)/stages \
 	    $(BUILD)/ohp_port/equiv $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+
+# Equivalence of the top's synthesized netlist with its RTL, the partitions
+# kept as boxes on both sides
+equiv-top: $(TOP_NETLIST)
+	BLACKBOX=ohp_port $(EQUIVALENCE) design.json $(TOP_NETLIST) $(TOP_SYNTH)/stages \
+	    $(BUILD)/ohp_top/equiv $(SLOW_LIB) $(SRAM_SLOW_LIBS)
 
 # The detail placement step writes the netlist beside the DEF
 $(PORT_PLACED_NETLIST): $(PORT_PLACED_DEF) ;
