@@ -66,26 +66,41 @@ check-flat-timing-fault: $(CHECKS)/wires/port_slow.spef
 	fi
 	grep "^FAIL setup" $(CHECKS)/fault/flat_timing.log
 
-# Clock slew on every clock-tree pin of the flat die
+# Clock slew on every clock-tree pin of the flat die, against the clock-path
+# limits of each mode's SDC
 check-clock-slew: $(FLAT_RESULTS)
 	python3 checks/layout/flat_report.py slew $(dir $(FLAT_RESULTS))
 
-# A clock-path limit 10 ps under the worst measured slew must fail.
+# Copies of the mode SDCs: func and mbist with their clock-path limit 10 ps
+# under the worst slew measured at the slow corner, shift with none. Each
+# mode must fail.
+SLEW_FAULT_DIR := $(CHECKS)/fault/slew
+
 check-clock-slew-fault: $(FLAT_DIR)/slow/slack.tsv
-	rm -rf $(CHECKS)/fault/slew
-	mkdir -p $(CHECKS)/fault/sdc
-	cp constraints/ohp_top_interfaces.sdc constraints/ohp_top_shift.sdc constraints/ohp_top_mbist.sdc $(CHECKS)/fault/sdc/
-	limit=$$(awk -F'\t' 'NR > 1 && $$1 == "func" { for (i = 6; i <= 7; i++) if ($$i > worst) worst = $$i } \
+	rm -rf $(SLEW_FAULT_DIR)
+	mkdir -p $(SLEW_FAULT_DIR)/sdc
+	cp constraints/ohp_top_interfaces.sdc $(SLEW_FAULT_DIR)/sdc/
+	limit=$$(awk -F'\t' 'NR > 1 { for (i = 6; i <= 7; i++) if ($$i > worst) worst = $$i } \
 	        END { printf "%.4f", worst - 0.010 }' $(FLAT_DIR)/slow/clock_slew.tsv); \
-	{ cat constraints/ohp_top_func.sdc; echo "set_max_transition -clock_path $$limit [get_clocks clk_core]"; } \
-	    > $(CHECKS)/fault/sdc/ohp_top_func.sdc
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-slew FLAT_CORNERS=slow FLAT_DIR=$(CHECKS)/fault/slew \
-	        FLAT_SDCS="func $(CHECKS)/fault/sdc/ohp_top_func.sdc shift constraints/ohp_top_shift.sdc mbist constraints/ohp_top_mbist.sdc" \
-	        > $(CHECKS)/fault/clock_slew.log 2>&1; then \
-	    echo "the clock slew check passed a limit under the worst clock slew"; exit 1; \
+	for mode in func mbist; do \
+	    sed "s/^set_max_transition -clock_path [0-9.]* /set_max_transition -clock_path $$limit /" \
+	        constraints/ohp_top_$$mode.sdc > $(SLEW_FAULT_DIR)/sdc/ohp_top_$$mode.sdc; \
+	    grep "^set_max_transition -clock_path $$limit " $(SLEW_FAULT_DIR)/sdc/ohp_top_$$mode.sdc \
+	        || { echo "ohp_top_$$mode.sdc has no clock-path limit to lower"; exit 1; }; \
+	done
+	grep -v "^set_max_transition -clock_path" constraints/ohp_top_shift.sdc > $(SLEW_FAULT_DIR)/sdc/ohp_top_shift.sdc
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-slew FLAT_CORNERS=slow \
+	        FLAT_DIR=$(SLEW_FAULT_DIR)/flat FLAT_SDCS="$(foreach mode,func shift mbist,$(mode) $(SLEW_FAULT_DIR)/sdc/ohp_top_$(mode).sdc)" \
+	        > $(SLEW_FAULT_DIR)/clock_slew.log 2>&1; then \
+	    echo "the clock slew check passed a limit under the worst clock slew, and a mode without a limit"; exit 1; \
 	fi
-	grep "^FAIL" $(CHECKS)/fault/clock_slew.log | head -n 5
-	grep "clock pins over their slew limit" $(CHECKS)/fault/clock_slew.log
+	grep "^ohp_top" $(SLEW_FAULT_DIR)/clock_slew.log
+	for mode in func mbist; do \
+	    grep -m 3 "^FAIL $$mode slow .* over the limit" $(SLEW_FAULT_DIR)/clock_slew.log \
+	        || { tail -n 20 $(SLEW_FAULT_DIR)/clock_slew.log; exit 1; }; \
+	done
+	grep "^FAIL shift slow: the SDC sets no clock-path slew limit" $(SLEW_FAULT_DIR)/clock_slew.log \
+	    || { tail -n 20 $(SLEW_FAULT_DIR)/clock_slew.log; exit 1; }
 
 # TopMetal2 spacing on the merged GDS
 TM2_GDS ?= $(TOP_LAYOUT_DIR)/final.gds

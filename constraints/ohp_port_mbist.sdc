@@ -18,6 +18,7 @@ set scan_output   $stream_output
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup $setup_margin [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_max_transition -clock_path 0.15 [get_clocks clk_core]
 
 # Mode pins
 # Functional resets: rst_n goes through the release register

@@ -16,6 +16,7 @@ set scan_output   25.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup $setup_margin [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_max_transition -clock_path 0.15 [get_clocks clk_core]
 
 # Mode pins
 # Test mode: rst_n bypasses the release register. scan_en stays free, so

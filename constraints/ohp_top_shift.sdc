@@ -21,6 +21,7 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup $setup_margin [get_clocks {clk_core pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core pclk}]
+set_max_transition -clock_path 0.15 [get_clocks {clk_core pclk}]
 
 # Mode pins
 # Test mode: the reset synchronizers are bypassed and the clamps held open.

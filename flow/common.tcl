@@ -327,6 +327,87 @@ proc sram_clock_faults {inst corner mean max_skew} {
     return $faults
 }
 
+# Clock tree nets, from each clock's source through buffers, inverters and
+# clock gates down to the registers, SRAMs and partitions
+proc clock_tree_nets {} {
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets [get_nets -of_objects $source]
+        }
+    }
+    set tree [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set name [get_full_name $net]
+        if {[dict exists $tree $name]} continue
+        dict set tree $name $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_property $pin instance]
+            if {[get_property $inst is_macro] || [ends_clock_tree $inst]} continue
+            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {[llength $next] > 0} {
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return [dict values $tree]
+}
+
+# A register ends the tree, a clock gate does not
+proc ends_clock_tree {inst} {
+    if {[string match *lgcp* [get_property $inst ref_name]]} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A tree cell whose net passes the slew aim at the flow's estimate is
+# swapped for the next size of the same cell, until none passes. The tree
+# builder leaves such nets where its cells stand far apart, and in the
+# top's delay chains of size 1 and 2 cells. A net that a port, a clock gate
+# or a size 16 cell drives has no larger driver and is only reported.
+proc upsize_clock_drivers {aim} {
+    set sizes {1 2 4 8 16}
+    for {set round 1} {$round <= 5} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        set left {}
+        foreach net [clock_tree_nets] {
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {$worst <= $aim} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set cell [expr {[llength $driver] == 1 ? [get_property [get_property $driver instance] ref_name] : "port"}]
+            if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $cell -> family size] && $size < 16} {
+                set larger ${family}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+                replace_cell [get_full_name [get_property $driver instance]] $larger
+                incr resized
+            } else {
+                lappend left [format "%s (%s) at %.3f ns" [get_full_name $net] $cell $worst]
+            }
+        }
+        puts "Clock: round $round, $resized tree cells upsized for a slew of $aim ns"
+        if {$resized == 0} {
+            break
+        }
+    }
+    detailed_placement
+    foreach net $left {
+        puts "Clock: net $net stays over $aim ns"
+    }
+}
+
 # Stage bodies that both levels run alike
 
 # Buffering and legal placement. scan_en is held at 0 in the functional
@@ -356,14 +437,17 @@ proc repair_setup_and_hold {} {
 }
 
 # Once the tree is built, port delays count from its mean arrival. Setup
-# and hold are then repaired at both corners.
-proc repair_on_clock_tree {stage supply_nets} {
+# and hold are then repaired at both corners. The repair's legalization
+# moves tree cells too, which added up to 17 ps of slew on a top net, so
+# the tree's drivers are sized to the slew aim once more after it.
+proc repair_on_clock_tree {stage supply_nets tree_slew} {
     set ::clock_tree_built 1
     read_flow_constraints
     estimate_parasitics -placement
     report_stage_timing ${stage}_built
 
     repair_setup_and_hold
+    upsize_clock_drivers $tree_slew
     check_placement
     global_connect
 

@@ -53,59 +53,87 @@ def timing(args):
 
 
 def parse_limits(path):
-    """{mode: [(clock names or None for all, rise, fall, limit)]} from the written SDC."""
+    """{mode: [(clock names, rise, fall, limit)]} from the SDC lines the timer wrote back."""
+    if not path.is_file():
+        sys.exit(f"missing {path}")
     limits = {}
     for line in path.read_text().splitlines():
         if not line.strip():
             continue
         mode, command = line.split("\t", 1)
-        match = re.match(r"set_max_transition\s+(.*?)\s*(-?[0-9.eE+-]+)\s+(\[.*\])\s*$", command)
-        if not match:
+        match = re.match(r"set_max_transition\s+(.*?)\s*([0-9.]+(?:[eE][-+]?\d+)?)\s+\[get_clocks\s+(.*)\]\s*$",
+                         command)
+        if not match or "-clock_path" not in match.group(1).split():
             sys.exit(f"{path}: cannot read {command!r}")
         flags, value, target = match.groups()
-        clocks = re.findall(r"[{\s]([A-Za-z_][\w\[\]]*)", target.replace("get_clocks", " "))
-        rise = "-fall" not in flags or "-rise" in flags
-        fall = "-rise" not in flags or "-fall" in flags
-        limits.setdefault(mode, []).append((set(clocks), rise, fall, float(value)))
+        clocks = set(target.replace("{", " ").replace("}", " ").split())
+        rise = "-fall" not in flags.split()
+        fall = "-rise" not in flags.split()
+        limits.setdefault(mode, []).append((clocks, rise, fall, float(value)))
     return limits
+
+
+def clock_limit(limits, clocks, edge):
+    """Tightest limit on a pin for one edge, or None where no clock of the pin has one."""
+    found = [limit for names, rise, fall, limit in limits
+             if names & clocks and (rise if edge == "rise" else fall)]
+    return min(found) if found else None
 
 
 def slew(args):
     faults = []
+    shown = 20
     for folder in args.folders:
         folder = Path(folder)
         limits = parse_limits(folder / "clock_slew_limits.txt")
         rows = read_table(folder / "clock_slew.tsv")
-        worst = {}
+        groups = {}
         for row in rows:
-            key = (row["mode"], row["corner"])
-            value = max(float(row["rise_ns"]), float(row["fall_ns"]))
-            if key not in worst or value > worst[key][0]:
-                worst[key] = (value, row["pin"], row["cell"])
-            clocks = set(row["clocks"].split(","))
-            for limit_clocks, rise, fall, limit in limits.get(row["mode"], []):
-                if not limit_clocks & clocks:
-                    continue
-                for edge, on in (("rise", rise), ("fall", fall)):
+            groups.setdefault((row["mode"], row["corner"]), []).append(row)
+        for (mode, corner), group in sorted(groups.items()):
+            mode_limits = limits.get(mode, [])
+            if not mode_limits:
+                faults.append(f"{mode} {corner}: the SDC sets no clock-path slew limit")
+            over = []
+            over_pins = set()
+            unlimited = set()
+            worst = None
+            for row in group:
+                clocks = set(filter(None, row["clocks"].split(",")))
+                if not clocks:
+                    faults.append(f"{mode} {corner} {row['pin']} ({row['cell']}): no clock reaches this tree pin")
+                for edge in ("rise", "fall"):
                     measured = float(row[f"{edge}_ns"])
-                    if on and measured > limit:
-                        faults.append(f"{row['mode']} {row['corner']} {row['pin']} ({row['cell']}): "
-                                      f"{edge} slew {measured * 1000:.1f} ps over the limit of "
-                                      f"{limit * 1000:.1f} ps by {(measured - limit) * 1000:.1f} ps")
-        for (mode, corner), (value, pin, cell) in sorted(worst.items()):
-            count = sum(1 for row in rows if row["mode"] == mode)
-            bound = limits.get(mode)
-            stated = ", ".join(f"{limit * 1000:.1f} ps" for _, _, _, limit in bound) if bound else "none in the SDC"
-            print(f"{args.name} {mode:5} {corner:4}: {count} clock pins, worst slew {value * 1000:.1f} ps "
-                  f"at {pin} ({cell}), clock-path limit {stated}")
-        if not limits:
-            print(f"{args.name} {folder.name}: the SDCs set no clock-path slew limit "
-                  "(set_max_transition -clock_path), so no pin is judged")
+                    limit = clock_limit(mode_limits, clocks, edge)
+                    if limit is None:
+                        unlimited.update((clock, edge) for clock in clocks or {"(none)"})
+                        continue
+                    margin = limit - measured
+                    if worst is None or margin < worst[0]:
+                        worst = (margin, measured, limit, edge, row)
+                    if margin < 0:
+                        over_pins.add(row["pin"])
+                        over.append(f"{mode} {corner} {row['pin']} ({row['cell']}): {edge} slew "
+                                    f"{measured * 1000:.1f} ps over the limit of {limit * 1000:.1f} ps "
+                                    f"by {-margin * 1000:.1f} ps")
+            for clock, edge in sorted(unlimited):
+                faults.append(f"{mode} {corner}: no clock-path slew limit covers the {edge} edge of {clock}")
+            if worst is None:
+                print(f"{args.name} {mode:5} {corner:4}: {len(group)} clock pins, none under a limit")
+            else:
+                margin, measured, limit, edge, row = worst
+                print(f"{args.name} {mode:5} {corner:4}: {len(group)} clock pins, worst {edge} slew "
+                      f"{measured * 1000:.1f} ps at {row['pin']} ({row['cell']}), limit {limit * 1000:.1f} ps, "
+                      f"{margin * 1000:.1f} ps in hand, {len(over_pins)} pins over")
+            faults.extend(over[:shown])
+            if len(over) > shown:
+                faults.append(f"{mode} {corner}: {len(over) - shown} more edges over the limit")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
-        print(f"{len(faults)} clock pins over their slew limit")
+        print(f"clock slew: {len(faults)} faults")
         sys.exit(1)
+    print("clock slew: every tree pin within its clock-path limit")
 
 
 def arrival(args):

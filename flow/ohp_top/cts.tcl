@@ -40,11 +40,21 @@ detailed_placement
 # earlier than the top's registers. The skew bound keeps it from spending
 # skew on timing.
 set max_skew 0.15
+
+# The tree is built to 0.10 ns of clock slew, two thirds of the SDC's
+# limit, because routed wires and the corner extraction add to the
+# placement estimate that the tree builder works from. A long leaf net of
+# the top went from 0.117 ns there to 0.157 ns at the slow corner once
+# routed. The SDC is read again after the tree, and its own limit holds
+# from then on.
+set tree_slew 0.10
+set_max_transition -clock_path $tree_slew [all_clocks]
 source $::env(LAYOUT_HOOKS)
 build_clock_tree 8 160.0 $max_skew
+upsize_clock_drivers $tree_slew
 
 # Repair at both corners
-repair_on_clock_tree 9_cts {VDD VDD_SW VSS}
+repair_on_clock_tree 9_cts {VDD VDD_SW VSS} $tree_slew
 
 # Clock arrivals at the macros
 # The top's SRAM clock pins are held to the skew bound like the
