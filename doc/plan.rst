@@ -128,6 +128,107 @@ raised after they are loaded and they only change after the acknowledge has
 fallen. ``irq`` is built in ``clk_core`` and passes a synchronizer and a
 register in the ``pclk`` domain.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of the clock trees is held to 150 ps of slew (20 to 80%): the
+clock ports, the tree's buffers and inverters, the clock gates, and the
+register and SRAM clock pins. The limit is the same for ``clk_core`` and
+``pclk``, in every mode and at every corner, and each mode's SDC of both
+levels sets it with ``set_max_transition -clock_path 0.15``. The slow corner
+binds, because slews there are about 2.5 times those at the fast corner.
+
+The number comes from the kit's slow Liberty (1.08 V, 125 C) for the cells
+that the tree builder uses (``sg13g2_buf_1`` to ``_16`` and ``sg13g2_inv_1``
+to ``_16``), the scan register ``sg13g2_sdfrbpq_1``, the clock gate
+``sg13g2_slgcp_1`` and the two SRAMs, ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+and ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
+
+What the tables cover. The cells' delay and transition tables are indexed at
+input slews of 18.6, 96.6, 174, 329, 641, 1,263 and 2,507 ps. The setup, hold
+and pulse-width tables of the register and the clock gate have only 18.6,
+516, 1,263 and 2,507 ps, so the timer reads any clock slew below 516 ps off a
+straight line between the first two points. The SRAMs' clock pins are
+characterized from 8 to 595 ps (8, 29, 62, 107, 192, 350 and 595 ps), and
+595 ps is also their ``max_transition``. The libraries' own limits of 2,507
+and 595 ps therefore mark the edge of what was measured. They are no target
+for a clock.
+
+What slew costs at the sinks. Each figure below is read at a clock slew of
+50 ps, about what a well-sized leaf gives (``sg13g2_inv_8`` or
+``sg13g2_buf_8`` gives 56 to 57 ps into eight registers and 20 fF of wire),
+and at 150 ps. Data pins are taken at 100 ps of slew.
+
+====================  ======================  =======  =======  ======
+sink                  figure                  50 ps    150 ps   per ps
+====================  ======================  =======  =======  ======
+``sg13g2_sdfrbpq_1``  CLK to Q, 10 fF         344 ps   394 ps   +0.50
+``sg13g2_sdfrbpq_1``  D hold, falling         -250 ps  -220 ps  +0.30
+``sg13g2_sdfrbpq_1``  D setup, falling        359 ps   325 ps   -0.34
+``sg13g2_slgcp_1``    CLK to GCLK, 30 fF      265 ps   307 ps   +0.42
+SRAM                  A_ADDR hold, rising     792 ps   886 ps   +0.94
+SRAM                  A_WEN hold, rising      316 ps   410 ps   +0.94
+SRAM                  A_DIN hold, rising      661 ps   690 ps   +0.29
+SRAM                  A_CLK to A_DOUT         5.04 ns  5.07 ns  +0.29
+====================  ======================  =======  =======  ======
+
+The timer follows all of these, but they move with the edge alone, so a leaf
+that is resized or rerouted late in the flow shifts them without any change
+in the tree's arrival times. The SRAMs' address and control hold is the most
+sensitive at 0.94 ps per ps, and hold into the SRAMs is also the project's
+tightest hold, for which the flow keeps 0.1 ns in hand. We let that part of
+the SRAM hold range over no more than the 0.1 ns, counted from a 50 ps leaf,
+which puts the limit at 50 + 100 / 0.94 = 156 ps.
+
+What the sign-off asks. The sign-off holds clock pins to 150 ps at the
+typical corner. At a leaf load, the tree cells' slews at the slow corner are
+1.27 (``sg13g2_inv_16``) to 1.54 (``sg13g2_buf_1``) times their typical
+ones. A slow-corner limit above 150 x 1.27 = 190 ps could pass a tree that
+the sign-off fails at the typical corner.
+
+What the cells can drive. With 150 ps at its input, each tree cell reaches
+150 ps at its output at the loads below. A leaf of eight registers is 22 fF
+of pins.
+
+==================  ===========  ====================  ==================
+cell                input        load at 150 ps        slow / typical
+==================  ===========  ====================  ==================
+``sg13g2_inv_1``    2.7 fF       20 fF                 1.51
+``sg13g2_inv_2``    5.3 fF       40 fF                 1.43
+``sg13g2_inv_4``    10.6 fF      81 fF                 1.38
+``sg13g2_inv_8``    21.1 fF      161 fF                1.33
+``sg13g2_inv_16``   41.1 fF      over 300 fF           1.27
+``sg13g2_buf_1``    2.1 fF       22 fF                 1.54
+``sg13g2_buf_2``    2.5 fF       43 fF                 1.54
+``sg13g2_buf_4``    3.5 fF       82 fF                 1.51
+``sg13g2_buf_8``    8.0 fF       170 fF                1.48
+``sg13g2_buf_16``   15.9 fF      over 300 fF           1.44
+``sg13g2_slgcp_1``  4.6 fF       21 fF                 1.54
+==================  ===========  ====================  ==================
+
+The limit is 150 ps. It lies under both bounds above (156 ps from the SRAMs,
+190 ps from the sign-off), and it is met with room by every cell of size 2 or
+more at the loads that the fanout limit of 8 allows. At the same time it
+fails the two weak spots that the tree builder leaves without a limit. The
+clock gate exists in size 1 only and reaches 150 ps at 21 fF, so it can
+drive one tree cell and a short wire, no more. A size 1 inverter reaches
+150 ps at 20 fF, so one that drives an ``sg13g2_inv_8`` (21 fF and its wire)
+fails. Such an inverter at the root of a gated clock gave 205 ps in the
+partition before the limit was set.
+
+For the registers, 150 ps lies in the first 27% of the straight line from
+18.6 to 516 ps on which their setup and hold are read. Their clock-to-Q grows
+by 50 ps and their hold by 30 ps against a 50 ps leaf, less than the SRAMs'
+94 ps.
+
+The layout flow builds both trees to 100 ps at its placement estimate, and
+then sizes up any buffer or inverter of the tree whose net passes that, once
+after the tree and once after the repair that follows it. The 50 ps between
+100 and 150 ps are left for the routed wires and the corner extraction,
+which at the slow corner scales capacitance by 1.12 and resistance by 1.17.
+A 30 ps allowance was too little, because a long leaf net of the top went
+from 117 ps at the estimate to 157 ps once routed.
+
 Resets
 ------
 
@@ -554,3 +655,58 @@ core), and the channels between the partitions are 20.16, 19.68 and
 estimate of about 4.15 x 1.35 mm, because the partition holds 5,904
 registers where about 4,400 were planned.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for clock gating. Synthesis of the partition infers
+586 gates over 4,557 of its 5,904 registers, but synthesis of the top
+inferred none at all. The freeze was lifted for this finding alone, and
+in the end the fix needed no change to ``rtl/``.
+
+The cause is the way synthesis reads the reset pins, not the RTL. The
+functional constraints give ``rst_core_n`` and ``presetn`` no clock. They are
+asynchronous, so they carry only a delay limit of one core period, which is
+right for sign-off. The test-mode bypass (``test_mode ? rst_core_n :
+region_release`` for the regions and ports, and the AND-OR in each reset
+synchronizer) carries ``rst_core_n`` into the clear of every top register.
+Synthesis builds and times that logic whatever the case value on
+``test_mode``, so it treats every clear in the top as untimed. Where a
+register's clear is untimed, synthesis keeps the multiplexer on its enable
+and does not gate it. The partition has the same bypass, but its ``rst_n``
+has an input delay on ``clk_core``, so its clears are timed and its enables
+become gates. It takes both the bypass and the untimed pin. In trial runs,
+either taking the bypass out of the RTL or timing the pin on ``clk_core``
+gave the top its gates, while an input delay with the delay limit still in
+place did not.
+
+The fix is made in synthesis alone. The top's synthesis now names each reset
+pin together with the clock of its synchronizer (``rst_core_n`` with
+``clk_core``, ``presetn`` with ``pclk``), and the synthesis script times that
+pin from the clock edge instead of by the delay limit. Layout and sign-off
+read the constraints unchanged. The RTL has not changed, and the
+partition's netlist is the same as before. As in the partition, the inferred
+gates are the plain latch gate, which the layout's scan step swaps for the
+scan gate with its test enable on ``scan_en``.
+
+==========================================  ============  ==================
+top, own logic, from synthesis              before        after
+==========================================  ============  ==================
+clock gates                                 0             263
+registers behind a gate                     0 of 4,171    1,879 of 4,171
+share of registers gated                    0%            45.0%
+cells                                       15,855        12,326
+area                                        408,982 um2   384,037 um2
+setup slack, synthesis layout estimate      +0.17 ns      +0.17 ns
+worst setup slack, ideal clocks             -0.35 ns      -0.61 ns
+==========================================  ============  ==================
+
+Synthesis works to the layout estimate. The ideal-clock figure leaves out
+the wires, clock tree and buffers that synthesis expects layout to add, and
+in both runs its worst path lies in the APS group logic
+(``u_aps.u_group1.command`` to ``command_side`` after the change). Of the
+bits with an enable, 230 stay ungated because their enable is shared by
+fewer than 8 bits, the smallest set that synthesis gates.
+
+The new netlist is proved equal to the RTL by ``make equiv-top``, with the
+partitions and SRAMs compared at their pins and ``scan_en`` held at 0.
+Routed timing and power are in the closure record (runs/closure.rst).
