@@ -242,7 +242,7 @@ signoff-top: $(TOP_FINAL) views-port
 
 # The project's own checks of the final layouts and netlists, each with a
 # target that shows it failing on a bad input
-OWN_CHECKS := gatesim gatesim-faults check-flat-timing check-clock-slew check-tm2-spacing check-antenna-strict \
+OWN_CHECKS := gatesim gatesim-faults check-flat-timing check-clock-slew check-views-timing check-tm2-spacing check-antenna-strict \
               check-floorplan-figures layout-checks-faults check-upf check-upf-fault \
               check-clamps check-clamps-fault handoff check-handoff-fault
 .PHONY: own-checks

@@ -143,7 +143,8 @@ check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	fi
 	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
 
-layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault
+layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault \
+                      check-views-timing-fault
 
 # Strict antenna rules on the merged top. The deck is derived from the kit's
 # at every run, because the kit's files all carry the same 1970 date and a
@@ -202,3 +203,88 @@ check-antenna-strict-fault:
 	    echo "the deck generator took a kit deck whose layer loop it does not know"; exit 1; \
 	fi
 	grep "^FAIL" $(ANTENNA_FAULT_DIR)/changed_kit.log
+
+# Clock tree record: the tree of clk_core on the flat die at each corner,
+# the routing layers of its nets, and the clock-path derate of the
+# worst paths between the partitions and the top's registers
+.PHONY: report-clock-tree check-views-timing check-views-timing-fault
+
+CLOCK_TREE_DIR ?= $(CHECKS)/clock_tree
+TREE_CORNERS := slow fast
+
+$(CLOCK_TREE_DIR)/%/tree.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef $(TOP_LAYOUT_DIR)/final.v \
+                              $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/clock_tree.tcl
+	mkdir -p $(@D)
+	CORNER=$* OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) SDC=constraints/ohp_top_func.sdc \
+	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
+	    TOP_SPEF=$(CHECKS)/wires/top_$*.spef PORT_SPEF=$(CHECKS)/wires/port_$*.spef \
+	    $(LAYOUT_RUN) checks/layout/clock_tree.tcl > $(@D)/session.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(@D)/session.log; exit 1; }
+
+$(CLOCK_TREE_DIR)/wires_top.tsv: $(TOP_LAYOUT_DIR)/12_final.odb $(CLOCK_TREE_DIR)/slow/tree.tsv
+$(CLOCK_TREE_DIR)/wires_port.tsv: $(PORT_LAYOUT_DIR)/12_final.odb $(CLOCK_TREE_DIR)/slow/tree.tsv
+
+$(CLOCK_TREE_DIR)/wires_%.tsv: checks/layout/clock_tree.tcl
+	ODB=$(filter %.odb,$^) SCOPE=$* TREE=$(CLOCK_TREE_DIR)/slow/tree.tsv OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) \
+	    $(LAYOUT_RUN) checks/layout/clock_tree.tcl > $(@D)/wires_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@D)/wires_$*.log; exit 1; }
+
+report-clock-tree: $(foreach corner,$(TREE_CORNERS),$(CLOCK_TREE_DIR)/$(corner)/tree.tsv) \
+                   $(CLOCK_TREE_DIR)/wires_top.tsv $(CLOCK_TREE_DIR)/wires_port.tsv checks/layout/clock_tree_report.py
+	python3 checks/layout/clock_tree_report.py $(CLOCK_TREE_DIR) --top-layout $(TOP_LAYOUT_DIR) \
+	    --port-layout $(PORT_LAYOUT_DIR) --corners $(TREE_CORNERS) > $(CLOCK_TREE_DIR)/report.txt
+	cat $(CLOCK_TREE_DIR)/report.txt
+
+# The partition's views against flat timing at the boundary: every
+# partition pin's worst setup and hold path to or from the top's registers,
+# once on the views and once flat, with the same top wires, by corner and
+# mode. A view may be optimistic by the views' own table error, 2 ps.
+VIEWS_DIR ?= $(CHECKS)/views
+VIEW_DIR ?= $(PORT_SPEF_DIR)
+VIEW_CORNERS_CHECKED ?= slow fast
+VIEW_MODES ?= func shift mbist
+VIEW_TOLERANCE_PS ?= 2
+BOUNDARY_PORT_SPEF ?=
+
+view_corner = $(word 1,$(subst /, ,$(1)))
+view_mode = $(word 2,$(subst /, ,$(1)))
+
+BOUNDARY_INPUTS := $(foreach corner,$(VIEW_CORNERS_CHECKED),$(CHECKS)/wires/top_$(corner).spef $(CHECKS)/wires/port_$(corner).spef) \
+                   $(TOP_LAYOUT_DIR)/final.v $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/boundary_timing.tcl
+
+define boundary_session
+	mkdir -p $(@D)
+	CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*) SDC=constraints/ohp_top_$(call view_mode,$*).sdc \
+	    OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) $(1) \
+	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
+	    TOP_SPEF=$(CHECKS)/wires/top_$(call view_corner,$*).spef \
+	    PORT_SPEF=$(or $(BOUNDARY_PORT_SPEF),$(CHECKS)/wires/port_$(call view_corner,$*).spef) \
+	    $(LAYOUT_RUN) checks/layout/boundary_timing.tcl > $(@D)/session.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(@D)/session.log; exit 1; }
+endef
+
+$(VIEWS_DIR)/%/flat/boundary.tsv: $(BOUNDARY_INPUTS) $(BOUNDARY_PORT_SPEF)
+	$(call boundary_session)
+
+$(VIEWS_DIR)/%/views/boundary.tsv: $(BOUNDARY_INPUTS) $(VIEW_DIR)/ohp_port.lef \
+                                   $(foreach corner,$(VIEW_CORNERS_CHECKED),$(VIEW_DIR)/ohp_port_$(corner).lib)
+	$(call boundary_session,VIEWS=1 PARTITION_LEF=$(VIEW_DIR)/ohp_port.lef PARTITION_LIB=$(VIEW_DIR)/ohp_port_slow.lib)
+
+VIEW_FOLDERS = $(foreach corner,$(VIEW_CORNERS_CHECKED),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(corner)/$(mode)))
+
+check-views-timing: $(foreach folder,$(VIEW_FOLDERS),$(folder)/views/boundary.tsv $(folder)/flat/boundary.tsv)
+	python3 checks/layout/views_report.py --tolerance-ps $(VIEW_TOLERANCE_PS) $(VIEW_FOLDERS)
+
+# The partition's wires at 1.5 times their slow capacitance in the flat
+# session make the views optimistic, which must fail.
+check-views-timing-fault: $(CHECKS)/wires/port_slow.spef
+	rm -rf $(CHECKS)/fault/views
+	mkdir -p $(CHECKS)/fault/views
+	checks/layout/scale_spef.py $< $(CHECKS)/fault/views/port_heavy.spef --cap 1.5 --res 1
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views-timing VIEW_CORNERS_CHECKED=slow \
+	        VIEW_MODES=func VIEWS_DIR=$(CHECKS)/fault/views BOUNDARY_PORT_SPEF=$(CHECKS)/fault/views/port_heavy.spef \
+	        > $(CHECKS)/fault/views/check.log 2>&1; then \
+	    echo "the views check passed views against partition wires at 1.5 times their capacitance"; exit 1; \
+	fi
+	grep -m 5 "^FAIL func slow" $(CHECKS)/fault/views/check.log || { tail -n 20 $(CHECKS)/fault/views/check.log; exit 1; }
+	grep "pin checks where the views are optimistic" $(CHECKS)/fault/views/check.log
