@@ -19,6 +19,26 @@ set ::clock_tree_built $routed
 # that the model keeps the checks of the top's shift and BIST modes.
 read_constraints $::env(SDC) {set_driving_cell}
 unset_case_analysis [get_ports {scan_en mbist_en}]
+
+# Wire resistance by corner
+# Capacitance alone left the views up to 4 ps optimistic against flat
+# timing at the boundary (slow setup, fast hold), so the resistance is
+# scaled too, by the factors that flat timing takes from the kit's max and
+# min rule sets against its nominal set.
+array set corner_resistance {slow 1.17 fast 0.83 typ 1}
+
+proc scale_resistance {spef factor} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $factor OHM" text] != 1} {
+        error "no resistance unit line of 1 OHM in $spef"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 if {$routed} {
     set_propagated_clock [all_clocks]
     extract_parasitics
@@ -29,6 +49,7 @@ if {$routed} {
     set nominal $run_dir/views_$corner.nominal.spef
     write_spef $nominal
     write_corner_spef $nominal $corner $view_dir/${top_module}_$corner.spef
+    scale_resistance $view_dir/${top_module}_$corner.spef $corner_resistance($corner)
     if {$corner eq $place_corner} {
         file copy -force $nominal $view_dir/${top_module}_nominal.spef
     }

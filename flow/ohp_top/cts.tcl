@@ -34,7 +34,10 @@ detailed_placement
 
 # Clock tree
 # The cells' fanout limit of 8 holds on clock nets too, so no leaf cluster
-# takes more than 8 sinks, and buffers go every 160 um. The tree builder
+# takes more than 8 sinks. Tree cells go every 480 um: at 160 um each stage
+# added about 50 ps, the tree took 49 levels and clocked the die 3.8 to
+# 4.1 ns after the pin, and the boundary paths paid up to 0.33 ns of derate
+# on their uncommon clock paths (0.20 ns at 480 um). The tree builder
 # reads each partition's clock insertion delay from its view (max and min
 # clock tree paths on clk_core) and balances the partitions' pins that much
 # earlier than the top's registers. The skew bound keeps it from spending
@@ -50,7 +53,7 @@ set max_skew 0.15
 set tree_slew 0.10
 set_max_transition -clock_path $tree_slew [all_clocks]
 source $::env(LAYOUT_HOOKS)
-build_clock_tree 8 160.0 $max_skew
+build_clock_tree 8 480.0 $max_skew
 upsize_clock_drivers $tree_slew
 
 # Repair at both corners
