@@ -90,8 +90,16 @@ def slew(args):
         groups = {}
         for row in rows:
             groups.setdefault((row["mode"], row["corner"]), []).append(row)
+        # A pin that case analysis cuts off in one mode (a clock gate whose
+        # enable is held low there) is judged in the modes that reach it; it
+        # fails only where no mode of the corner reaches it.
+        reached = {}
+        for row in rows:
+            if any(filter(None, row["clocks"].split(","))):
+                reached.setdefault(row["corner"], set()).add(row["pin"])
         for (mode, corner), group in sorted(groups.items()):
             mode_limits = limits.get(mode, [])
+            stopped = 0
             if not mode_limits:
                 faults.append(f"{mode} {corner}: the SDC sets no clock-path slew limit")
             over = []
@@ -101,6 +109,9 @@ def slew(args):
             for row in group:
                 clocks = set(filter(None, row["clocks"].split(",")))
                 if not clocks:
+                    if row["pin"] in reached.get(corner, set()):
+                        stopped += 1
+                        continue
                     faults.append(f"{mode} {corner} {row['pin']} ({row['cell']}): no clock reaches this tree pin")
                 for edge in ("rise", "fall"):
                     measured = float(row[f"{edge}_ns"])
@@ -125,6 +136,9 @@ def slew(args):
                 print(f"{args.name} {mode:5} {corner:4}: {len(group)} clock pins, worst {edge} slew "
                       f"{measured * 1000:.1f} ps at {row['pin']} ({row['cell']}), limit {limit * 1000:.1f} ps, "
                       f"{margin * 1000:.1f} ps in hand, {len(over_pins)} pins over")
+            if stopped:
+                print(f"{args.name} {mode:5} {corner:4}: {stopped} tree pins stopped by case analysis, "
+                      f"judged in the modes that reach them")
             faults.extend(over[:shown])
             if len(over) > shown:
                 faults.append(f"{mode} {corner}: {len(over) - shown} more edges over the limit")
