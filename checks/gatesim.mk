@@ -49,12 +49,40 @@ gatesim-reset: gatesim-netlists
 	$(call gatesim_run,reset,$(GATESIM_OUT)/reset)
 	grep -E 'edges checked|flops with reset' $(GATESIM_OUT)/reset/sim.log
 
+# One run of the unpowered bench: run name, extra words. The run's status is
+# kept and judged after both runs, so that a failing run still gets compared.
+define gatesim_clamped_run
+	rm -f $(GATESIM_OUT)/$(1)/status $(GATESIM_OUT)/$(1)/unknown_registers.txt $(GATESIM_OUT)/$(1)/net_values.txt
+	$(GATESIM) unpowered_tb $(GATESIM_OUT)/$(1)/sim.log include=$(GATESIM_DIR) include=$(GATESIM_OUT)/unpowered \
+	    $(GATESIM_MODELS) $(GATESIM_NETLISTS) $(GATESIM_DIR)/unpowered_tb.sv +state=$(GATESIM_OUT)/$(1) $(2); \
+	    echo $$? > $(GATESIM_OUT)/$(1)/status
+endef
+
+# Ports 2 and 3 clamped, once unpowered (X from time 0) and once powered: every
+# top register must end known in both runs
 gatesim-unpowered: gatesim-netlists
-	mkdir -p $(GATESIM_OUT)/unpowered
-	python3 $(GATESIM_DIR)/probes.py $(GATESIM_READ) --unpowered u_port2 u_port3 \
+	mkdir -p $(GATESIM_OUT)/unpowered $(GATESIM_OUT)/powered
+	python3 $(GATESIM_DIR)/probes.py $(GATESIM_READ) --unpowered u_port2 u_port3 --registers \
 	    --out $(GATESIM_OUT)/unpowered/probes.svh
-	$(call gatesim_run,unpowered,$(GATESIM_OUT)/unpowered)
-	grep -E '^(after|port [01]:|MBIST_STATUS|[0-9]+ core edges)' $(GATESIM_OUT)/unpowered/sim.log
+	$(call gatesim_clamped_run,unpowered)
+	$(call gatesim_clamped_run,powered,+powered)
+	failed=0; \
+	for run in unpowered powered; do \
+	    log=$(GATESIM_OUT)/$$run/sim.log; \
+	    status=$$(cat $(GATESIM_OUT)/$$run/status 2>/dev/null || echo missing); \
+	    grep -E '^(after|port [01]:|MBIST_STATUS|LOG_STATUS|[a-z]+ run:|[0-9]+ core edges)' $$log; \
+	    if [ "$$status" != 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	        echo "$$run run failed, status $$status:"; \
+	        grep -q '^BENCH FAIL' $$log || tail -n 20 $$log; \
+	        grep -E '^(FAIL|apb:)' $$log | head -n 20; \
+	        failed=1; \
+	    fi; \
+	done; \
+	python3 $(GATESIM_DIR)/probes.py $(GATESIM_READ) --unpowered u_port2 u_port3 \
+	    --report $(GATESIM_OUT)/unpowered $(GATESIM_OUT)/powered \
+	    --nets $(GATESIM_OUT)/unpowered/net_names.txt --report-out $(GATESIM_OUT)/unpowered/registers.rpt \
+	    || failed=1; \
+	exit $$failed
 
 # Each check must fail on a broken copy of the netlist: fault name, check,
 # netlist variable, broken netlist, evidence in the log
@@ -80,8 +108,17 @@ gatesim-scan-fault: gatesim-netlists
 gatesim-reset-fault: gatesim-netlists
 	$(call gatesim_fault,no-reset,gatesim-reset,TOP_FINAL_NETLIST,unknown sel_switch)
 
-# The clamp cell on bit 0 of port 2's st_b2_errors left open
+# The clamp cell on bit 0 of port 2's st_b2_errors left open: a flop with reset
+# goes X in the unpowered run alone, so the two runs differ as well.
+# The clamp on bit 0 of port 2's cfg_rdata left open and the reset taken off
+# its capture register: only the rule on every top register sees it.
+# A register without reset that never loads: unknown in both runs alike.
 gatesim-unpowered-fault: gatesim-netlists
-	$(call gatesim_fault,open-clamp,gatesim-unpowered,TOP_FINAL_NETLIST,flops with reset unknown)
+	$(call gatesim_fault,open-clamp,gatesim-unpowered,TOP_FINAL_NETLIST,^FAIL .*flops with reset unknown)
+	grep -E '^(known in powered only|unpowered and powered differ)' $(GATESIM_FAULTS)/open-clamp/check.log
+	$(call gatesim_fault,open-clamp-no-reset,gatesim-unpowered,TOP_FINAL_NETLIST,^unknown in unpowered: cap_cfg_rdata)
+	! grep '^FAIL .*flops with reset unknown' $(GATESIM_FAULTS)/open-clamp-no-reset/check.log
+	$(call gatesim_fault,unloaded,gatesim-unpowered,TOP_FINAL_NETLIST,^unknown in .*holds its own X)
+	grep 'know the same' $(GATESIM_FAULTS)/unloaded/check.log
 
 gatesim-faults: gatesim-scan-fault gatesim-reset-fault gatesim-unpowered-fault

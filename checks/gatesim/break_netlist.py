@@ -118,9 +118,46 @@ def open_clamp(text, arguments):
     return text
 
 
+def open_clamp_no_reset(text, arguments):
+    """Open one clamp and take the reset off the register that captures it: X enters a register without reset."""
+    module, connectivity, cells = load(arguments.netlist, arguments.models, arguments.partition)
+    sequential = netlist.sequential_cells(arguments.models)
+    net = connectivity.pin_net(f"u_port{arguments.port}", arguments.pin)
+    clamps = [name for name, _, _ in connectivity.loads.get(net, []) if "clamp" in name]
+    if len(clamps) != 1:
+        sys.exit(f"u_port{arguments.port}.{arguments.pin} feeds {len(clamps)} clamp cells")
+    captures = []
+    pending = [connectivity.pin_net(clamps[0], pin) for pin, (direction, _) in
+               cells[module.instances[clamps[0]][0]].items() if direction == "output"]
+    while pending:
+        for name, cell, pin in connectivity.loads.get(pending.pop(), []):
+            if cell in sequential:
+                captures.append(name)
+            elif scan_chains.BUFFERS.match(cell):
+                pending += [connectivity.pin_net(name, output) for output, (direction, _) in cells[cell].items()
+                            if direction == "output"]
+    if len(captures) != 1 or "RESET_B" not in cells[module.instances[captures[0]][0]]:
+        sys.exit(f"the clamp {clamps[0]} feeds the registers {captures}, not one with a reset")
+    text = open_clamp(text, arguments)
+    text = set_pin(text, captures[0], "RESET_B", "1'b1")
+    print(f"{captures[0]} has no reset")
+    return text
+
+
+def unloaded(text, arguments):
+    """Make a register without reset hold its value, so it never loads."""
+    module, connectivity, cells = load(arguments.netlist, arguments.models, arguments.partition)
+    instance = netlist.find_instance(module, arguments.register)
+    q = connectivity.pin_net(instance, "Q")
+    text = set_pin(text, instance, "D", q)
+    print(f"{instance} now holds its value")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap-scan", "port-reset", "no-reset", "open-clamp"])
+    parser.add_argument("fault", choices=["swap-scan", "port-reset", "no-reset", "open-clamp", "open-clamp-no-reset",
+                                          "unloaded"])
     parser.add_argument("netlist")
     parser.add_argument("output_file")
     parser.add_argument("--models", nargs="+", default=[])
@@ -128,13 +165,17 @@ def main():
     parser.add_argument("--first", type=int, default=100)
     parser.add_argument("--second", type=int, default=200)
     parser.add_argument("--port", type=int, default=2)
-    parser.add_argument("--pin", default="st_b2_errors[0]")
+    parser.add_argument("--pin", help="partition output behind the clamp (st_b2_errors[0], or cfg_rdata[0] with "
+                                      "open-clamp-no-reset)")
     parser.add_argument("--output", default="sel_switch[0]")
+    parser.add_argument("--register", default="u_event_log.reg_rdata[0]", help="RTL name of a register without reset")
     arguments = parser.parse_args()
+    if arguments.pin is None:
+        arguments.pin = "cfg_rdata[0]" if arguments.fault == "open-clamp-no-reset" else "st_b2_errors[0]"
 
     text = open(arguments.netlist).read()
-    edit = {"swap-scan": swap_scan, "port-reset": port_reset,
-            "no-reset": no_reset, "open-clamp": open_clamp}[arguments.fault]
+    edit = {"swap-scan": swap_scan, "port-reset": port_reset, "no-reset": no_reset, "open-clamp": open_clamp,
+            "open-clamp-no-reset": open_clamp_no_reset, "unloaded": unloaded}[arguments.fault]
     text = edit(text, arguments)
     with open(arguments.output_file, "w") as broken:
         broken.write(text)

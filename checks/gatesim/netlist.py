@@ -165,3 +165,129 @@ class Connectivity:
         nets = pins.get(bit)
         return nets[0] if nets else None
 
+
+def rtl_name(instance):
+    """Instance name as the RTL gives it: no escape and no synthesis suffix."""
+    return re.sub(r"\$_\w+$", "", instance.lstrip("\\"))
+
+
+def find_instance(module, rtl):
+    """The one instance whose RTL name is rtl."""
+    found = [name for name in module.instances if rtl_name(name) == rtl]
+    if len(found) != 1:
+        raise NetlistError(f"{len(found)} instances named {rtl}")
+    return found[0]
+
+
+def sequential_cells(model_files):
+    """Names of the cells whose model holds a sequential primitive: flops, latches and clock gates."""
+    sequential = set()
+    texts = [strip_comments(open(path).read()) for path in model_files]
+    for text in texts:
+        for match in re.finditer(r"\bprimitive\s+(\w+)\s*\((.*?)\)\s*;(.*?)\bendprimitive", text, re.S):
+            output = match.group(2).split(",")[0].strip()
+            if re.search(r"\breg\s+" + re.escape(output) + r"\s*;", match.group(3)):
+                sequential.add(match.group(1))
+    if not sequential:
+        raise NetlistError("no sequential primitive in the models")
+    found = set()
+    for text in texts:
+        for match in re.finditer(r"\bmodule\s+(\w+)\b(.*?)\bendmodule", text, re.S):
+            if any(call in sequential for call in re.findall(r"^\s*(\w+)\s*(?:\w+\s*)?\(", match.group(2), re.M)):
+                found.add(match.group(1))
+    return found
+
+
+def read_values(nets_path, values_path):
+    """Net -> value character, from the order file and the simulator's dump of one instant."""
+    names = [line.rstrip("\n") for line in open(nets_path) if line.strip()]
+    text = "".join(line.strip() for line in open(values_path))
+    if len(text) != len(names):
+        raise NetlistError(f"{values_path}: {len(text)} values for {len(names)} nets")
+    return dict(zip(names, text.lower()))
+
+
+class Cause:
+    """Where the X on an unknown register comes from, traced back through its combinational fan-in.
+
+    The trace stops at registers, top inputs and blocks (cells with bus pins: SRAMs and partitions)."""
+
+    def __init__(self, connectivity, sequential, values, unpowered):
+        self.net = connectivity
+        self.cells = connectivity.cells
+        self.sequential = sequential
+        self.values = values
+        self.unpowered = set(unpowered)
+
+    def known(self, net):
+        if re.match(r"\d+'[bh]", net):
+            return "x" not in net.lower() and "z" not in net.lower()
+        value = self.values.get(net)
+        if value is None:
+            raise NetlistError(f"no value for net {net}")
+        return value in "01"
+
+    def input_nets(self, instance, cell):
+        pins = self.net.module.instances[instance][1]
+        for pin, nets in pins.items():
+            direction, width = self.cells[cell][pin]
+            if direction != "input":
+                continue
+            for index, net in enumerate(nets):
+                yield (pin if width == 1 else f"{pin}[{width - 1 - index}]"), net
+
+    def sources(self, register):
+        """Unknown inputs of a register and the sources that their X comes from."""
+        cell = self.net.module.instances[register][0]
+        unknown_pins = [(pin, net) for pin, net in self.input_nets(register, cell) if not self.known(net)]
+        found = set()
+        seen = set()
+        pending = [net for _, net in unknown_pins]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.net.driver.get(net)
+            if driver is None:
+                found.add(("undriven", net))
+                continue
+            instance, cell, pin = driver
+            if instance == "port":
+                found.add(("input", pin))
+            elif instance == register:
+                found.add(("itself", register))
+            elif cell in self.sequential:
+                found.add(("register", instance))
+            elif instance in self.unpowered:
+                found.add(("unpowered", f"{instance}.{pin}"))
+            elif any(width > 1 for _, width in self.cells[cell].values()):
+                found.add(("block", f"{instance}.{pin}"))
+            else:
+                pending += [inner for _, inner in self.input_nets(instance, cell) if not self.known(inner)]
+        return [pin for pin, _ in unknown_pins], found
+
+    def describe(self, register):
+        pins, found = self.sources(register)
+        if not pins:
+            return "every input known, but no edge has loaded it since they became known"
+        kinds = {}
+        for kind, name in found:
+            kinds.setdefault(kind, []).append(name)
+        words = {"unpowered": "X from the unpowered partition pin",
+                 "block": "X from the block pin",
+                 "input": "X from the top input",
+                 "undriven": "X from the undriven net",
+                 "register": "X from the unknown register",
+                 "itself": "holds its own X, never loaded"}
+        parts = []
+        for kind in ("unpowered", "block", "input", "undriven", "register", "itself"):
+            names = sorted(kinds.get(kind, []))
+            if not names:
+                continue
+            if kind == "itself":
+                parts.append(words[kind])
+                continue
+            shown = ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+            parts.append(f"{words[kind]}{'s' if len(names) > 1 else ''} {shown}")
+        return f"unknown {', '.join(pins)}: " + "; ".join(parts)
