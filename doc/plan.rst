@@ -229,6 +229,95 @@ which at the slow corner scales capacitance by 1.12 and resistance by 1.17.
 A 30 ps allowance was too little, because a long leaf net of the top went
 from 117 ps at the estimate to 157 ps once routed.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` has one tree across the hierarchy. The top's tree runs from
+the die's ``clk_core`` pin on the north edge, at (2,206, 1,425) um, to the
+top's registers, the clock pins of its two SRAMs and the four partition
+clock pins. Each partition has its own tree from its ``clk_core`` pin to its
+5,908 clock pins. The top's tree is built with the partition's routed timing
+view, which gives the partition's insertion (``max_clock_tree_path`` and
+``min_clock_tree_path``), so the partition pins are balanced that much
+earlier than the top's registers. ``pclk`` clocks 99 registers of the APB
+side and has a tree of its own.
+
+``make report-clock-tree`` measures the tree on the flat die: both routed
+netlists with corner extractions, the functional mode, a walk from the die
+pin to every sink, and the routed wire of every tree net. Times are the
+rising edge, midway between the early and late arrival, so the 5% derates
+are taken back out. The figures below are from the closure layouts (run
+"closure" in the run table).
+
+=================================  ============================  ============================
+figure                             top                           partition
+=================================  ============================  ============================
+levels                             22                            20
+tree cells                         1,483, of which 263 clock     2,192, of which 586 clock
+                                   gates                         gates
+cells of size 1 and 2              328                           580
+root chain before the first        3 cells (``buf_8``, 2         5 cells (``buf_8``, 3
+branch                             ``inv_16``), 601 um,          ``inv_8``, ``inv_16``),
+                                   0.301 ns                      590 um, 0.323 ns
+clock wire                         144.4 mm, Metal1 to Metal5,   159.2 mm, Metal1 to Metal5,
+                                   46% under the tree's          1% under the non-default
+                                   non-default rule              rule
+=================================  ============================  ============================
+
+No clock net uses TopMetal1 or TopMetal2, which carry the supply grid. The
+kit's largest drivers (``inv_16``, ``buf_16``) already drive the trunks.
+
+========  ========  ================  ================  ===================
+corner    pins of   partition pins    partition's own   registers and
+          the die   (from die pin)    insertion         SRAMs, whole die
+========  ========  ================  ================  ===================
+slow      --        0.854 - 0.913 ns  1.263 - 1.388 ns  2.118 - 2.394 ns
+fast      --        0.370 - 0.382 ns  0.533 - 0.591 ns  0.904 - 0.973 ns
+========  ========  ================  ================  ===================
+
+The four partitions' own insertion agrees within 5 ps. The way from the die
+pin to a partition pin takes 3.0 to 3.1 mm of wire for 0.8 to 2.0 mm of
+distance, because the tree builder delays the partition pins by the
+partition's insertion less the top's.
+
+The 5% derates cost a path the derated part of its uncommon clock path. On
+the worst paths between the partitions and the top's registers:
+
+======  =====  ========  ===========  ========  ==================================
+corner  check  slack     uncommon     derate    path
+======  =====  ========  ===========  ========  ==================================
+slow    setup  2.529 ns  3.899 ns     195 ps    ``u_port0`` ``pm_delta[14]`` to
+                                                ``cap_pm_delta[14]``
+slow    hold   0.547 ns  2.789 ns     140 ps    ``u_port0`` ``cfg_rdata[25]`` to
+                                                ``cap_cfg_rdata[25]``
+fast    setup  5.527 ns  1.613 ns     81 ps     as at the slow corner
+fast    hold   0.194 ns  1.164 ns     58 ps     ``u_port0`` ``cfg_rdata[6]`` to
+                                                ``cap_cfg_rdata[6]``
+======  =====  ========  ===========  ========  ==================================
+
+Setup paths out of the partitions part at the end of the top's root chain,
+so nearly the whole tree on both sides is uncommon.
+
+How the tree got shorter. Up to the third pass the top's tree put a cell
+at least every 160 um, close to the tree builder's floor of 151 um, and
+each such stage added 45 to 60 ps at the slow corner. The top's tree had 49
+levels, a root chain of 8 inverters over 1.28 mm (0.475 ns), and clocked
+the die's registers 3.77 to 4.09 ns after the pin. The worst boundary setup
+path paid 332 ps of derate, and the worst hold path 159 ps. The cause was
+cheap to remove: on the same placed top, a spacing of 320 um gave 25
+levels, 480 um 19 and 640 um 15, but 640 um needed 57% more tree cells and
+gave the highest slew at a register (115 ps against 101 ps). The top now
+uses 480 um, together with the clock-path slew limit above. Against the
+third pass the die is clocked 1.4 to 1.7 ns earlier at the slow corner, and
+the worst boundary setup path pays 137 ps less derate. The partition keeps
+160 um: at 320 um a trial gave 11 levels and 0.30 ns less insertion, but
+took 11 ps more from the die's worst fast hold (into the top's event-log
+SRAM), whose margin we keep.
+
+A still shorter tree would need a trunk on a higher metal, which here is
+TopMetal1 and carries the supply grid, or partitions with less insertion
+of their own, which takes a larger spacing in the partition too.
+
 Resets
 ------
 
