@@ -33,9 +33,11 @@ def top_registers(module, sequential):
     registers = {}
     for name, (cell, _) in sorted(module.instances.items()):
         if cell in sequential:
-            if netlist.rtl_name(name) in registers:
-                raise netlist.NetlistError(f"two registers named {netlist.rtl_name(name)}")
-            registers[netlist.rtl_name(name)] = name
+            # Inferred clock gates have no RTL name, only a numbered one
+            rtl = name.lstrip("\\") if "lgcp" in cell else netlist.rtl_name(name)
+            if rtl in registers:
+                raise netlist.NetlistError(f"two registers named {rtl}")
+            registers[rtl] = name
     return registers
 
 
