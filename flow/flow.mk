@@ -105,16 +105,23 @@ PORT_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def
+# Fill goes into the partition's own cell on every layer it routes, up to
+# TopMetal1. TopMetal2 belongs to the top, whose straps cross the partition.
+$(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def $(call stamp,flow/fill.py)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/sg13g2.lyt \
 	    --output $(PORT_LAYOUT)/final.lyt --reference-dir $(PORT_LAYOUT) --map-files $(KIT_DIR)/sg13g2.map \
 	    --lef-files $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=ohp_port -rd in_def=$< \
 	    -rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(PORT_LAYOUT)/final.lyt -rd out_file=$@ \
+	    -rd tech_file=$(PORT_LAYOUT)/final.lyt -rd out_file=$(PORT_LAYOUT)/12_cells.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PORT_LAYOUT)/logs/13_gds.log 2>&1 \
 	    || { tail -n 20 $(PORT_LAYOUT)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "ERROR\|orphan\|matching" $(PORT_LAYOUT)/logs/13_gds.log || true
+	klayout -zz -r flow/fill.py -rd in_gds=$(PORT_LAYOUT)/12_cells.gds -rd out_gds=$@ \
+	    -rd macros='RM_IHPSG13_.*' -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	    -rd threads=$(THREADS) > $(PORT_LAYOUT)/logs/14_fill.log 2>&1 \
+	    || { tail -n 20 $(PORT_LAYOUT)/logs/14_fill.log; rm -f $@; exit 1; }
+	@sed -n '/density over/,/wrote/p' $(PORT_LAYOUT)/logs/14_fill.log
 
 # Views of the routed partition for the top, one corner per session
 views-port: $(PORT_LAYOUT)/routed/ohp_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_LAYOUT)/routed/ohp_port_$(corner).lib)
@@ -216,7 +223,7 @@ $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
 TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                  $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(call stamp,flow/ohp_top/merge_gds.py)
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(call stamp,flow/ohp_top/merge_gds.py flow/fill.py)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/sg13g2.lyt \
 	    --output $(TOP_LAYOUT)/final.lyt --reference-dir $(TOP_LAYOUT) --map-files $(KIT_DIR)/sg13g2.map \
 	    --lef-files $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
@@ -226,8 +233,13 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(call
 	    -rd tech_file=$(TOP_LAYOUT)/final.lyt -rd out_file=$(TOP_LAYOUT)/12_cells.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/logs/13_gds.log 2>&1 \
 	    || { tail -n 20 $(TOP_LAYOUT)/logs/13_gds.log; exit 1; }
-	klayout -zz -r flow/ohp_top/merge_gds.py -rd in_gds=$(TOP_LAYOUT)/12_cells.gds -rd out_gds=$@ \
+	klayout -zz -r flow/ohp_top/merge_gds.py -rd in_gds=$(TOP_LAYOUT)/12_cells.gds -rd out_gds=$(TOP_LAYOUT)/13_merged.gds \
 	    -rd partitions="$(PORT_LAYOUT)/final.gds" -rd allow_empty='$(SRAM_EMPTY_CELLS)' \
 	    >> $(TOP_LAYOUT)/logs/13_gds.log 2>&1 \
 	    || { tail -n 20 $(TOP_LAYOUT)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "ERROR\|orphan\|matching\|wrote\|from" $(TOP_LAYOUT)/logs/13_gds.log || true
+	klayout -zz -r flow/fill.py -rd in_gds=$(TOP_LAYOUT)/13_merged.gds -rd out_gds=$@ \
+	    -rd macros='RM_IHPSG13_.*' -rd partitions=ohp_port -rd bounds=check \
+	    -rd threads=$(THREADS) > $(TOP_LAYOUT)/logs/14_fill.log 2>&1 \
+	    || { tail -n 20 $(TOP_LAYOUT)/logs/14_fill.log; rm -f $@; exit 1; }
+	@sed -n '/density over/,/wrote/p' $(TOP_LAYOUT)/logs/14_fill.log
