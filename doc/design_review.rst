@@ -6,8 +6,8 @@ work, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. Each row below is a fault that the
 review could show with a failing case, the fix now in the design, and the
 test or run that covers it. Bench runs are named by their plusargs (see
-tb/README.rst). Rows DR-11 and DR-12 came from a second reading of the plan,
-and DR-13 from the top's first whole sign-off run.
+Top-level testbench, section Runs). Rows DR-11 and DR-12 came from a second
+reading of the plan, and DR-13 from the top's first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,8 @@ and DR-13 from the top's first whole sign-off run.
        4.0 mm die leaves no room for the edge strips.
      - Partitions about 990 um square and the die about 4.15 x 1.35 mm, set
        from the first synthesis.
-     - First synthesis cell counts and the placed utilization (runs/).
+     - First synthesis cell counts and the placed utilization (First
+       synthesis of both levels, and Trial placement of both levels).
    * - DR-10
      - medium
      - VDD_SW enters only at four south taps, so the north half of ports 2
@@ -109,7 +110,7 @@ and DR-13 from the top's first whole sign-off run.
        net; the south TopMetal2 feed runs over the partitions' bottom rows;
        the limit is split 1.35% top and 0.25% partition.
      - Top-level static IR of the whole sign-off run with the taps as the
-       feed points (runs/ohp_top_second_pass.rst).
+       feed points (Top second pass, section Sign-off).
    * - DR-11
      - high
      - BIST started from the ``mbist_en`` pin runs while ports 2 and 3 are
@@ -142,5 +143,5 @@ and DR-13 from the top's first whole sign-off run.
        pitch. The first pass had meant a VDD and VSS pair there, but the
        grid generator had dropped it for lying too close to a partition.
      - Top-level static IR of the whole sign-off run
-       (runs/ohp_top_second_pass.rst).
+       (Top second pass, section Sign-off).
 

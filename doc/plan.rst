@@ -453,7 +453,7 @@ about 11 um2 on average, 0.15 mm2. The two SRAMs are 236.8 x 118.8 um and
 416.6 x 118.8 um, 0.078 mm2 together. At 52% utilization (cells and macros
 over the core) the core needs (0.43 + 0.078) / 0.52 = 0.98 mm2, so the
 partition is about 990 um square. The first synthesis sets the real size
-(see runs/).
+(see the run record First synthesis of both levels).
 
 Die. Four partitions and three 20 um channels take 4 x 990 + 60 = 4,020 um.
 A west strip for the APB and test pins and an east margin for the VDD_SW
@@ -695,7 +695,8 @@ Pointer lanes
 ``POINTER_LANES`` sets the partition's size and its pointer settle time. It is
 a default in ``ohp_port`` itself, because the top instantiates the hardened
 block with no override. The value is chosen at the first synthesis to bring
-the partition nearest the planned 18,000 cells (see runs/).
+the partition nearest the planned 18,000 cells (see First synthesis of both
+levels, section Results).
 
 Layout stages
 -------------
@@ -725,11 +726,11 @@ RTL freeze
 
 The RTL is frozen from the first full pass on: both levels went from the
 RTL to GDS, through the whole sign-off run and the project's own checks
-(runs/ohp_top_second_pass.rst). Any later change to ``rtl/`` needs a reason
+(the run record Top second pass). Any later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit.
 
 The outline at the freeze, as the floorplan stages of ``make finish-top``
-measure it (run "second pass" in runs/runs.rst):
+measure it (run "second pass" in the run list, Runs):
 
 ======================  ============  ============  ==========
 outline                 width         height        area
@@ -798,4 +799,4 @@ fewer than 8 bits, the smallest set that synthesis gates.
 
 The new netlist is proved equal to the RTL by ``make equiv-top``, with the
 partitions and SRAMs compared at their pins and ``scan_en`` held at 0.
-Routed timing and power are in the closure record (runs/closure.rst).
+Routed timing and power are in the run record Closure.

@@ -1,5 +1,5 @@
 Third pass: timing ECO, shared layout procedures and the strict antenna check
-============================================================================
+=============================================================================
 
 The second pass signed off both levels. This pass changed no RTL. It added
 the timing ECO stage to both levels' flows, moved the procedures that the
@@ -38,8 +38,8 @@ differs in a few values with the corner loaded, so the file depended on
 which session make ran last. Only the slow session writes it now.
 
 The ECO stage judged both levels clean and passed the routed databases
-through unchanged (runs/eco_demo.rst has its repair path on a copy of the
-partition):
+through unchanged (the run record "Timing ECO, repair path" has its repair
+path on a copy of the partition):
 
 ==========  =======================  =======================
 level       flow setup, slow corner  flow hold, fast corner
@@ -80,8 +80,8 @@ top DRC (862 rules), LVS            clean                   clean
 The partition's twentieth control mutant, ``line_commit`` stuck at 0 in the
 line DCC buffer's arbitration, lets a register read through in the cycle of
 a capture write. The sram run now finds the edge of each line capture write
-from the pins and sets window reads up on it (tb/README.rst, section Line
-DCC race), and the mutant's reads return the word being written.
+from the pins and sets window reads up on it (Top-level testbench, section
+Line DCC race), and the mutant's reads return the word being written.
 
 Own checks
 ----------
