@@ -93,9 +93,13 @@ def compare(project, handoff, tolerance):
             faults.append(f"worst {side} slack {theirs:.4f} ns, the project's {ours:.4f} ns")
     if figures["timed"][0] != figures["timed"][1]:
         faults.append(f"{figures['timed'][1]} timed endpoints, the project's {figures['timed'][0]}")
-    if handoff_free or project_free:
-        faults.append(f"unconstrained endpoints {', '.join(handoff_free[:5]) or 'none'}, "
-                      f"the project's {', '.join(project_free[:5]) or 'none'}")
+    # Registers behind a clock gate that a mode's case analysis holds off
+    # have no clock there under either SDC; only a difference is a fault.
+    if set(handoff_free) != set(project_free):
+        only_handoff = sorted(set(handoff_free) - set(project_free))
+        only_project = sorted(set(project_free) - set(handoff_free))
+        faults.append(f"unconstrained endpoints {', '.join(only_handoff[:5]) or 'none'} only under the hand-off SDC, "
+                      f"{', '.join(only_project[:5]) or 'none'} only under the project's")
     if project_limits != handoff_limits:
         changed = [(ours, theirs) for ours, theirs in zip(project_limits, handoff_limits) if ours != theirs]
         if changed:
