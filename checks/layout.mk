@@ -144,7 +144,7 @@ check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
 
 layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault \
-                      check-views-timing-fault
+                      check-views-timing-fault check-fill-fault
 
 # Strict antenna rules on the merged top. The deck is derived from the kit's
 # at every run, because the kit's files all carry the same 1970 date and a
@@ -288,3 +288,17 @@ check-views-timing-fault: $(CHECKS)/wires/port_slow.spef
 	fi
 	grep -m 5 "^FAIL func slow" $(CHECKS)/fault/views/check.log || { tail -n 20 $(CHECKS)/fault/views/check.log; exit 1; }
 	grep "pin checks where the views are optimistic" $(CHECKS)/fault/views/check.log
+
+# The die's fill step must stop when the partitions come without their fill
+.PHONY: check-fill-fault
+check-fill-fault: $(TOP_LAYOUT_DIR)/final.gds
+	mkdir -p $(CHECKS)/fault
+	klayout -zz -r flow/ohp_top/merge_gds.py -rd in_gds=$(TOP_LAYOUT_DIR)/12_cells.gds \
+	    -rd out_gds=$(CHECKS)/fault/unfilled.gds -rd partitions="$(PORT_LAYOUT_DIR)/12_cells.gds" \
+	    -rd allow_empty='$(SRAM_EMPTY_CELLS)' > $(CHECKS)/fault/fill.log 2>&1
+	if klayout -zz -r flow/fill.py -rd in_gds=$(CHECKS)/fault/unfilled.gds -rd out_gds=$(CHECKS)/fault/unfilled_fill.gds \
+	        -rd macros='RM_IHPSG13_.*' -rd partitions=ohp_port -rd bounds=check -rd threads=$(THREADS) \
+	        >> $(CHECKS)/fault/fill.log 2>&1; then \
+	    echo "the fill step passed a die whose partitions hold no fill"; exit 1; \
+	fi
+	grep "misses\|ERROR" $(CHECKS)/fault/fill.log
