@@ -131,18 +131,19 @@ the die, which feeds the always-on rows of the south margin.
 
 The sign-off's static IR analysis feeds each tap at three points across its
 pin, 4 um apart, so the chip must connect every tap. With that, the drop of
-the third pass stays inside the block's 1.35%:
+the closure pass stays inside the block's 1.35%:
 
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.90%       1.35%   97.7 mW
-VDD_SW    0.11%       1.35%   42.1 mW
-VSS       0.85%       1.35%   140 mW
+VDD       0.57%       1.35%   86.2 mW
+VDD_SW    0.11%       1.35%   44.2 mW
+VSS       0.71%       1.35%   130.4 mW
 ========  ==========  ======  ===========
 
-The figures are those of the whole top run of the third pass
-(Pielinen-OHP, section Targets and results).
+The figures are those of the whole top run of the closure pass (run record
+Closure); the rail powers split the workload power by domain, the two
+switched partitions at 22.09 mW each.
 
 Power intent and the switched domain
 ------------------------------------
@@ -265,7 +266,7 @@ outside delays, which the chip's test logic must meet:
 
 ``make gatesim-scan`` shifts patterns through all 11 chains of the final
 netlists, with 1s loaded into the software reset and clamp registers, and
-every bit arrived where it should in the third pass. The release holds no
+every bit arrived where it should on the closure netlists. The release holds no
 test patterns.
 
 Memory BIST
@@ -318,10 +319,33 @@ no run time, so software waits for done rather than for a fixed time.
 Density, fill and antennas
 --------------------------
 
-Metal fill is being added for this release, and the
-sign-off's limits for the top now run the kit's density rules on the
-merged GDS. No density result is recorded yet, because the third pass ran
-without fill and without those rules.
+The block is filled. Each level's GDS carries metal and Activ fill as
+plain shapes in its own top cell: the partition fills Activ and Metal1 to
+TopMetal1 inside its outline, and the top fills the rest of the die and
+TopMetal2 over the whole of it. No fill lies over the SRAMs, and Activ fill
+keeps out of every cell. The kit's density rules run on the merged GDS at
+sign-off. The chip needs no fill over the block, and its own fill must keep
+outside the block's outline. On the closure layouts (run "closure" in the
+run table) the merged die reads, against the kit's bounds on the whole die
+and on every 800 um window:
+
+===========  ==========  ===========  ===========  ============================
+layer        die         die bounds   windows      window bounds
+===========  ==========  ===========  ===========  ============================
+Activ        37.2%       35 to 55%    35.8-38.5%   25 to 65%
+GatPoly      22.9%       15% or more
+Metal1       49.3%       35 to 60%    44.9-52.7%   25 to 75%
+Metal2       39.9%       35 to 60%    34.3-43.3%   25 to 75%
+Metal3       39.0%       35 to 60%    33.5-43.9%   25 to 75%
+Metal4       41.1%       35 to 60%    33.2-46.7%   25 to 75%
+Metal5       46.7%       35 to 60%    38.7-53.3%   25 to 75%
+TopMetal1    46.1%       25 to 70%
+TopMetal2    55.9%       25 to 70%
+===========  ==========  ===========  ===========  ============================
+
+The fill is floating metal that the layout database does not hold, so no
+extraction of the block, and no timing figure in these notes, includes its
+coupling.
 
 The abstract gives the antenna data of every pin to the chip's antenna
 check. An input carries the gate area that it drives, and an output or a
@@ -339,15 +363,15 @@ checks across the hierarchy, section Strict antenna rules).
 Not checked and known limits
 ----------------------------
 
-* The kit's density rules have not run on a filled layout yet.
+* The fill's coupling is in no extraction or timing figure.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). We have not traced the difference.
 * ``test_mode`` has no arc in the models, and the shift mode is in no
   model.
-* The partitions' timing views scale the wires' capacitance by corner and
-  not their resistance. Flat timing scales both and passes, 0.23 ns below
-  the sign-off's setup figure (Pielinen-OHP, section Open items).
+* The sign-off's own extraction of the top scales capacitance by corner
+  and not resistance. The partitions' views scale both, and lie within
+  2 ps of flat timing at every partition pin.
 * No skew bound across the block is specified.
 * The TopMetal2 straps keep exactly the 5 um of the kit's rule TM2.bR,
   with no margin.
@@ -356,9 +380,9 @@ Not checked and known limits
   and its fault cases are single inverters, not nets of the real top.
 * The testbench cannot make an SRAM fail, so a BIST mutant survives at each
   level, and a BIST run's length is unspecified.
-* The unpowered simulation leaves 368 flops without a reset unknown after
-  BIST and cannot tell them from flops that ports 2 and 3 would make
-  unknown.
+* The unpowered simulation holds only the top's registers to be known;
+  72 flops without a reset in ports 0 and 1 stay unknown, and the opening
+  of the clamps at power-up is not simulated.
 * The timing ECO's repair path has run only on a copy of the partition.
 * The power sequence of ``VDD_SW`` has no specified settling time, and the
   order of ``VDD`` and ``VDD_SW`` at the chip's power-up is not specified.
@@ -374,32 +398,41 @@ SHA-256:
 
 .. include:: generated/views.rst
 
-The third pass changed no RTL. Since the RTL freeze these changes went
-into the flow and the hand-off:
+No file of the RTL has changed since the RTL freeze. These changes went
+into synthesis, the constraints, the flow and the hand-off:
 
-* A timing ECO stage on the routed database at both levels. It passed both
-  levels through unchanged in the third pass.
+* A timing ECO stage on the routed database at both levels. Both levels
+  pass it unchanged.
 * The strict antenna check of the merged top, run by ``make signoff``.
-* Clock gates at the top, which synthesis had not inserted before.
-* A clock-path slew limit in the constraints, to which the clock slew check
-  holds every clock pin of the die.
-* Metal fill, with the kit's density rules at sign-off.
+* Clock gates at the top: 263 gates over 45% of the top's registers, which
+  took the top's own workload power from 55.6 to 42.1 mW. Synthesis now
+  times the top's reset pins; the RTL is unchanged.
+* A clock-path slew limit of 150 ps in every mode's constraints, with both
+  trees built to it.
+* A top clock tree with its cells 480 um apart: 22 levels in place of 49,
+  and the die clocked 2.1 to 2.4 ns after the pin in place of 3.8 to
+  4.1 ns at the slow corner.
+* Partition views that scale wire resistance by corner as well as
+  capacitance, within 2 ps of flat timing at every partition pin.
+* Metal and Activ fill, with the kit's density rules at sign-off.
 * Hand-off constraints as plain SDC, one file a mode and corner, each
   proved to time the design alone as the project's own files do, and the
   routed layouts as DEF and database, with the partition's own views, in
   the hand-off.
 
-The figures of the last recorded sign-off are below (Third pass: timing
-ECO, shared layout procedures and the strict antenna check). The final
-layouts will replace them.
+The figures of the last recorded sign-off (run record Closure) are below.
 
 =================================  ===================================
-figure                             third pass
+figure                             closure
 =================================  ===================================
-top setup, slow corner             +0.438 ns
-top hold, fast corner              +0.065 ns
-flat setup / hold                  +0.210 / +0.065 ns
-top DRC (862 rules), LVS           clean, density not run
+top setup, slow corner             +0.563 ns
+top hold, fast corner              +0.054 ns
+partition setup / hold             +0.455 / +0.079 ns
+flat setup / hold                  +0.364 / +0.065 ns
+top DRC (862 rules and density),   clean
+LVS
+IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.71%
+workload power, typical corner     130.4 mW
 strict antenna check               no marker in 31 rules
 scan shift, 11 chains              intact
 =================================  ===================================

@@ -26,11 +26,13 @@ ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0
 ohp_port    ECO repair path, sign-off  GDS       +0.300    0         +0.143    --         0      --            eco_demo.rst, ed4ed42
 ohp_port    third pass, sign-off       GDS       +0.299    0         +0.092    0          0      622,333       third_pass.rst, acc6c52
 ohp_top     third pass, sign-off       GDS       +0.438    0         +0.065    0          0      593,216       third_pass.rst, c8720d2
+ohp_port    closure, sign-off          GDS       +0.455    0         +0.079    0          0      625,566       closure.rst, 023387e
+ohp_top     closure, sign-off          GDS       +0.563    0         +0.054    0          0      572,711       closure.rst, bc1b6de
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
 only its slack check there. The top's area is the sign-off's cell area
-plus its two SRAMs (494,239 + 98,977 um2). The top's earlier runs kept no
+plus its two SRAMs (98,977 um2). The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
 
 The top runs "top scan stitched" and "register file fixed" used the top's

@@ -2,31 +2,31 @@ name,figure,value
 ohp_port,bench_bus_latency_cycles,3
 ohp_port,bench_line_rate_mbps,9953
 ohp_port,bench_sf_to_select_cycles,3
-ohp_port,cell_area_um2,544717
+ohp_port,cell_area_um2,547951
 ohp_port,core_area_um2,1.10616e+06
 ohp_port,die_area_um2,1.15167e+06
 ohp_port,excepted_endpoints,0
 ohp_port,exceptions,8
-ohp_port,hold_slack_ns,0.091852
+ohp_port,hold_slack_ns,0.079045
 ohp_port,period_ns,7.5
-ohp_port,power_mw,21.0629
-ohp_port,setup_slack_ns,0.298701
+ohp_port,power_mw,22.0864
+ohp_port,setup_slack_ns,0.45454
 ohp_port,synth_cells,18093
 ohp_port,timed_endpoints,58754
-ohp_port,wire_length_um,1.32297e+06
+ohp_port,wire_length_um,1.31847e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,494239
+ohp_top,cell_area_um2,473734
 ohp_top,core_area_um2,6.3603e+06
 ohp_top,die_area_um2,6.44355e+06
 ohp_top,excepted_endpoints,814
 ohp_top,exceptions,16
-ohp_top,hold_slack_ns,0.065171
+ohp_top,hold_slack_ns,0.054114
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
-ohp_top,power_mw,139.869
-ohp_top,setup_slack_ns,0.437678
-ohp_top,synth_cells,15849
-ohp_top,timed_endpoints,43926
-ohp_top,wire_length_um,4.31299e+06
+ohp_top,power_mw,130.423
+ohp_top,setup_slack_ns,0.562753
+ohp_top,synth_cells,12320
+ohp_top,timed_endpoints,43864
+ohp_top,wire_length_um,4.26626e+06

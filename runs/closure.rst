@@ -1,0 +1,203 @@
+Closure: top clock gating, clock-path slew, fill and density, the unpowered simulation and a shorter tree
+=========================================================================================================
+
+The third pass signed off both levels, but a read of what landed found
+items that were either missed or judged by checks with nothing to judge: the
+top had no clock gates, no SDC set a clock-path transition limit, the die
+had no fill and the kit's density rules never ran, the unpowered simulation
+left 368 top flops unknown, and the top's clock tree clocked the die over
+half a period after the pin. The locked limits also gained the density
+rules at the top and a die-area goal at each level. This pass closed each
+item at its cause and then ran the whole sign-off of both levels::
+
+    make THREADS=4 synth-top equiv-top finish-port views-port finish-top
+    make THREADS=4 SIGNOFF_FLAGS=--record signoff-port signoff-top
+    make THREADS=4 own-checks
+
+The partition's run used the files of commit 023387e and the top's those
+of bc1b6de, which differs from 023387e only in documents and in the
+hand-off comparison. No file under ``rtl/`` changed.
+
+Clock gating at the top
+-----------------------
+
+Synthesis keeps an enable's multiplexer, and infers no gate, behind a
+register clear that it takes as untimed. The constraints bound
+``rst_core_n`` and ``presetn`` by a delay limit alone, and the test-mode
+reset bypass carries ``rst_core_n`` into every clear of the top, so the top
+got no gate at all. The partition's ``rst_n`` has an input delay, which is
+why it had 586. Synthesis now times each reset pin from its synchronizer's
+clock edge; layout and sign-off read the constraints as written
+(specification, section RTL freeze). ``make equiv-top`` proves the new
+netlist equal to the RTL, and the scan shift simulation shifts through all
+263 gated banks.
+
+============================================  ==============  ==============
+top, own logic                                third pass      closure
+============================================  ==============  ==============
+clock gates                                   0               263
+registers behind a gate                       0 of 4,171      1,879 of 4,171
+                                              (0%)            (45.0%)
+cells after synthesis                         15,849          12,320
+cells placed, with tree and repair            26,388          23,071
+workload power, typical corner, whole die     139.9 mW        130.4 mW
+top's own power (partitions and SRAMs out)    55.6 mW         42.1 mW
+clock power, top's own cells                  12.9 mW         9.6 mW
+sequential power, top's own cells             26.5 mW         16.6 mW
+top setup slack, slow corner                  +0.438 ns       +0.563 ns
+top hold slack, fast corner                   +0.065 ns       +0.054 ns
+============================================  ==============  ==============
+
+Power is the sign-off's, on the bench's workload run at the typical
+corner, with each partition counted at the power of its own run (21.06 mW
+before, 22.09 mW after). The timing rows are the whole top runs on the
+partitions' views. The setup figure also moved with the shorter tree below.
+
+Clock-path slew
+---------------
+
+The specification now derives a clock-path limit of 150 ps from the kit's
+clock cells and the sinks' characterized slews (Clocks, section Clock
+slew), and every mode's SDC of both levels sets it. Both trees are built to
+100 ps and their undersized drivers swapped up after the tree and after
+repair. ``make check-clock-slew`` reads every tree pin of the flat die in
+every mode and corner:
+
+=======================================  ==============  ==============
+flat die, every mode                     third pass      closure
+=======================================  ==============  ==============
+worst clock slew, slow corner            204.8 ps        113.3 ps
+worst clock slew, fast corner            85.6 ps         47.6 ps
+tree pins over 150 ps, slow corner       732             0
+=======================================  ==============  ==============
+
+In the mbist mode case analysis holds 471 tree pins of the top's gated
+event-log and counter banks without a clock; the check judges them in the
+modes that reach them. The partition's clock power rose from 7.02 to
+8.01 mW with the larger drivers.
+
+Clock tree
+----------
+
+The specification records the tree (Clocks, section Clock tree). The top's
+tree had put a cell every 160 um and needed 49 levels; at 480 um it has 22,
+and the root chain fell from 8 inverters (0.475 ns) to 3 cells (0.301 ns).
+From ``make check-floorplan-figures`` and ``make report-clock-tree``:
+
+============================================  ================  ================
+figure                                        third pass        closure
+============================================  ================  ================
+top tree levels                               49                22
+registers of the die, slow corner             3.77 - 4.09 ns    2.12 - 2.39 ns
+registers of the die, fast corner             1.62 - 1.75 ns    0.90 - 0.97 ns
+die-wide skew, slow corner                    0.318 ns          0.274 ns
+derate on the worst boundary setup path       332 ps            195 ps
+derate on the worst boundary hold path        159 ps            140 ps
+============================================  ================  ================
+
+Fill and density
+----------------
+
+Both levels' GDS now carry fill in their own top cell (specification,
+section Layout stages). The kit's density rules ran in the top's whole
+sign-off with its 862 other rules, and found no marker. The fill step's
+figures for the merged die:
+
+===========  ========  ========  ===========  ===========  ===========
+layer        drawn     filled    die bounds   windows      bounds
+===========  ========  ========  ===========  ===========  ===========
+Activ        32.12%    37.18%    35 to 55%    35.8-38.5%   25 to 65%
+GatPoly      22.92%    22.92%    15% up
+Metal1       25.55%    49.30%    35 to 60%    44.9-52.7%   25 to 75%
+Metal2       9.42%     39.86%    35 to 60%    34.3-43.3%   25 to 75%
+Metal3       13.80%    39.01%    35 to 60%    33.5-43.9%   25 to 75%
+Metal4       8.37%     41.12%    35 to 60%    33.2-46.7%   25 to 75%
+Metal5       13.30%    46.69%    35 to 60%    38.7-53.3%   25 to 75%
+TopMetal1    11.16%    46.09%    25 to 70%
+TopMetal2    24.85%    55.93%    25 to 70%
+===========  ========  ========  ===========  ===========  ===========
+
+Windows are 800 um squares at a step of 400 um. The fill step takes
+3 minutes at the partition and 7 at the top, and ``make check-fill-fault``
+shows it failing on a die whose partitions come without fill.
+
+Unpowered simulation
+--------------------
+
+The stimulus now loads every top register (traffic on ports 0 and 1 and
+the bus, every writable register written, counters and log read back, APS
+commands to group 0), and the check requires every top register and output
+to be known. A second run with ports 2 and 3 powered and clamped must know
+the same registers. On the closure netlists both runs know all 4,434 top
+registers (the 263 clock gates included), and no output is unknown in
+64,274 core edges. The third pass left 368 top flops unknown.
+
+Views against flat timing
+-------------------------
+
+The partition's views now scale wire resistance by corner as well as
+capacitance. ``make check-views-timing`` times every partition pin's worst
+setup and hold path on the views and flat, in every mode at both corners.
+Before the change 178 checks were up to 4.2 ps optimistic; now no view is
+optimistic by more than 2 ps.
+
+Whole runs
+----------
+
+Both runs gave SIGNOFF PASS::
+
+    SIGNOFF PASS ohp_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2054 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======================================  ===================  ===================
+figure                                   ohp_port             ohp_top
+=======================================  ===================  ===================
+time                                     36 min               49 min
+setup slack, slow corner                 +0.455 ns (+0.299)   +0.563 ns (+0.438)
+hold slack, fast corner                  +0.079 ns (+0.092)   +0.054 ns (+0.065)
+IR drop                                  0.036% VDD,          0.57% VDD,
+                                         0.037% VSS (0.048%)  0.11% VDD_SW,
+                                                              0.71% VSS (0.90%,
+                                                              0.11%, 0.85%)
+workload power, typical corner           22.09 mW (21.06)     130.4 mW (139.9)
+die area (goal)                          1,151,672 um2        6,443,551 um2
+                                         (1,152,000)          (6,444,000)
+coverage, lines and branches             98.1%, 96.5%         96.0%, 93.6%
+mutants, all and control                 28 of 30, 20 of 20   27 of 30, 19 of 20
+DRC                                      862 rules            862 rules and the
+                                                              density rules
+=======================================  ===================  ===================
+
+Third-pass figures are in parentheses. The partition's hold fell by 13 ps
+with its rebuilt tree (the worst path is the ``rst_n`` removal into
+``release_q``), and the top's by 11 ps (into the event-log SRAM's data
+pin); both stay met. Both runs wrote their figures to runs/signoff.csv.
+
+Own checks
+----------
+
+All 15 steps of ``make own-checks`` passed on these layouts, run in two
+batches while and after the top's sign-off ran. Flat timing reads +0.364 ns
+of setup at the slow corner and +0.065 ns of hold at the fast one (shift
+mode). The strict antenna check found no marker in 31 rules in 23 minutes,
+and the closest TopMetal2 pair is still exactly 5.000 um apart. The
+hand-off's 18 plain SDCs agree with the project's at every endpoint.
+
+Not done or still weak
+----------------------
+
+- The fill is floating metal that the database does not hold, so no
+  extraction includes its coupling.
+- Metal2 and Metal3 clear their 35% floor on the die by about 4 points.
+- Three of the partition's gated clock nets stay at 105 to 111 ps in the
+  flow's estimate, over its 100 ps aim, since the clock gate comes in one
+  size only; they are under the 150 ps limit at sign-off.
+- The slew check's fault case is a lowered or missing limit, not a broken
+  layout.
+- In the unpowered simulation 72 flops without a reset in ports 0 and 1 stay
+  unknown (the rule covers the top's registers), and the clamps' opening at
+  power-up is not simulated.
+- The partition keeps its tree spacing of 160 um; a trial at 320 um cut its
+  insertion by 0.3 ns but took 11 ps from the die's worst fast hold.
