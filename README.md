@@ -10,21 +10,25 @@ and event log, the APB3 registers, memory BIST for all ten SRAMs and a
 272-bit pipeline for the neighbouring cross-connect's bus. It is built in IHP
 SG13G2 for 133 MHz at the slow corner.
 
-![Routed top: the four port partitions along the south edge, the band with the top's logic and its two SRAMs above them](runs/ohp_top_final.png)
+![Merged, routed top: the four port partitions along the south edge with their two SRAMs each, the band with the top's logic and its two SRAMs above them, and the three bus stages](runs/ohp_top_gds.png)
 
-The picture is the routed top of the run "views by corner, flow" in
-runs/runs.rst, whose layout the third pass rebuilt unchanged
-(`make picture-final`, drawn from the final DEF with the partitions as
-their abstracts).
+The picture is the merged, routed top of the run "closure" in the run
+table (`make picture-gds`, drawn from the final GDS). Grey gives the
+density of logic cells, orange the SRAMs and red the bus pipeline's three
+stages; the white area low in each partition is the framer's placement
+region. The routed partition alone is in runs/ohp_port_gds.png.
 
-**Status: signed off at both levels.** The port
+**Status: signed off at both levels, not yet released.** The port
 partition `ohp_port` and the top `ohp_top` each give SIGNOFF PASS in a whole
 sign-off run, in every mode at the slow and fast corners, with DRC (the
-kit's extra rules included) and LVS clean (runs/third_pass.rst, which
-repeats the second pass's figures with the timing ECO stage in the flow).
-The project's own checks pass on the same layouts, and the RTL is frozen.
-The kit's density rules were not run, and the open items at the end of this
-page list what is still weak.
+kit's extra rules and, at the top, its density rules included) and LVS
+clean, on the layouts of the closure pass (run record Closure). That pass
+gave the top its clock gates, set a clock-path slew limit in every mode,
+filled the die, shortened the top's clock tree and made the unpowered
+simulation require every top register known. All 15 steps of the project's
+own checks pass on the same layouts. No release run (`signoff run
+--release`) has been made yet, so this is no release. The open items at the
+end of this page list what is still weak.
 
 ## Targets and results
 
@@ -34,29 +38,39 @@ page list what is still weak.
 | bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | c8720d2 |
 | signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | c8720d2 |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run, runs/third_pass.rst | c8720d2 |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | whole partition run, runs/third_pass.rst | acc6c52 |
-| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs | acc6c52, c8720d2 |
-| partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | whole partition run | acc6c52 |
-| top cells (own) | about 14,000 | 15,855 after synthesis | `make synth-top` | 93d0e63 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run "closure" | bc1b6de |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | whole partition run "closure" | 023387e |
+| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs "closure" | 023387e, bc1b6de |
+| partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | whole partition run "closure" | 023387e |
+| top cells (own) | about 14,000 | 12,320 after synthesis, 23,071 placed with tree and repair; the clock gates took 3,529 enable multiplexers out | whole top run "closure" | bc1b6de |
+| clock gating | full scan and clock gating | 263 gates over 1,879 of the top's 4,171 registers (45.0%), 586 over 4,557 of the partition's 5,904 (77.2%), test enable on `scan_en` | `make synth-top`, `make synth-port` | e4219df |
 | partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures` | c8720d2 |
 | channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | c8720d2 |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.299 ns, hold +0.092 ns, no DRC marker, LVS clean | runs/third_pass.rst | acc6c52 |
-| partition IR drop | at most 0.25% | 0.048% at 21.06 mW | whole partition run | acc6c52 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/third_pass.rst | c8720d2 |
-| top slack, every mode and corner | 0 or more | setup +0.438 ns (slow), hold +0.065 ns (fast), on the partitions' views | whole top run | c8720d2 |
-| flat timing through the partitions | 0 or more | setup +0.210 ns (slow), hold +0.065 ns (fast) | `make check-flat-timing` | c8720d2 |
-| top IR drop | at most 1.35% | VDD 0.90%, VDD_SW 0.11%, VSS 0.85%, at the taps, 97.7 / 42.1 / 140 mW | whole top run | c8720d2 |
-| top DRC, LVS | clean | no DRC marker in 862 rules (density not run), LVS clean | whole top run | c8720d2 |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, whole top run | c8720d2 |
-| unpowered four-state simulation | top registers known | every top register with a reset known, ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | c8720d2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | c8720d2 |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 991e2a8 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.455 ns, hold +0.079 ns, no DRC marker, LVS clean | run record Closure | 023387e |
+| partition IR drop | at most 0.25% | 0.036% VDD, 0.037% VSS at 22.09 mW | whole partition run "closure" | 023387e |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | whole partition run "closure" | 023387e |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run record Closure | bc1b6de |
+| top slack, every mode and corner | 0 or more | setup +0.563 ns (slow), hold +0.054 ns (fast), on the partitions' views | whole top run "closure" | bc1b6de |
+| flat timing through the partitions | 0 or more | setup +0.364 ns (slow), hold +0.065 ns (fast) | `make check-flat-timing` | bc1b6de |
+| partition views against flat timing | as pessimistic as flat timing | no partition pin's path optimistic by over 2 ps, every mode, slow and fast | `make check-views-timing` | bc1b6de |
+| clock-path slew | 150 ps (specification, Clock slew) | 113.3 ps worst at the slow corner, 47.6 ps at the fast, every tree pin of the die, every mode | `make check-clock-slew`, whole runs | bc1b6de |
+| clock insertion, top | none set | the die's registers 2.12 to 2.39 ns after the pin at the slow corner, skew 0.274 ns, 22 tree levels | `make check-floorplan-figures`, `make report-clock-tree` | bc1b6de |
+| top IR drop | at most 1.35% | VDD 0.57%, VDD_SW 0.11%, VSS 0.71%, at the taps | whole top run "closure" | bc1b6de |
+| workload power, typical corner | none set | 130.4 mW for the die, 42.1 mW of it the top's own cells (139.9 and 55.6 mW before the clock gates) | whole top run "closure" | bc1b6de |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | whole top run "closure" | bc1b6de |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | whole top run "closure" | bc1b6de |
+| density | the kit's density rules | every layer within its bounds on the die and every 800 um window, Activ 37.2%, Metal1 to Metal5 39.0 to 49.3%, TopMetal1 46.1%, TopMetal2 55.9% | whole top run "closure", run record Closure | bc1b6de |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, whole top run | bc1b6de |
+| unpowered four-state simulation | top registers known | all 4,434 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | bc1b6de |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | bc1b6de |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | bc1b6de |
 
 The partition's die is 1,072.80 x 1,073.52 um (1.152 mm2) and the top's
 4,521.60 x 1,425.06 um (6.444 mm2), larger than the plan's 980 um and
 4.15 x 1.35 mm because the partition has 5,904 registers against the 4,400
-planned. The RTL is frozen (specification, section RTL freeze).
+planned. The RTL is frozen (specification, section RTL freeze); the top's
+clock gates came from a change to synthesis alone, which that section
+records.
 
 ## Building and testing
 
@@ -83,26 +97,26 @@ checks, each with a target that shows it failing on a bad input:
 |---|---|
 | `gatesim-scan` | scan shift through all 11 chains of the final netlists, with 1s in the reset and clamp registers (design review DR-01) |
 | `gatesim-reset` | no control output unknown after the reset sequence, four-state from X |
-| `gatesim-unpowered` | ports 2 and 3 at X from time 0: top registers known, ports 0 and 1 and the bus pass data, BIST ends (DR-02) |
+| `gatesim-unpowered` | ports 2 and 3 at X from time 0, then powered and clamped: every top register and output known at the end in both runs, the same registers known, ports 0 and 1 and the bus pass data, BIST ends (DR-02) |
 | `check-flat-timing` | setup and hold through the partitions, both netlists with corner extractions, every mode |
-| `check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit (the SDCs set none) |
+| `check-clock-slew` | slew at every clock-tree pin of the die, in every mode and corner, against each mode's clock-path limit |
+| `check-views-timing` | each partition pin's worst setup and hold path on the partition's views against flat timing, every mode at both corners |
 | `check-tm2-spacing` | the kit's TopMetal2 wide-line spacing (TM2.bR) on the merged GDS |
 | `check-antenna-strict` | the kit's antenna rules on the merged GDS, with a diode credited to a layer only once the net reaches it there, for the nets that cross a partition's edge (about 25 minutes) |
 | `check-floorplan-figures` | partition utilization, channel widths, clock insertion and skew over every register of the die |
 | `check-upf`, `check-clamps` | the UPF reads on the final netlist, and each output of ports 2 and 3 passes a clamp of its strategy |
-| `handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDCs, UPF and a manifest in `build/handoff` |
+| `handoff` | in `build/handoff`, with a manifest: the top's GDS, LEF, Liberty and SPEF at each corner, netlist, UPF, routed DEF and database; the partition's own views and database; plain SDCs by level, mode and corner, each timed alone against the project's |
 
-The faults are `gatesim-faults`, `layout-checks-faults`, `check-upf-fault`,
-`check-clamps-fault` and `check-handoff-fault`. In the third pass
-(runs/third_pass.rst) the whole runs of both levels gave SIGNOFF PASS, and
-12 of the 14 own-check steps passed at c8720d2. The strict antenna check and
-its fault target failed there, because the antenna deck wrote its report
-relative to the GDS's folder; with absolute paths (991e2a8) both passed,
-the check in 38 minutes with no marker. From a clean checkout of c8720d2,
-with that fix pulled in before its own checks began, `make THREADS=4
-signoff` rebuilt both levels from the RTL, gave SIGNOFF PASS on both (the
-record check within 2% of runs/signoff.csv) and passed all 14 own-check
-steps, in 158 minutes. make redoes a stage only
+The faults are `gatesim-faults`, `layout-checks-faults` (which includes
+`check-fill-fault`, the fill step's density check on a die whose
+partitions hold no fill), `check-upf-fault`, `check-clamps-fault` and
+`check-handoff-fault`. In the closure pass (run record Closure) the whole
+runs of both levels gave SIGNOFF PASS, in 36 and 49 minutes, and all 15
+own-check steps passed on the same layouts. `make signoff
+SIGNOFF_FLAGS=--record` writes the runs' figures to runs/signoff.csv, and
+`SIGNOFF_FLAGS=--release` makes them release runs. The last clean-checkout
+`make THREADS=4 signoff` was made on the third pass (c8720d2, 158 minutes);
+it has not been repeated on the closure pass. make redoes a stage only
 when the content of one of its committed inputs changes (stamps under
 `build/stamps`), so a fresh checkout keeps the results in its build folder.
 
@@ -119,7 +133,11 @@ the APS protocol, outside CI; needs the Debian package `rumur`),
 and the routed partition drawn from their GDS), `make integration-tables`
 (the generated tables of the integration notes), and `make eco-port-demo`, which
 runs the timing ECO's repair path on a copy of the routed partition with a
-hold margin that it does not meet (runs/eco_demo.rst).
+hold margin that it does not meet (run record "Timing ECO, repair path").
+`make report-clock-tree` writes the clock tree's record (specification,
+section Clock tree), and `make equiv-top` proves the top's synthesized
+netlist equal to its RTL. The integration notes (Pielinen-OHP integration notes, in `doc/`) are
+written for the team that places the block.
 
 The layout flow ends each level with a timing ECO on the routed database
 (specification, section Layout stages). It judges the extracted wires at
@@ -154,14 +172,26 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- The partition's timing views scale the wires' capacitance by corner and
-  not their resistance, as the sign-off's own extraction does. Flat timing
-  scales both and passes, 0.23 ns below the sign-off's setup figure, on a
-  path inside the partitions.
+- Release 1.0 is not made: neither `signoff run --release` nor a
+  clean-checkout `make signoff` has run on the closure pass.
+- The fill is floating metal that the layout database does not hold, so no
+  extraction and no timing figure includes its coupling. Metal2 and Metal3
+  clear their 35% density floor on the die by about 4 points.
+- The sign-off's own extraction of the top scales the wires' capacitance
+  by corner and not their resistance. Flat timing scales both and passes,
+  0.20 ns below the sign-off's top setup figure, on a path inside the
+  partitions.
 - No die-wide clock skew bound is specified; over every register of the
-  die the skew is 0.318 ns at the slow corner (`make check-floorplan-figures`).
+  die the skew is 0.274 ns at the slow corner (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
-- The top got no clock gates from synthesis (runs/placement.rst).
+- Three of the partition's gated clock nets stay at 105 to 111 ps in the
+  flow's estimate, over its 100 ps aim (the clock gate has one size); they
+  meet the 150 ps limit at sign-off. The slew check's fault case is a
+  lowered or missing limit, not a broken layout.
+- In the BIST mode case analysis stops the clocks of the top's gated
+  event-log and counter banks, so 471 tree pins and 759 endpoints have no
+  clock there; the slew check and the hand-off comparison judge them in the
+  other modes.
 - The flow's antenna check warns that its guides differ from the routes
   (GRT-1282). The strict antenna check stands in for the nets that cross a
   partition's edge; its fault cases are single inverters, not a net of the
@@ -170,12 +200,17 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   out of the design's hierarchy, so a BIST mutant survives at each level,
   with two lost resets and the APB request synchronizer's reset at the top,
   and the B1 check's first frame in the partition, which the interface
-  leaves open (tb/README.rst). The line DCC buffer's capture and read
+  leaves open (testbench notes). The line DCC buffer's capture and read
   arbitration is raced at the exact cycle; the section buffer's is not.
-- The unpowered simulation leaves 368 flops without a reset unknown after
-  BIST, because nothing loads them, and does not tell those from flops that
-  ports 2 and 3 would make unknown.
-- The timing ECO judges on the flow's own extraction, which read the top's
-  setup 0.075 ns better and the partition's 0.09 ns worse than the
-  sign-off. Its repair path has run only on a copy of the partition, where
-  the sign-off ran just its slack check (runs/eco_demo.rst).
+- The unpowered simulation holds only the top's registers to be known: 72
+  flops without a reset in ports 0 and 1 stay unknown, and the clamps'
+  opening at power-up is not simulated.
+- The partition's framer region holds only the framer's 325 registers and
+  a few other cells; the framer's logic sits outside it.
+- The hand-off SDCs name the reference pins of the routed netlists, so an
+  ECO that renames one of those registers needs new files. The databases
+  in the hand-off are the router's own format; the DEF is the portable
+  form.
+- The timing ECO judges on the flow's own extraction. Its repair path has
+  run only on a copy of the partition, where the sign-off ran just its
+  slack check (run record "Timing ECO, repair path").
