@@ -102,6 +102,35 @@ the shift mode (50 ns, test mode)    not modelled. The plain constraints
                                      of the hand-off give it.
 ===================================  =========================================
 
+The partition's own models in the hand-off (``ohp_port_slow.lib``,
+``ohp_port_typ.lib``, ``ohp_port_fast.lib``) scale the wires' resistance
+by corner as well as their capacitance, as flat timing does. ``make
+check-views-timing`` times, for every partition pin, the worst setup and
+hold path between the partitions and the band twice: once on the models
+and once flat with the partition's netlist and wires, with the same top
+wires in both. On the closure layouts, in the functional mode (shift and
+BIST agree within 0.1 ps, but for BIST setup into the partitions, where
+the models are 6.9 ps pessimistic):
+
+======  ==============  ====  ========  ========  ===========  ===========
+corner  path            pins  models    flat      most         most
+                                                  optimistic   pessimistic
+======  ==============  ====  ========  ========  ===========  ===========
+slow    out, setup      424   2.530 ns  2.529 ns  1.8 ps       1.1 ps
+slow    out, hold       424   0.547 ns  0.547 ns  none         1.5 ps
+slow    in, setup       124   4.753 ns  4.753 ns  0.2 ps       none
+slow    in, hold        124   0.807 ns  0.807 ns  none         0.2 ps
+fast    out, setup      424   5.527 ns  5.527 ns  0.8 ps       0.4 ps
+fast    out, hold       424   0.194 ns  0.194 ns  none         0.8 ps
+fast    in, setup       124   6.325 ns  6.325 ns  0.1 ps       none
+fast    in, hold        124   0.245 ns  0.246 ns  none         0.1 ps
+======  ==============  ====  ========  ========  ===========  ===========
+
+The slack columns give the worst pin. A model is at most 1.8 ps optimistic
+on any pin, within the 2 ps that the check allows for the models' table
+interpolation. Before the resistance was scaled, 178 pins were up to 4.2 ps
+optimistic at the slow corner.
+
 ``test_mode`` is a static pin, and the chip must constrain it itself. The
 sign-off gives it 3.75 ns of outside delay in the functional modes and
 20 ns in the shift mode.
