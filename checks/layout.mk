@@ -289,16 +289,16 @@ check-views-timing-fault: $(CHECKS)/wires/port_slow.spef
 	grep -m 5 "^FAIL func slow" $(CHECKS)/fault/views/check.log || { tail -n 20 $(CHECKS)/fault/views/check.log; exit 1; }
 	grep "pin checks where the views are optimistic" $(CHECKS)/fault/views/check.log
 
-# The die's fill step must stop when the partitions come without their fill
+# The die's density check must fail once the router's metal fill is taken
+# out of the merged GDS
 .PHONY: check-fill-fault
 check-fill-fault: $(TOP_LAYOUT_DIR)/final.gds
 	mkdir -p $(CHECKS)/fault
-	klayout -zz -r flow/ohp_top/merge_gds.py -rd in_gds=$(TOP_LAYOUT_DIR)/12_cells.gds \
-	    -rd out_gds=$(CHECKS)/fault/unfilled.gds -rd partitions="$(PORT_LAYOUT_DIR)/12_cells.gds" \
-	    -rd allow_empty='$(SRAM_EMPTY_CELLS)' > $(CHECKS)/fault/fill.log 2>&1
+	klayout -zz -r checks/layout/strip_fill.py -rd in_gds=$(TOP_LAYOUT_DIR)/13_merged.gds \
+	    -rd out_gds=$(CHECKS)/fault/unfilled.gds > $(CHECKS)/fault/fill.log 2>&1
 	if klayout -zz -r flow/fill.py -rd in_gds=$(CHECKS)/fault/unfilled.gds -rd out_gds=$(CHECKS)/fault/unfilled_fill.gds \
-	        -rd macros='RM_IHPSG13_.*' -rd partitions=ohp_port -rd bounds=check -rd threads=$(THREADS) \
+	        -rd macros='RM_IHPSG13_.*' -rd layers=Activ -rd bounds=check -rd threads=$(THREADS) \
 	        >> $(CHECKS)/fault/fill.log 2>&1; then \
-	    echo "the fill step passed a die whose partitions hold no fill"; exit 1; \
+	    echo "the density check passed a die without its metal fill"; exit 1; \
 	fi
-	grep "misses\|ERROR" $(CHECKS)/fault/fill.log
+	grep "removed\|misses\|ERROR" $(CHECKS)/fault/fill.log

@@ -721,21 +721,26 @@ extracted can no longer save the router's patches. ``make eco-port-demo``
 runs the repair path on a copy of the partition with a hold margin that the
 layout does not meet.
 
-Fill is added to each level's GDS after the stream-out, as plain shapes in
-the level's own top cell, so the GDS still holds exactly the database's
-cells (``flow/fill.py``). It works in tiles of 200 um: in each tile and
-layer it grows every drawn shape by a keep-out and fills what is left with
-rectangles, largest first. The partition fills Activ and Metal1 to
-TopMetal1 in its own cell. The top fills its own area after the merge,
-keeping clear of the partitions' outlines on every layer that the
-partition draws, and fills TopMetal2 over the whole die, because the
-partition draws none and the top's straps cross it. Activ fill keeps 1.1 um
-from every cell that draws a front-end layer, and no fill goes over an
-SRAM. The keep-outs are the kit's fill spacings (0.42 um on Metal1 to
-Metal3, 1 um on Metal4 and Metal5 to add less coupling, 3 um on the top
-metals). The step prints the density of every layer that the kit's density
-rules measure, over the die and over every 800 um window, with the bounds
-that the rules set; the run record Closure gives the figures.
+The metal layers are filled by the router in the final stage of each level
+(``density_fill``), so the database, the DEF and the extraction all hold
+the fill. The rules files (``flow/ohp_*/metal_fill.json``) give squares and
+strips of 5, 2 and 1 um on Metal1 to Metal5 and of 10 and 5 um on the top
+metals, 0.42 um apart on the lower layers and 3 um on the top metals, and
+keep them 0.42 um from other shapes on Metal1 to Metal3, 1 um on Metal4 and
+Metal5 to add less coupling, and 3 um on the top metals. The partition
+fills Metal1 to TopMetal1. The top fills Metal1 to TopMetal2; the
+partitions' abstracts block every layer but TopMetal2, so the top fills
+only that layer over them. The SRAMs draw on Metal1 to Metal4 only, and
+their abstracts keep the fill off those layers.
+
+Activ is not a layer of the database, so its fill is added to each level's
+GDS after the stream-out, as plain shapes in the level's own top cell
+(``flow/fill.py``). It works in tiles of 200 um and keeps 1.1 um from every
+cell that draws a front-end layer and from the SRAMs. The same step prints
+the density of every layer that the kit's density rules measure, over the
+die and over every 800 um window, with the bounds that the rules set, and
+at the top it fails if a layer misses them. The run record Closure gives
+the figures.
 
 RTL freeze
 ----------

@@ -1,4 +1,5 @@
-# Metal and front-end fill in a layout's own top cell, in tiles
+# Activ fill in a layout's own top cell, in tiles, and the density of every
+# layer that the kit's density rules measure
 
 import math
 import re
@@ -11,25 +12,12 @@ FILL_DATATYPE = 22
 SLIT_DATATYPE = 24
 GRID = 0.005
 
-# Filled layers: GDS layer, keep-out to every other shape on the layer (um),
-# and passes of rectangles (width, height, gap to other fill), largest first.
-# The kit's fill rules bound them: fill 1 to 5 um wide, 0.42 um apart and
-# from Metal; TopMetal fill 5 to 10 um wide, 3 um apart and from TopMetal;
-# Activ fill 1 to 5 um wide, 0.42 um apart. Metal1 fill is 2.4 um tall to
-# fit between the rails of a filler cell, and routing layers take 1 um strips
-# between wires. Metal4 and Metal5 have room to spare, so their fill keeps
-# 1 um from wires to add less coupling.
-ROUTING = [(5.0, 5.0, 0.6), (5.0, 2.0, 0.6), (2.0, 5.0, 0.6),
-           (5.0, 1.0, 0.42), (1.0, 5.0, 0.42), (2.0, 2.0, 0.42), (1.0, 1.0, 0.42)]
+# Filled layers: GDS layer, keep-out to the cells and macros (um), and
+# passes of rectangles (width, height, gap to other fill), largest first.
+# The kit's rules take Activ fill 1 to 5 um wide and 0.42 um apart. The
+# metal layers are filled by the router in the database.
 FILLED = {
     "Activ": (1, 1.1, [(5.0, 5.0, 0.42), (5.0, 2.0, 0.42), (2.0, 5.0, 0.42), (2.0, 2.0, 0.42), (1.0, 1.0, 0.42)]),
-    "Metal1": (8, 0.42, [(5.0, 5.0, 0.6), (5.0, 2.4, 0.42), (2.0, 2.4, 0.42), (1.0, 1.0, 0.42)]),
-    "Metal2": (10, 0.42, ROUTING),
-    "Metal3": (30, 0.42, ROUTING),
-    "Metal4": (50, 1.0, ROUTING),
-    "Metal5": (67, 1.0, ROUTING),
-    "TopMetal1": (126, 3.0, [(10.0, 10.0, 3.0), (10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]),
-    "TopMetal2": (134, 3.0, [(10.0, 10.0, 3.0), (10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]),
 }
 
 # Layers that the kit's density deck measures: drawn layers, and its bounds
@@ -67,15 +55,11 @@ def region_of(layout, cell, layers, box):
     return region
 
 
-def outlines(layout, top, pattern, number=None):
-    """Boxes of the top's instances of matching cells; with a layer number,
-    only of cells that draw on that layer."""
-    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
+def outlines(layout, top, pattern):
+    """Boxes of the top's instances of matching cells."""
     region = pya.Region()
     for instance in top.each_inst():
-        cell = instance.cell
-        draws = number is None or any(not cell.bbox(index).empty() for index in indexes)
-        if pattern.fullmatch(cell.name) and draws:
+        if pattern.fullmatch(instance.cell.name):
             region.insert(instance.bbox())
     return region.merged()
 
@@ -124,7 +108,7 @@ def fill_tile(scratch_top, scratch_layer, fill_cells, room, blocked, keep):
     return placed
 
 
-def fill(layout, top, die, names, macros, partitions):
+def fill(layout, top, die, names, macros):
     """Fill the named layers in the top cell: {layer: shapes added}."""
     scratch = pya.Layout()
     scratch.dbu = layout.dbu
@@ -142,15 +126,10 @@ def fill(layout, top, die, names, macros, partitions):
     for name in names:
         number, keep_um, passes = FILLED[name]
         started = time.time()
-        keep, trans_keep = um(keep_um, layout), um(4.9 if number in (126, 134) else 1.0, layout)
+        keep, trans_keep = um(keep_um, layout), um(1.0, layout)
         scratch_layer, fill_cells = make_fill_cells(scratch, passes)
         target = top.shapes(layout.layer(number, FILL_DATATYPE))
-        if name == "Activ":
-            same_layer, fixed = [], (devices + macro_boxes).merged()
-        else:
-            same_layer = [(info.layer, info.datatype) for info in map(layout.get_info, layout.layer_indexes())
-                          if info.layer == number]
-            fixed = (macro_boxes + outlines(layout, top, partitions, number)).merged()
+        fixed = (devices + macro_boxes).merged()
         inside = pya.Region(die.enlarged(pya.Vector(-keep, -keep)))
         off_grid = count = 0
 
@@ -164,7 +143,7 @@ def fill(layout, top, die, names, macros, partitions):
                 room = (pya.Region(box) & inside) - near.sized(keep)
                 if room.is_empty():
                     continue
-                blocked = near + region_of(layout, top, same_layer, search)
+                blocked = near.dup()
                 blocked += region_of(layout, top, [TRANS], search).sized(trans_keep - keep)
                 boxes = fill_tile(scratch_top, scratch_layer, fill_cells, room, blocked, keep)
                 off_grid += sum(1 for shape in boxes.each()
@@ -283,8 +262,7 @@ def main():
         return 1
 
     names = globals().get("layers", " ".join(FILLED)).split()
-    partitions = re.compile(globals().get("partitions") or "$^")
-    added = fill(layout, top, die, names, re.compile(macros), partitions)  # noqa: F821
+    added = fill(layout, top, die, names, re.compile(macros))  # noqa: F821
     print(f"[INFO] {sum(added.values())} fill shapes in {time.time() - started:.0f} s", flush=True)
     misses = report(layout, top, die, threads)
 

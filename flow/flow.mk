@@ -94,7 +94,7 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
 	    --out $(BUILD)/signoff/ohp_port.eco_demo
 
-$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING))
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json)
 	$(call port_stage,$(call unstamp,$<),12_final)
 
 $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
@@ -105,8 +105,8 @@ PORT_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# Fill goes into the partition's own cell on every layer it routes, up to
-# TopMetal1. TopMetal2 belongs to the top, whose straps cross the partition.
+# The database holds the metal fill. Activ fill goes into the partition's
+# own cell here.
 $(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def $(call stamp,flow/fill.py)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/sg13g2.lyt \
 	    --output $(PORT_LAYOUT)/final.lyt --reference-dir $(PORT_LAYOUT) --map-files $(KIT_DIR)/sg13g2.map \
@@ -118,7 +118,7 @@ $(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def $(call stamp,flow/fill.py)
 	    || { tail -n 20 $(PORT_LAYOUT)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "ERROR\|orphan\|matching" $(PORT_LAYOUT)/logs/13_gds.log || true
 	klayout -zz -r flow/fill.py -rd in_gds=$(PORT_LAYOUT)/12_cells.gds -rd out_gds=$@ \
-	    -rd macros='RM_IHPSG13_.*' -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	    -rd macros='RM_IHPSG13_.*' -rd layers=Activ \
 	    -rd threads=$(THREADS) > $(PORT_LAYOUT)/logs/14_fill.log 2>&1 \
 	    || { tail -n 20 $(PORT_LAYOUT)/logs/14_fill.log; rm -f $@; exit 1; }
 	@sed -n '/density over/,/wrote/p' $(PORT_LAYOUT)/logs/14_fill.log
@@ -213,7 +213,7 @@ $(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_ro
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
 
-$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING))
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
@@ -239,7 +239,7 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(call
 	    || { tail -n 20 $(TOP_LAYOUT)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "ERROR\|orphan\|matching\|wrote\|from" $(TOP_LAYOUT)/logs/13_gds.log || true
 	klayout -zz -r flow/fill.py -rd in_gds=$(TOP_LAYOUT)/13_merged.gds -rd out_gds=$@ \
-	    -rd macros='RM_IHPSG13_.*' -rd partitions=ohp_port -rd bounds=check \
+	    -rd macros='RM_IHPSG13_.*' -rd layers=Activ -rd bounds=check \
 	    -rd threads=$(THREADS) > $(TOP_LAYOUT)/logs/14_fill.log 2>&1 \
 	    || { tail -n 20 $(TOP_LAYOUT)/logs/14_fill.log; rm -f $@; exit 1; }
 	@sed -n '/density over/,/wrote/p' $(TOP_LAYOUT)/logs/14_fill.log

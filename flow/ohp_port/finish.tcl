@@ -8,6 +8,13 @@ open_clocked_stage 11_eco
 
 fill_and_check 12_final {VDD VSS}
 
+# Metal fill
+# The router fills Metal1 to TopMetal1 with the sizes and spacings of the
+# rules file. TopMetal2 is left to the top, whose straps cross the
+# partition, and Activ, which the database does not hold, is filled in the
+# GDS.
+density_fill -rules $flow_dir/ohp_port/metal_fill.json
+
 # Results are written ahead of the extraction, which drops the router's
 # patches from the database.
 save_result 12_final final

@@ -8,6 +8,13 @@ open_clocked_stage 11_eco
 
 fill_and_check 12_final {VDD VDD_SW VSS}
 
+# Metal fill
+# The router fills Metal1 to TopMetal2 with the sizes and spacings of the
+# rules file. The partitions' abstracts block every layer but TopMetal2, so
+# only that layer is filled over them. Activ, which the database does not
+# hold, is filled in the GDS.
+density_fill -rules $flow_dir/ohp_top/metal_fill.json
+
 # Results are written ahead of the extraction, which drops the router's
 # patches from the database.
 save_result 12_final final
