@@ -35,7 +35,9 @@ $(CHECKS)/wires/port_%.spef: $(PORT_SPEF_DIR)/ohp_port_nominal.spef checks/layou
 	mkdir -p $(@D)
 	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
 
-# Flat sessions, one a corner
+# Flat sessions, one a corner and mode. The port references of the SDC
+# are measured when it is read, and in a session of several modes they
+# can come from a register that another mode gates off.
 FLAT_DIR ?= $(CHECKS)/flat
 FLAT_SDCS ?= func constraints/ohp_top_func.sdc shift constraints/ohp_top_shift.sdc mbist constraints/ohp_top_mbist.sdc
 FLAT_PORT_SPEF ?=
@@ -43,12 +45,22 @@ FLAT_TABLES := slack.tsv arrivals.tsv clock_slew.tsv
 
 $(FLAT_DIR)/%/slack.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef $(TOP_LAYOUT_DIR)/final.v \
                          $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/flat_timing.tcl
-	mkdir -p $(@D)
-	CORNER=$* OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) MODE_SDCS="$(FLAT_SDCS)" \
-	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
-	    TOP_SPEF=$(CHECKS)/wires/top_$*.spef PORT_SPEF=$(or $(FLAT_PORT_SPEF),$(CHECKS)/wires/port_$*.spef) \
-	    $(LAYOUT_RUN) checks/layout/flat_timing.tcl > $(@D)/session.log 2>&1 \
-	    || { rm -f $@; tail -n 30 $(@D)/session.log; exit 1; }
+	rm -rf $(@D)
+	set -- $(FLAT_SDCS); \
+	while [ $$# -ge 2 ]; do \
+	    mkdir -p $(@D)/$$1; \
+	    CORNER=$* OUT_DIR=$(@D)/$$1 RUN_DIR=$(@D)/$$1 THREADS=$(THREADS) MODE_SDCS="$$1 $$2" \
+	        TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
+	        TOP_SPEF=$(CHECKS)/wires/top_$*.spef PORT_SPEF=$(or $(FLAT_PORT_SPEF),$(CHECKS)/wires/port_$*.spef) \
+	        $(LAYOUT_RUN) checks/layout/flat_timing.tcl > $(@D)/$$1/session.log 2>&1 \
+	        || { tail -n 30 $(@D)/$$1/session.log; exit 1; }; \
+	    cp $(@D)/$$1/$$1.*.rpt $(@D)/$$1/$$1.effective.sdc $(@D)/; \
+	    shift 2; \
+	done
+	for table in arrivals.tsv clock_slew.tsv clock_slew_limits.txt slack.tsv; do \
+	    awk 'FNR > 1 || NR == 1 || FILENAME ~ /limits/' $(@D)/*/$$table > $(@D)/$$table.part \
+	        && mv $(@D)/$$table.part $(@D)/$$table || exit 1; \
+	done
 
 FLAT_RESULTS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/slack.tsv)
 

@@ -1,5 +1,5 @@
 # Flat timing of the top with every partition by its routed netlist and
-# wires, one corner a session, every mode as a scene of its own
+# wires, one corner a session, each mode given as a scene of its own
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
