@@ -108,28 +108,30 @@ by corner as well as their capacitance, as flat timing does. ``make
 check-views-timing`` times, for every partition pin, the worst setup and
 hold path between the partitions and the band twice: once on the models
 and once flat with the partition's netlist and wires, with the same top
-wires in both. On the closure layouts, in the functional mode (shift and
-BIST agree within 0.1 ps, but for BIST setup into the partitions, where
-the models are 6.9 ps pessimistic):
+wires in both. On the closure layouts, in the functional mode (the shift
+and BIST modes agree within 0.1 ps, but for BIST setup into the
+partitions, where the models are up to 1.1 ps pessimistic):
 
 ======  ==============  ====  ========  ========  ===========  ===========
 corner  path            pins  models    flat      most         most
                                                   optimistic   pessimistic
 ======  ==============  ====  ========  ========  ===========  ===========
-slow    out, setup      424   2.530 ns  2.529 ns  1.8 ps       1.1 ps
-slow    out, hold       424   0.547 ns  0.547 ns  none         1.5 ps
-slow    in, setup       124   4.753 ns  4.753 ns  0.2 ps       none
-slow    in, hold        124   0.807 ns  0.807 ns  none         0.2 ps
-fast    out, setup      424   5.527 ns  5.527 ns  0.8 ps       0.4 ps
-fast    out, hold       424   0.194 ns  0.194 ns  none         0.8 ps
-fast    in, setup       124   6.325 ns  6.325 ns  0.1 ps       none
-fast    in, hold        124   0.245 ns  0.246 ns  none         0.1 ps
+slow    out, setup      424   2.048 ns  2.049 ns  2.0 ps       1.4 ps
+slow    out, hold       424   0.546 ns  0.546 ns  none         1.5 ps
+slow    in, setup       124   4.777 ns  4.777 ns  0.3 ps       none
+slow    in, hold        124   0.756 ns  0.757 ns  none         0.4 ps
+fast    out, setup      424   5.379 ns  5.379 ns  0.8 ps       0.5 ps
+fast    out, hold       424   0.206 ns  0.206 ns  none         0.9 ps
+fast    in, setup       124   6.343 ns  6.343 ns  0.1 ps       none
+fast    in, hold        124   0.246 ns  0.246 ns  none         0.1 ps
 ======  ==============  ====  ========  ========  ===========  ===========
 
-The slack columns give the worst pin. A model is at most 1.8 ps optimistic
-on any pin, within the 2 ps that the check allows for the models' table
-interpolation. Before the resistance was scaled, 178 pins were up to 4.2 ps
-optimistic at the slow corner.
+The slack columns give the worst pin. The models are at most 2.0 ps
+optimistic, on the setup path out of ``u_port0`` at ``pm_index[5]``, which
+in the shift mode lies just over the 2 ps that the check allows for the
+models' table interpolation, so the check fails there. Before the
+resistance was scaled, 178 pins were up to 4.2 ps optimistic at the slow
+corner.
 
 ``test_mode`` is a static pin, and the chip must constrain it itself. The
 sign-off gives it 3.75 ns of outside delay in the functional modes and
@@ -165,9 +167,9 @@ the closure pass stays inside the block's 1.35%:
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.57%       1.35%   86.2 mW
+VDD       0.55%       1.35%   86.2 mW
 VDD_SW    0.11%       1.35%   44.2 mW
-VSS       0.71%       1.35%   130.4 mW
+VSS       0.67%       1.35%   130.3 mW
 ========  ==========  ======  ===========
 
 The figures are those of the whole top run of the closure pass (run record
@@ -348,33 +350,35 @@ no run time, so software waits for done rather than for a fixed time.
 Density, fill and antennas
 --------------------------
 
-The block is filled. Each level's GDS carries metal and Activ fill as
-plain shapes in its own top cell: the partition fills Activ and Metal1 to
-TopMetal1 inside its outline, and the top fills the rest of the die and
-TopMetal2 over the whole of it. No fill lies over the SRAMs, and Activ fill
-keeps out of every cell. The kit's density rules run on the merged GDS at
-sign-off. The chip needs no fill over the block, and its own fill must keep
-outside the block's outline. On the closure layouts (run "closure" in the
-run table) the merged die reads, against the kit's bounds on the whole die
-and on every 800 um window:
+The block is filled. The router fills the metal layers of each level, so
+the DEF and database of the hand-off hold that fill, and in the GDS it sits
+in a fill cell under each level's top cell. Activ fill, which the database
+does not hold, is added to the GDS as plain shapes in each level's top
+cell. The partition fills Metal1 to TopMetal1 and Activ inside its outline;
+the top fills the rest of the die and TopMetal2 over the whole of it. No
+fill lies on the SRAMs' layers over them, and Activ fill keeps out of every
+cell. The kit's density rules run on the merged GDS at sign-off. The chip
+needs no fill over the block, and its own fill must keep outside the
+block's outline. On the closure layouts (run "closure" in the run table)
+the merged die reads, against the kit's bounds on the whole die and on
+every 800 um window:
 
 ===========  ==========  ===========  ===========  ============================
 layer        die         die bounds   windows      window bounds
 ===========  ==========  ===========  ===========  ============================
 Activ        37.2%       35 to 55%    35.8-38.5%   25 to 65%
 GatPoly      22.9%       15% or more
-Metal1       49.3%       35 to 60%    44.9-52.7%   25 to 75%
-Metal2       39.9%       35 to 60%    34.3-43.3%   25 to 75%
-Metal3       39.0%       35 to 60%    33.5-43.9%   25 to 75%
-Metal4       41.1%       35 to 60%    33.2-46.7%   25 to 75%
-Metal5       46.7%       35 to 60%    38.7-53.3%   25 to 75%
-TopMetal1    46.1%       25 to 70%
-TopMetal2    55.9%       25 to 70%
+Metal1       42.4%       35 to 60%    40.0-44.1%   25 to 75%
+Metal2       38.7%       35 to 60%    34.0-42.9%   25 to 75%
+Metal3       36.9%       35 to 60%    30.9-43.4%   25 to 75%
+Metal4       40.2%       35 to 60%    31.8-47.0%   25 to 75%
+Metal5       46.1%       35 to 60%    37.9-53.7%   25 to 75%
+TopMetal1    49.9%       25 to 70%
+TopMetal2    56.7%       25 to 70%
 ===========  ==========  ===========  ===========  ============================
 
-The fill is floating metal that the layout database does not hold, so no
-extraction of the block, and no timing figure in these notes, includes its
-coupling.
+The fill is floating metal. The flow's extraction of each level, and so
+the timing models and SPEF of the hand-off, include its coupling.
 
 The abstract gives the antenna data of every pin to the chip's antenna
 check. An input carries the gate area that it drives, and an output or a
@@ -392,7 +396,12 @@ checks across the hierarchy, section Strict antenna rules).
 Not checked and known limits
 ----------------------------
 
-* The fill's coupling is in no extraction or timing figure.
+* The sign-off's own extraction appears not to count the fill's coupling;
+  the flow's extraction and the hand-off's models do.
+* The partition's models are up to 2.0 ps optimistic against flat timing
+  on one pin (section Timing models).
+* The block's hold at the fast corner is +0.025 ns, into the counter
+  SRAM's address.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). We have not traced the difference.
@@ -434,16 +443,17 @@ into synthesis, the constraints, the flow and the hand-off:
   pass it unchanged.
 * The strict antenna check of the merged top, run by ``make signoff``.
 * Clock gates at the top: 263 gates over 45% of the top's registers, which
-  took the top's own workload power from 55.6 to 42.1 mW. Synthesis now
+  took the top's own workload power from 55.6 to 42.0 mW. Synthesis now
   times the top's reset pins; the RTL is unchanged.
 * A clock-path slew limit of 150 ps in every mode's constraints, with both
   trees built to it.
-* A top clock tree with its cells 480 um apart: 22 levels in place of 49,
-  and the die clocked 2.1 to 2.4 ns after the pin in place of 3.8 to
+* A top clock tree with its cells 480 um apart: 21 levels in place of 49,
+  and the die clocked 2.1 to 2.5 ns after the pin in place of 3.8 to
   4.1 ns at the slow corner.
 * Partition views that scale wire resistance by corner as well as
   capacitance, within 2 ps of flat timing at every partition pin.
-* Metal and Activ fill, with the kit's density rules at sign-off.
+* Metal fill by the router and Activ fill in the GDS, with the kit's
+  density rules at sign-off.
 * Hand-off constraints as plain SDC, one file a mode and corner, each
   proved to time the design alone as the project's own files do, and the
   routed layouts as DEF and database, with the partition's own views, in
@@ -454,14 +464,14 @@ The figures of the last recorded sign-off (run record Closure) are below.
 =================================  ===================================
 figure                             closure
 =================================  ===================================
-top setup, slow corner             +0.563 ns
-top hold, fast corner              +0.054 ns
+top setup, slow corner             +0.716 ns
+top hold, fast corner              +0.025 ns
 partition setup / hold             +0.455 / +0.079 ns
-flat setup / hold                  +0.364 / +0.065 ns
+flat setup / hold                  +0.305 / +0.067 ns
 top DRC (862 rules and density),   clean
 LVS
-IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.71%
-workload power, typical corner     130.4 mW
+IR drop, VDD / VDD_SW / VSS        0.55 / 0.11 / 0.67%
+workload power, typical corner     130.3 mW
 strict antenna check               no marker in 31 rules
 scan shift, 11 chains              intact
 =================================  ===================================

@@ -26,8 +26,10 @@ ohp_top     views by corner, sign-off  GDS       +0.438    0         +0.065    0
 ohp_port    ECO repair path, sign-off  GDS       +0.300    0         +0.143    --         0      --            eco_demo.rst, ed4ed42
 ohp_port    third pass, sign-off       GDS       +0.299    0         +0.092    0          0      622,333       third_pass.rst, acc6c52
 ohp_top     third pass, sign-off       GDS       +0.438    0         +0.065    0          0      593,216       third_pass.rst, c8720d2
-ohp_port    closure, sign-off          GDS       +0.455    0         +0.079    0          0      625,566       closure.rst, 023387e
-ohp_top     closure, sign-off          GDS       +0.563    0         +0.054    0          0      572,711       closure.rst, bc1b6de
+ohp_port    closure, GDS fill          GDS       +0.455    0         +0.079    0          0      625,566       closure.rst, 023387e
+ohp_top     closure, GDS fill          GDS       +0.563    0         +0.054    0          0      572,711       closure.rst, bc1b6de
+ohp_port    closure, sign-off          GDS       +0.455    0         +0.079    0          0      625,566       closure.rst, 8a4f84c
+ohp_top     closure, sign-off          GDS       +0.716    0         +0.025    0          0      571,195       closure.rst, 8a4f84c
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
