@@ -109,19 +109,23 @@ GDS by KLayout, out of every cell and SRAM. The kit's density rules ran in
 the top's whole sign-off with its 862 other rules, and found no marker.
 The fill step's figures for the merged die:
 
-===========  ========  ========  ===========  ===========  ===========
-layer        drawn     filled    die bounds   windows      bounds
-===========  ========  ========  ===========  ===========  ===========
-Activ        32.12%    37.18%    35 to 55%    35.8-38.5%   25 to 65%
-GatPoly      22.93%    22.93%    15% up
-Metal1       25.56%    42.36%    35 to 60%    40.0-44.1%   25 to 75%
-Metal2       9.43%     38.70%    35 to 60%    34.0-42.9%   25 to 75%
-Metal3       13.79%    36.87%    35 to 60%    30.9-43.4%   25 to 75%
-Metal4       8.37%     40.19%    35 to 60%    31.8-47.0%   25 to 75%
-Metal5       13.29%    46.12%    35 to 60%    37.9-53.7%   25 to 75%
-TopMetal1    11.16%    49.92%    25 to 70%
-TopMetal2    24.85%    56.70%    25 to 70%
-===========  ========  ========  ===========  ===========  ===========
+===========  ========  ========  ===================  ===========  ===================
+layer        drawn     filled    die bounds (rules)   windows      bounds (rules)
+===========  ========  ========  ===================  ===========  ===================
+Activ        32.12%    37.18%    35-55% (AFil.g,      35.8-38.5%   25-65% (AFil.g2,
+                                 AFil.g1)                          AFil.g3)
+GatPoly      22.93%    22.93%    15% up (GFil.g)
+Metal1       25.56%    42.36%    35-60% (M1.j, M1.k)  40.0-44.1%   25-75% (MFil.h,
+                                                                   MFil.k)
+Metal2       9.43%     38.70%    35-60% (Mn.j, Mn.k)  34.0-42.9%   as Metal1
+Metal3       13.79%    36.87%    35-60% (Mn.j, Mn.k)  30.9-43.4%   as Metal1
+Metal4       8.37%     40.19%    35-60% (Mn.j, Mn.k)  31.8-47.0%   as Metal1
+Metal5       13.29%    46.12%    35-60% (Mn.j, Mn.k)  37.9-53.7%   as Metal1
+TopMetal1    11.16%    49.92%    25-70% (TM1.c,
+                                 TM1.d)
+TopMetal2    24.85%    56.70%    25-70% (TM2.c,
+                                 TM2.d)
+===========  ========  ========  ===================  ===========  ===================
 
 Windows are 800 um squares at a step of 400 um. The Activ fill and the
 density table take 1 minute at the partition and 2 at the top, and ``make
