@@ -216,6 +216,14 @@ the closest TopMetal2 pair is still exactly 5.000 um apart, the unpowered
 simulation knows all 4,434 top registers in both runs, and the hand-off's
 18 plain SDCs agree with the project's at every endpoint.
 
+Release run of the partition
+----------------------------
+
+``signoff run signoff/ohp_port.toml --release`` on the same layouts and the
+files of 1473541 gave SIGNOFF PASS with 30 checks in 40 minutes, its record
+check matching all 17 recorded figures. The top's release run and a
+clean-checkout ``make signoff`` were not run.
+
 Not done or still weak
 ----------------------
 

@@ -175,8 +175,9 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- Release 1.0 is not made: neither `signoff run --release` nor a
-  clean-checkout `make signoff` has run on the closure pass.
+- Release 1.0 is not made. The partition's release run passed on the
+  closure layouts (run record Closure); the top's release run and a
+  clean-checkout `make signoff` have not run on the closure pass.
 - The partition's views are up to 2.0 ps optimistic against flat timing,
   on the setup path out of `u_port0` at `pm_index[5]`, just over the 2 ps
   that `make check-views-timing` allows, so that own check fails. The views
