@@ -250,12 +250,13 @@ report-clock-tree: $(foreach corner,$(TREE_CORNERS),$(CLOCK_TREE_DIR)/$(corner)/
 # The partition's views against flat timing at the boundary: every
 # partition pin's worst setup and hold path to or from the top's registers,
 # once on the views and once flat, with the same top wires, by corner and
-# mode. A view may be optimistic by the views' own table error, 2 ps.
+# mode. A view must be at least as pessimistic as flat timing, to the
+# tables' resolution of 0.1 ps.
 VIEWS_DIR ?= $(CHECKS)/views
 VIEW_DIR ?= $(PORT_SPEF_DIR)
 VIEW_CORNERS_CHECKED ?= slow fast
 VIEW_MODES ?= func shift mbist
-VIEW_TOLERANCE_PS ?= 2
+VIEW_TOLERANCE_PS ?= 0
 BOUNDARY_PORT_SPEF ?=
 
 view_corner = $(word 1,$(subst /, ,$(1)))
