@@ -9,8 +9,8 @@ monitors, the counter and log SRAMs and the three stages of the 272-bit bus
 pipeline. The block runs on two asynchronous clocks, ``clk_core`` (7.5 ns)
 and ``pclk`` (20 ns), and three supplies: ``VDD`` for everything but ports 2
 and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
-two-port card, and ``VSS``. We wrote this page for the team that places
-the block on the chip.
+two-port card, and ``VSS``. This page is for the team that places the block on
+the chip.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
@@ -104,34 +104,42 @@ the shift mode (50 ns, test mode)    not modelled. The plain constraints
 
 The partition's own models in the hand-off (``ohp_port_slow.lib``,
 ``ohp_port_typ.lib``, ``ohp_port_fast.lib``) scale the wires' resistance
-by corner as well as their capacitance, as flat timing does. ``make
-check-views-timing`` times, for every partition pin, the worst setup and
-hold path between the partitions and the band twice: once on the models
-and once flat with the partition's netlist and wires, with the same top
-wires in both. On the closure layouts, in the functional mode (the shift
-and BIST modes agree within 0.1 ps, but for BIST setup into the
-partitions, where the models are up to 1.1 ps pessimistic):
+by corner as well as their capacitance, as flat timing does, and carry a
+guard band of 5 ps: each clock-to-output arc has parallel copies 5 ps later
+and 5 ps earlier, and each setup and hold check a copy 5 ps larger. A
+timer takes the latest of parallel arcs for late paths and the earliest
+for early ones, so setup reads the later copy and hold the earlier one;
+the output slews are the model's own. ``make check-views-timing`` times,
+for every partition pin, the worst setup and hold path between the
+partitions and the band twice: once on the models and once flat with the
+partition's netlist and wires, with the same top wires in both, and fails
+if a model reads any pin's slack above flat timing. On the layouts of
+commit cbfee63, in the functional mode (the shift and BIST modes agree
+within 0.1 ps, but for BIST setup into the partitions, where the models
+are up to 6.5 ps pessimistic):
 
-======  ==============  ====  ========  ========  ===========  ===========
-corner  path            pins  models    flat      most         most
-                                                  optimistic   pessimistic
-======  ==============  ====  ========  ========  ===========  ===========
-slow    out, setup      424   2.048 ns  2.049 ns  2.0 ps       1.4 ps
-slow    out, hold       424   0.546 ns  0.546 ns  none         1.5 ps
-slow    in, setup       124   4.777 ns  4.777 ns  0.3 ps       none
-slow    in, hold        124   0.756 ns  0.757 ns  none         0.4 ps
-fast    out, setup      424   5.379 ns  5.379 ns  0.8 ps       0.5 ps
-fast    out, hold       424   0.206 ns  0.206 ns  none         0.9 ps
-fast    in, setup       124   6.343 ns  6.343 ns  0.1 ps       none
-fast    in, hold        124   0.246 ns  0.246 ns  none         0.1 ps
-======  ==============  ====  ========  ========  ===========  ===========
+======  ==============  ====  ========  ========  ===================
+corner  path            pins  models    flat      models below flat,
+                                                  least to most
+======  ==============  ====  ========  ========  ===================
+slow    out, setup      424   2.704 ns  2.709 ns  3.3 to 6.6 ps
+slow    out, hold       424   0.524 ns  0.529 ns  4.9 to 6.4 ps
+slow    in, setup       124   4.754 ns  4.759 ns  4.8 to 4.9 ps
+slow    in, hold        124   0.866 ns  0.871 ns  5.1 to 5.3 ps
+fast    out, setup      424   5.573 ns  5.579 ns  4.5 to 5.7 ps
+fast    out, hold       424   0.203 ns  0.208 ns  4.8 to 5.6 ps
+fast    in, setup       124   6.325 ns  6.330 ns  4.9 to 5.0 ps
+fast    in, hold        124   0.266 ns  0.271 ns  5.0 to 5.1 ps
+======  ==============  ====  ========  ========  ===================
 
-The slack columns give the worst pin. The models are at most 2.0 ps
-optimistic, on the setup path out of ``u_port0`` at ``pm_index[5]``, which
-in the shift mode lies just over the 2 ps that the check allows for the
-models' table interpolation, so the check fails there. Before the
-resistance was scaled, 178 pins were up to 4.2 ps optimistic at the slow
-corner.
+The slack columns give the worst pin. No model is optimistic at any pin,
+in any mode or corner. Without the guard, on the closure layouts, the
+models were up to 2.0 ps optimistic on setup out of the partitions at the
+slow corner (out of ``u_port0`` at ``pm_index[5]``), because a model takes
+its output slew from the driving cell's own table and leaves out the wire
+to the pin; before the resistance was scaled, 178 pins were up to 4.2 ps
+optimistic there. The guard costs the top 5 ps on each path across a
+partition's edge.
 
 ``test_mode`` is a static pin, and the chip must constrain it itself. The
 sign-off gives it 3.75 ns of outside delay in the functional modes and
@@ -398,18 +406,16 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* The partition's models are up to 2.0 ps optimistic against flat timing
-  on one pin (section Timing models).
 * The block's hold at the fast corner is +0.025 ns, into the counter
   SRAM's address.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
-  Clocks). We have not traced the difference.
+  Clocks). The difference has not been traced.
 * ``test_mode`` has no arc in the models, and the shift mode is in no
   model.
 * The sign-off's own extraction of the top scales capacitance by corner
-  and not resistance. The partitions' views scale both, and lie within
-  2 ps of flat timing at every partition pin.
+  and not resistance. The partitions' views scale both, and with their
+  5 ps guard band read every partition pin at or below flat timing.
 * No skew bound across the block is specified.
 * The TopMetal2 straps keep exactly the 5 um of the kit's rule TM2.bR,
   with no margin.
@@ -451,7 +457,8 @@ into synthesis, the constraints, the flow and the hand-off:
   and the die clocked 2.1 to 2.5 ns after the pin in place of 3.8 to
   4.1 ns at the slow corner.
 * Partition views that scale wire resistance by corner as well as
-  capacitance, within 2 ps of flat timing at every partition pin.
+  capacitance, with a 5 ps guard band, at or below flat timing at every
+  partition pin.
 * Metal fill by the router and Activ fill in the GDS, with the kit's
   density rules at sign-off.
 * Hand-off constraints as plain SDC, one file a mode and corner, each

@@ -176,8 +176,8 @@ The timer follows all of these, but they move with the edge alone, so a leaf
 that is resized or rerouted late in the flow shifts them without any change
 in the tree's arrival times. The SRAMs' address and control hold is the most
 sensitive at 0.94 ps per ps, and hold into the SRAMs is also the project's
-tightest hold, for which the flow keeps 0.1 ns in hand. We let that part of
-the SRAM hold range over no more than the 0.1 ns, counted from a 50 ps leaf,
+tightest hold, for which the flow keeps 0.1 ns in hand. That part of
+the SRAM hold may range over no more than the 0.1 ns, counted from a 50 ps leaf,
 which puts the limit at 50 + 100 / 0.94 = 156 ps.
 
 What the sign-off asks. The sign-off holds clock pins to 150 ps at the
@@ -311,7 +311,7 @@ third pass the die is clocked about 1.6 ns earlier at the slow corner, and
 the worst boundary setup path pays 144 ps less derate. The partition keeps
 160 um: at 320 um a trial gave 11 levels and 0.30 ns less insertion, but
 took 11 ps more from the die's worst fast hold (into the top's event-log
-SRAM), whose margin we keep.
+SRAM), whose margin is kept.
 
 A still shorter tree would need a trunk on a higher metal, which here is
 TopMetal1 and carries the supply grid, or partitions with less insertion
@@ -709,8 +709,8 @@ the final database. The partition's views for the top (abstract, Liberty
 and SPEF at each corner, each corner in a session of its own) come from
 its final database.
 
-The timing ECO works on the routed database. We extract the wires, scale
-their capacitance by corner as the sign-off does, and time both corners.
+The timing ECO works on the routed database. It extracts the wires, scales
+their capacitance by corner as the sign-off does, and times both corners.
 Where hold is under 0.03 ns or setup under 0.05 ns (0.1 ns at the top,
 whose setup the flow's extraction read 0.075 ns better than the sign-off
 did), the ECO repairs timing, lets only new and resized cells move, and routes the nets on their
