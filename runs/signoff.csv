@@ -17,16 +17,16 @@ ohp_port,wire_length_um,1.31847e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,472218
+ohp_top,cell_area_um2,471889
 ohp_top,core_area_um2,6.3603e+06
 ohp_top,die_area_um2,6.44355e+06
-ohp_top,excepted_endpoints,814
+ohp_top,excepted_endpoints,822
 ohp_top,exceptions,16
-ohp_top,hold_slack_ns,0.024773
+ohp_top,hold_slack_ns,0.066057
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
-ohp_top,power_mw,130.335
-ohp_top,setup_slack_ns,0.715969
+ohp_top,power_mw,130.029
+ohp_top,setup_slack_ns,0.427955
 ohp_top,synth_cells,12320
-ohp_top,timed_endpoints,43864
-ohp_top,wire_length_um,4.2708e+06
+ohp_top,timed_endpoints,43880
+ohp_top,wire_length_um,4.23058e+06
