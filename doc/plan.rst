@@ -246,21 +246,21 @@ side and has a tree of its own.
 netlists with corner extractions, the functional mode, a walk from the die
 pin to every sink, and the routed wire of every tree net. Times are the
 rising edge, midway between the early and late arrival, so the 5% derates
-are taken back out. The figures below are from the closure layouts (run
-"closure" in the run table).
+are taken back out. The figures below are from the release layouts (files
+of commit cbfee63, run "release 1.0" in the run table).
 
 =================================  ============================  ============================
 figure                             top                           partition
 =================================  ============================  ============================
-levels                             21                            20
-tree cells                         1,482, of which 263 clock     2,192, of which 586 clock
+levels                             20                            20
+tree cells                         1,406, of which 263 clock     2,192, of which 586 clock
                                    gates                         gates
-cells of size 1 and 2              325                           580
-root chain before the first        3 cells (``buf_16``, 2        5 cells (``buf_8``, 3
-branch                             ``inv_16``), 691 um,          ``inv_8``, ``inv_16``),
-                                   0.302 ns                      590 um, 0.342 ns
-clock wire                         148.3 mm, Metal1 to Metal5,   159.2 mm, Metal1 to Metal5,
-                                   47% under the tree's          1% under the non-default
+cells of size 1 and 2              317                           580
+root chain before the first        3 cells (``buf_8``,           5 cells (``buf_8``, 3
+branch                             ``inv_8``, ``inv_16``),       ``inv_8``, ``inv_16``),
+                                   291 um, 0.272 ns              590 um, 0.340 ns
+clock wire                         143.8 mm, Metal1 to Metal5,   159.2 mm, Metal1 to Metal5,
+                                   45% under the tree's          1% under the non-default
                                    non-default rule              rule
 =================================  ============================  ============================
 
@@ -271,12 +271,12 @@ kit's largest drivers (``inv_16``, ``buf_16``) already drive the trunks.
 corner    pins of   partition pins    partition's own   registers and
           the die   (from die pin)    insertion         SRAMs, whole die
 ========  ========  ================  ================  ===================
-slow      --        0.826 - 0.872 ns  1.307 - 1.437 ns  2.133 - 2.460 ns
-fast      --        0.357 - 0.365 ns  0.547 - 0.604 ns  0.903 - 0.976 ns
+slow      --        0.878 - 0.899 ns  1.303 - 1.434 ns  2.183 - 2.441 ns
+fast      --        0.358 - 0.361 ns  0.545 - 0.603 ns  0.904 - 0.994 ns
 ========  ========  ================  ================  ===================
 
 The four partitions' own insertion agrees within 5 ps. The way from the die
-pin to a partition pin takes 3.4 to 3.6 mm of wire for 0.8 to 2.0 mm of
+pin to a partition pin takes 2.7 to 3.0 mm of wire for 0.8 to 2.0 mm of
 distance, because the tree builder delays the partition pins by the
 partition's insertion less the top's.
 
@@ -286,12 +286,12 @@ the worst paths between the partitions and the top's registers:
 ======  =====  ========  ===========  ========  ==================================
 corner  check  slack     uncommon     derate    path
 ======  =====  ========  ===========  ========  ==================================
-slow    setup  2.049 ns  3.770 ns     188 ps    ``u_port0`` ``pm_delta[14]`` to
-                                                ``cap_pm_delta[14]``
-slow    hold   0.546 ns  2.997 ns     150 ps    ``u_port0`` ``cfg_rdata[22]`` to
-                                                ``cap_cfg_rdata[22]``
-fast    setup  5.379 ns  1.570 ns     78 ps     as at the slow corner
-fast    hold   0.206 ns  1.227 ns     61 ps     as at the slow corner
+slow    setup  2.709 ns  4.028 ns     201 ps    ``u_port0`` ``pm_index[3]`` to
+                                                ``cap_pm_index[3]``
+slow    hold   0.529 ns  2.928 ns     146 ps    ``u_port3`` ``pm_delta[9]`` to
+                                                ``cap_pm_delta[57]``
+fast    setup  5.579 ns  1.650 ns     82 ps     as at the slow corner
+fast    hold   0.208 ns  1.202 ns     60 ps     as at the slow corner
 ======  =====  ========  ===========  ========  ==================================
 
 Setup paths out of the partitions part at the end of the top's root chain,
@@ -307,8 +307,9 @@ cheap to remove: on the same placed top, a spacing of 320 um gave 25
 levels, 480 um 19 and 640 um 15, but 640 um needed 57% more tree cells and
 gave the highest slew at a register (115 ps against 101 ps). The top now
 uses 480 um, together with the clock-path slew limit above. Against the
-third pass the die is clocked about 1.6 ns earlier at the slow corner, and
-the worst boundary setup path pays 144 ps less derate. The partition keeps
+third pass the die was clocked about 1.6 ns earlier at the slow corner on
+the closure layouts, and the worst boundary setup path paid 188 ps of
+derate in place of 332 (201 ps on the release layouts). The partition keeps
 160 um: at 320 um a trial gave 11 levels and 0.30 ns less insertion, but
 took 11 ps more from the die's worst fast hold (into the top's event-log
 SRAM), whose margin is kept.
