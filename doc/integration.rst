@@ -170,18 +170,18 @@ the die, which feeds the always-on rows of the south margin.
 
 The sign-off's static IR analysis feeds each tap at three points across its
 pin, 4 um apart, so the chip must connect every tap. With that, the drop of
-the closure pass stays inside the block's 1.35%:
+the release layouts stays inside the block's 1.35%:
 
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.55%       1.35%   86.2 mW
+VDD       0.57%       1.35%   85.9 mW
 VDD_SW    0.11%       1.35%   44.2 mW
-VSS       0.67%       1.35%   130.3 mW
+VSS       0.64%       1.35%   130.0 mW
 ========  ==========  ======  ===========
 
-The figures are those of the whole top run of the closure pass (run record
-Closure); the rail powers split the workload power by domain, the two
+The figures are those of the top's release run (run record Release 1.0);
+the rail powers split the workload power by domain, the two
 switched partitions at 22.09 mW each.
 
 Power intent and the switched domain
@@ -305,7 +305,7 @@ outside delays, which the chip's test logic must meet:
 
 ``make gatesim-scan`` shifts patterns through all 11 chains of the final
 netlists, with 1s loaded into the software reset and clamp registers, and
-every bit arrived where it should on the closure netlists. The release holds no
+every bit arrived where it should on the release netlists. The release holds no
 test patterns.
 
 Memory BIST
@@ -367,22 +367,22 @@ the top fills the rest of the die and TopMetal2 over the whole of it. No
 fill lies on the SRAMs' layers over them, and Activ fill keeps out of every
 cell. The kit's density rules run on the merged GDS at sign-off. The chip
 needs no fill over the block, and its own fill must keep outside the
-block's outline. On the closure layouts (run "closure" in the run table)
-the merged die reads, against the kit's bounds on the whole die and on
+block's outline. On the release layouts (run "release 1.0" in the run
+table) the merged die reads, against the kit's bounds on the whole die and on
 every 800 um window:
 
 ===========  ==========  ===========  ===========  ============================
 layer        die         die bounds   windows      window bounds
 ===========  ==========  ===========  ===========  ============================
-Activ        37.2%       35 to 55%    35.8-38.5%   25 to 65%
-GatPoly      22.9%       15% or more
-Metal1       42.4%       35 to 60%    40.0-44.1%   25 to 75%
-Metal2       38.7%       35 to 60%    34.0-42.9%   25 to 75%
-Metal3       36.9%       35 to 60%    30.9-43.4%   25 to 75%
-Metal4       40.2%       35 to 60%    31.8-47.0%   25 to 75%
-Metal5       46.1%       35 to 60%    37.9-53.7%   25 to 75%
-TopMetal1    49.9%       25 to 70%
-TopMetal2    56.7%       25 to 70%
+Activ        37.18%      35 to 55%    35.8-38.5%   25 to 65%
+GatPoly      22.93%      15% or more
+Metal1       42.43%      35 to 60%    40.2-44.2%   25 to 75%
+Metal2       38.75%      35 to 60%    34.0-42.9%   25 to 75%
+Metal3       36.95%      35 to 60%    31.0-43.3%   25 to 75%
+Metal4       40.39%      35 to 60%    32.2-47.1%   25 to 75%
+Metal5       46.09%      35 to 60%    37.9-53.9%   25 to 75%
+TopMetal1    49.92%      25 to 70%
+TopMetal2    56.70%      25 to 70%
 ===========  ==========  ===========  ===========  ============================
 
 The fill is floating metal. The flow's extraction of each level, and so
@@ -406,8 +406,10 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* The block's hold at the fast corner is +0.025 ns, into the counter
-  SRAM's address.
+* The block's hold at the fast corner is +0.066 ns, into the event-log
+  SRAM's BIST data input.
+* The partition's models meet flat timing through a fixed 5 ps guard
+  band, set against 2.0 ps of optimism found without it.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). The difference has not been traced.
@@ -436,6 +438,12 @@ Not checked and known limits
 Release notes
 -------------
 
+Release 1.0 is commit f9092a0. From a clean checkout of it, ``make
+THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
+sources to GDS, gave SIGNOFF PASS in the sign-off's release runs of
+``ohp_port`` and ``ohp_top``, and passed all 15 steps of the project's own
+checks, the hand-off among them (run record Release 1.0).
+
 The release is the hand-off folder that ``make handoff`` builds from the
 final layout, with a manifest of the commit, the layouts and every file's
 SHA-256:
@@ -453,8 +461,8 @@ into synthesis, the constraints, the flow and the hand-off:
   times the top's reset pins; the RTL is unchanged.
 * A clock-path slew limit of 150 ps in every mode's constraints, with both
   trees built to it.
-* A top clock tree with its cells 480 um apart: 21 levels in place of 49,
-  and the die clocked 2.1 to 2.5 ns after the pin in place of 3.8 to
+* A top clock tree with its cells 480 um apart: 20 levels in place of 49,
+  and the die clocked 2.2 to 2.4 ns after the pin in place of 3.8 to
   4.1 ns at the slow corner.
 * Partition views that scale wire resistance by corner as well as
   capacitance, with a 5 ps guard band, at or below flat timing at every
@@ -466,19 +474,20 @@ into synthesis, the constraints, the flow and the hand-off:
   routed layouts as DEF and database, with the partition's own views, in
   the hand-off.
 
-The figures of the last recorded sign-off (run record Closure) are below.
+The figures of the release runs (run record Release 1.0) are below.
 
 =================================  ===================================
-figure                             closure
+figure                             release 1.0
 =================================  ===================================
-top setup, slow corner             +0.716 ns
-top hold, fast corner              +0.025 ns
+top setup, slow corner             +0.428 ns
+top hold, fast corner              +0.066 ns
 partition setup / hold             +0.455 / +0.079 ns
-flat setup / hold                  +0.305 / +0.067 ns
+flat setup / hold                  +0.305 / +0.061 ns
+models against flat timing         none optimistic; 3.3 to 6.6 ps below
 top DRC (862 rules and density),   clean
 LVS
-IR drop, VDD / VDD_SW / VSS        0.55 / 0.11 / 0.67%
-workload power, typical corner     130.3 mW
+IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.64%
+workload power, typical corner     130.0 mW
 strict antenna check               no marker in 31 rules
 scan shift, 11 chains              intact
 =================================  ===================================

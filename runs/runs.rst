@@ -30,6 +30,9 @@ ohp_port    closure, GDS fill          GDS       +0.455    0         +0.079    0
 ohp_top     closure, GDS fill          GDS       +0.563    0         +0.054    0          0      572,711       closure.rst, bc1b6de
 ohp_port    closure, sign-off          GDS       +0.455    0         +0.079    0          0      625,566       closure.rst, 8a4f84c
 ohp_top     closure, sign-off          GDS       +0.716    0         +0.025    0          0      571,195       closure.rst, 8a4f84c
+ohp_top     guard band, sign-off       GDS       +0.428    0         +0.066    0          0      570,866       release.rst, cbfee63
+ohp_port    release 1.0                GDS       +0.455    0         +0.079    0          0      625,566       release.rst, f9092a0
+ohp_top     release 1.0                GDS       +0.428    0         +0.066    0          0      570,866       release.rst, f9092a0
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran

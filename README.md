@@ -12,60 +12,59 @@ SG13G2 for 133 MHz at the slow corner.
 
 ![Merged, routed top: the four port partitions along the south edge with their two SRAMs each, the band with the top's logic and its two SRAMs above them, and the three bus stages](runs/ohp_top_gds.png)
 
-The picture is the merged, routed top of the run "closure" in the run
+The picture is the merged, routed top of the run "release 1.0" in the run
 table (`make picture-gds`, drawn from the final GDS). Grey gives the
 density of logic cells, orange the SRAMs and red the bus pipeline's three
 stages; the white area low in each partition is the framer's placement
 region. The routed partition alone is in runs/ohp_port_gds.png.
 
-**Status: signed off at both levels, not yet released.** The port
-partition `ohp_port` and the top `ohp_top` each give SIGNOFF PASS in a whole
-sign-off run, in every mode at the slow and fast corners, with DRC (the
-kit's extra rules and, at the top, its density rules included) and LVS
-clean, on the layouts of the closure pass (run record Closure). That pass
-gave the top its clock gates, set a clock-path slew limit in every mode,
-filled the die, shortened the top's clock tree and made the unpowered
-simulation require every top register known. On the same layouts 14 of
-the 15 steps of the project's own checks pass; the check of the
-partition's views against flat timing finds one pin 2.0 ps optimistic,
-over its 2 ps allowance. No release run (`signoff run
---release`) has been made yet, so this is no release. The open items at the
-end of this page list what is still weak.
+**Status: release 1.0, commit f9092a0.** Every figure below comes from
+that commit's files unless its row names another. From a clean checkout
+of f9092a0, `make THREADS=4 SIGNOFF_FLAGS=--release signoff` built both
+levels from the sources to GDS, and the sign-off's release runs gave
+SIGNOFF PASS for the port partition `ohp_port` (30 checks) and the top
+`ohp_top` (31 checks), in every mode at the slow and fast corners, with
+DRC (the kit's extra rules and, at the top, its density rules included)
+and LVS clean, and each release run's record check matching
+runs/signoff.csv. All 15 steps of the project's own checks passed on the
+same layouts. The run took 120 minutes (run record Release 1.0). Nothing
+stands in signoff/pending. The open items at the end of this page list
+what is still weak; none of them is an unmet target.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | c8720d2 |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | c8720d2 |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | c8720d2 |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, release runs of both levels | f9092a0 |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, release runs | f9092a0 |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, release runs | f9092a0 |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | whole top run "closure" | 8a4f84c |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | whole partition run "closure" | 8a4f84c |
-| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | whole runs "closure" | 8a4f84c |
-| partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | whole partition run "closure" | 8a4f84c |
-| top cells (own) | about 14,000 | 12,320 after synthesis, 22,579 placed with tree and repair; the clock gates took 3,529 enable multiplexers out | whole top run "closure" | 8a4f84c |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | top release run | f9092a0 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition release run | f9092a0 |
+| coverage, both levels | 90% lines and branches | 98.1% lines, 96.5% branches (partition), 96.0% lines, 93.6% branches (top) | release runs | f9092a0 |
+| partition cells | about 18,000 | 18,093 (`POINTER_LANES` = 4) | partition release run | f9092a0 |
+| top cells (own) | about 14,000 | 12,320 after synthesis, 22,915 placed with tree and repair; the clock gates took 3,529 enable multiplexers out | top release run | f9092a0 |
 | clock gating | full scan and clock gating | 263 gates over 1,879 of the top's 4,171 registers (45.0%), 586 over 4,557 of the partition's 5,904 (77.2%), test enable on `scan_en` | `make synth-top`, `make synth-port` | e4219df |
-| partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures` | c8720d2 |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | c8720d2 |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.455 ns, hold +0.079 ns, no DRC marker, LVS clean | run record Closure | 8a4f84c |
-| partition IR drop | at most 0.25% | 0.036% VDD, 0.037% VSS at 22.09 mW | whole partition run "closure" | 8a4f84c |
-| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | whole partition run "closure" | 8a4f84c |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run record Closure | 8a4f84c |
-| top slack, every mode and corner | 0 or more | setup +0.716 ns (slow), hold +0.025 ns (fast, into the counter SRAM's address), on the partitions' views | whole top run "closure" | 8a4f84c |
-| flat timing through the partitions | 0 or more | setup +0.305 ns (slow), hold +0.067 ns (fast) | `make check-flat-timing` | 1473541 |
-| partition views against flat timing | as pessimistic as flat timing | not met: one pin 2.0 ps optimistic (allowance 2 ps), every other within it, every mode, slow and fast | `make check-views-timing` | 8a4f84c |
-| clock-path slew | 150 ps (specification, Clock slew) | 130.4 ps worst at the slow corner, 49.9 ps at the fast, every tree pin of the die, every mode | `make check-clock-slew`, whole runs | 8a4f84c |
-| clock insertion, top | none set | the die's registers 2.13 to 2.46 ns after the pin at the slow corner (3.77 to 4.09 before), skew 0.325 ns, 21 tree levels | `make check-floorplan-figures`, `make report-clock-tree` | 8a4f84c |
-| top IR drop | at most 1.35% | VDD 0.55%, VDD_SW 0.11%, VSS 0.67%, at the taps | whole top run "closure" | 8a4f84c |
-| workload power, typical corner | none set | 130.3 mW for the die, 42.0 mW of it the top's own cells (139.9 and 55.6 mW before the clock gates) | whole top run "closure" | 8a4f84c |
-| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | whole top run "closure" | 8a4f84c |
-| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | whole top run "closure" | 8a4f84c |
-| density | the kit's density rules | every layer within its bounds on the die and every 800 um window, Activ 37.2%, Metal1 to Metal5 36.9 to 46.1%, TopMetal1 49.9%, TopMetal2 56.7%; metal fill by the router, Activ fill in the GDS | whole top run "closure", run record Closure | 8a4f84c |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, whole top run | 8a4f84c |
-| unpowered four-state simulation | top registers known | all 4,434 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 8a4f84c |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 8a4f84c |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 8a4f84c |
+| partition utilization | 52% at the start | 52.3% (floorplan), 52.5% after the scan swap | `make check-floorplan-figures`, release run | f9092a0 |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures`, release run | f9092a0 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks: setup +0.455 ns, hold +0.079 ns, no DRC marker, LVS clean | run record Release 1.0 | f9092a0 |
+| partition IR drop | at most 0.25% | 0.036% VDD, 0.037% VSS at 22.09 mW | partition release run | f9092a0 |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition release run | f9092a0 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | run record Release 1.0 | f9092a0 |
+| top slack, every mode and corner | 0 or more | setup +0.428 ns (slow, inside the register file), hold +0.066 ns (fast, into the event-log SRAM's BIST data), on the partitions' views | top release run | f9092a0 |
+| flat timing through the partitions | 0 or more | setup +0.305 ns (slow), hold +0.061 ns (fast) | `make check-flat-timing`, release run | f9092a0 |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast: setup 3.3 to 6.6 ps below, hold 4.7 to 6.4 ps below, with a 5 ps guard band | `make check-views-timing`, release run | f9092a0 |
+| clock-path slew | 150 ps (specification, Clock slew) | 112.7 ps worst at the slow corner, 48.4 ps at the fast, every tree pin of the die, every mode | `make check-clock-slew`, release runs | f9092a0 |
+| clock insertion, top | none set | the die's registers 2.19 to 2.44 ns after the pin at the slow corner (3.77 to 4.09 before the closure pass), skew 0.255 ns, 20 tree levels | `make check-floorplan-figures`, `make report-clock-tree` | f9092a0 |
+| top IR drop | at most 1.35% | VDD 0.57%, VDD_SW 0.11%, VSS 0.64%, at the taps | top release run | f9092a0 |
+| workload power, typical corner | none set | 130.0 mW for the die, 41.7 mW of it the top's own cells (139.9 and 55.6 mW before the clock gates) | top release run | f9092a0 |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top release run | f9092a0 |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top release run | f9092a0 |
+| density | the kit's density rules | every layer within its bounds on the die and every 800 um window, Activ 37.2%, Metal1 to Metal5 36.95 to 46.1%, TopMetal1 49.9%, TopMetal2 56.7%; metal fill by the router, Activ fill in the GDS | top release run, run record Release 1.0 | f9092a0 |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, release runs | f9092a0 |
+| unpowered four-state simulation | top registers known | all 4,434 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered`, release run | f9092a0 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing`, release run | f9092a0 |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict`, release run | f9092a0 |
 
 The partition's die is 1,072.80 x 1,073.52 um (1.152 mm2) and the top's
 4,521.60 x 1,425.06 um (6.444 mm2), larger than the plan's 980 um and
@@ -112,21 +111,18 @@ checks, each with a target that shows it failing on a bad input:
 The faults are `gatesim-faults`, `layout-checks-faults` (which includes
 `check-fill-fault`, the fill step's density check on a die whose
 partitions hold no fill), `check-upf-fault`, `check-clamps-fault` and
-`check-handoff-fault`. In the closure pass (run record Closure) the whole
-runs of both levels gave SIGNOFF PASS, in 37 and 50 minutes, and 14 of the
-15 own-check steps passed on the same layouts (`check-views-timing` fails
-by 2.0 ps on one pin). `make signoff
-SIGNOFF_FLAGS=--record` writes the runs' figures to runs/signoff.csv, and
-`SIGNOFF_FLAGS=--release` makes them release runs. The last clean-checkout
-`make THREADS=4 signoff` was made on the third pass (c8720d2, 158 minutes);
-it has not been repeated on the closure pass. make redoes a stage only
-when the content of one of its committed inputs changes (stamps under
-`build/stamps`), so a fresh checkout keeps the results in its build folder.
+`check-handoff-fault`. In the release run (run record Release 1.0), from
+a clean checkout of f9092a0, both levels gave SIGNOFF PASS with
+`--release` and all 15 own-check steps passed, in 120 minutes in all.
+`make signoff SIGNOFF_FLAGS=--record` writes the runs' figures to
+runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes them release runs.
+make redoes a stage only when the content of one of its committed inputs
+changes (stamps under `build/stamps`), so a fresh checkout keeps the
+results in its build folder.
 
-CI (`.ci/run`) passed all 10 steps in 21 minutes on a clean checkout of
-991e2a8, on a machine that was running a sign-off beside it, and in 18
-minutes at 96143a3 on a quieter one. The two levels' bench, coverage and
-mutant runs take 18 of those minutes.
+CI (`.ci/run`) passed all 10 steps in 16 minutes on a clean checkout of
+cbfee63, on a machine that was running a sign-off beside it. The two
+levels' bench, coverage and mutant runs take most of that time.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
 (the APS controller's unit testbench), `make cases` (regenerates
@@ -175,32 +171,29 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- Release 1.0 is not made. The partition's release run passed on the
-  closure layouts (run record Closure); the top's release run and a
-  clean-checkout `make signoff` have not run on the closure pass.
-- The partition's views are up to 2.0 ps optimistic against flat timing,
-  on the setup path out of `u_port0` at `pm_index[5]`, just over the 2 ps
-  that `make check-views-timing` allows, so that own check fails. The views
-  are to be made at least as pessimistic as flat timing.
-- The top's hold at the fast corner is +0.025 ns, into the counter SRAM's
-  address, whose hold rises with clock slew.
+- The partition's views meet flat timing through a fixed 5 ps guard band,
+  set against the 2.0 ps of optimism that the check found without it. A
+  later partition layout with a longer wire from an output's driving cell
+  to its pin could need more; `make check-views-timing` would then fail.
+- The top's hold at the fast corner is +0.066 ns, into the event-log
+  SRAM's BIST data input; SRAM hold rises with clock slew.
 - The fill is floating metal. The router's fill is in the database and in
   the flow's extraction and the hand-off's models; the sign-off's own
   extraction appears not to count it. Metal3 clears its 35% density floor
-  on the die by 1.9 points.
+  on the die by 1.95 points.
 - The sign-off's own extraction of the top scales the wires' capacitance
   by corner and not their resistance. Flat timing scales both and passes,
-  0.41 ns below the sign-off's top setup figure, on a path inside the
+  0.12 ns below the sign-off's top setup figure, on a path inside the
   partitions.
 - No die-wide clock skew bound is specified; over every register of the
-  die the skew is 0.325 ns at the slow corner (`make check-floorplan-figures`).
+  die the skew is 0.255 ns at the slow corner (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
 - Three of the partition's gated clock nets stay at 105 to 111 ps in the
   flow's estimate, over its 100 ps aim (the clock gate has one size); they
   meet the 150 ps limit at sign-off. The slew check's fault case is a
   lowered or missing limit, not a broken layout.
 - In the BIST mode case analysis stops the clocks of the top's gated
-  event-log and counter banks, so 471 tree pins and 759 endpoints have no
+  event-log and counter banks, so 469 tree pins and 747 endpoints have no
   clock there; the slew check and the hand-off comparison judge them in the
   other modes.
 - The flow's antenna check warns that its guides differ from the routes
