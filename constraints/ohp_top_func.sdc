@@ -1,6 +1,6 @@
 # ohp_top, functional mode
 
-# Port budgets (ns), the customer's
+# Port budgets (ns), the specification's (Sizes and margins)
 set core_period  7.5
 set apb_period   20.0
 set setup_margin 0.25

@@ -1,7 +1,7 @@
 # ohp_top, scan test at 20 MHz
 
-# Port budgets (ns): the customer's functional ones, and 20 ns at the
-# scan pins
+# Port budgets (ns): the specification's functional ones (Sizes and
+# margins), and 20 ns at the scan pins
 set core_period  50.0
 set apb_period   50.0
 set setup_margin 0.25
