@@ -53,6 +53,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include checks/gatesim.mk
 include checks/layout.mk
+include flow/power.mk
 
 # Layout results, as the sign-off configurations name them
 PORT_PLACED_DEF := $(PORT_LAYOUT)/placed.def
