@@ -710,20 +710,24 @@ the final database. The partition's views for the top (abstract, Liberty
 and SPEF at each corner, each corner in a session of its own) come from
 its final database.
 
-The timing ECO works on the routed database. It extracts the wires, scales
-their capacitance by corner as the sign-off does, and times both corners.
-Where hold is under 0.03 ns or setup under 0.05 ns (0.1 ns at the top,
-whose setup the flow's extraction read 0.075 ns better than the sign-off
-did), the ECO repairs timing, lets only new and resized cells move, and routes the nets on their
-pins again, repeating antenna repair until the route is clean. Otherwise
-the routed database passes through unchanged, because a session that has
-extracted can no longer save the router's patches. ``make eco-port-demo``
-runs the repair path on a copy of the partition with a hold margin that the
-layout does not meet.
+The timing ECO works on the routed database. It extracts the wires as the
+sign-off does (via resistance from the technology LEF, no metal fill,
+capacitance scaled by corner) and times both corners. Where hold is under
+0.06 ns or setup under 0.32 ns (the specification's bars of +0.05 and
++0.30 ns plus the largest optimism measured against the sign-off, run
+record Timing correlation), the ECO repairs timing, lets only new and
+resized cells move, and routes the nets on their pins again, repeating
+antenna repair until the route is clean. Otherwise the routed database
+passes through unchanged, because a session that has extracted can no
+longer save the router's patches. ``make eco-port-demo`` runs the repair
+path on a copy of the partition with a hold margin that the layout does not
+meet. The final stage extracts the same way and times every mode from its
+own constraints at both corners, so its figures are the sign-off's within
+the tolerance that the run record gives.
 
 The metal layers are filled by the router in the final stage of each level
-(``density_fill``), so the database, the DEF and the extraction all hold
-the fill. The rules files (``flow/ohp_*/metal_fill.json``) give squares and
+(``density_fill``), so the database and the DEF hold the fill. The final
+stage's extraction leaves it out, as the sign-off's does. The rules files (``flow/ohp_*/metal_fill.json``) give squares and
 strips of 5, 2 and 1 um on Metal1 to Metal5 and of 10 and 5 um on the top
 metals, 0.42 um apart on the lower layers and 3 um on the top metals, and
 keep them 0.42 um from other shapes on Metal1 to Metal3, 1 um on Metal4 and

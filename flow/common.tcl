@@ -50,7 +50,7 @@ proc make_signal_tracks {} {
 # corners each one gets its own Liberty, the partition's view included
 # (the corner's name in place of "slow").
 proc read_kit {corners macros} {
-    global tech_lef cell_lef cell_lib_dir sram_dir corner_suffix
+    global tech_lef cell_lef sram_dir
     read_lef $tech_lef
     read_lef $cell_lef
     foreach macro [lsort -unique $macros] {
@@ -68,20 +68,30 @@ proc read_kit {corners macros} {
         if {[llength $corners] > 1} {
             set scope [list -corner $corner]
         }
-        lassign $corner_suffix($corner) cell_suffix sram_suffix
-        read_liberty {*}$scope $cell_lib_dir/sg13g2_stdcell_$cell_suffix.lib
-        foreach macro [lsort -unique $macros] {
-            read_liberty {*}$scope $sram_dir/lib/${macro}_$sram_suffix.lib
-        }
-        if {$partition} {
-            read_liberty {*}$scope [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIB)]
+        foreach library [corner_libraries $corner $macros] {
+            read_liberty {*}$scope $library
         }
     }
 }
 
+# Liberty files of one corner
+proc corner_libraries {corner macros} {
+    global cell_lib_dir sram_dir corner_suffix
+    lassign $corner_suffix($corner) cell_suffix sram_suffix
+    set libraries [list $cell_lib_dir/sg13g2_stdcell_$cell_suffix.lib]
+    foreach macro [lsort -unique $macros] {
+        lappend libraries $sram_dir/lib/${macro}_$sram_suffix.lib
+    }
+    if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+        lappend libraries [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIB)]
+    }
+    return $libraries
+}
+
 # Wire capacitance by corner, the spread that the sign-off applies to the
 # nominal extraction rules. A corner's SPEF is the nominal one with its
-# capacitance unit scaled.
+# capacitance unit scaled. Resistance stays nominal at every corner, as in
+# the sign-off.
 array set corner_capacitance {slow 1.12 fast 0.88 typ 1}
 
 proc write_corner_spef {nominal corner spef} {
@@ -95,6 +105,92 @@ proc write_corner_spef {nominal corner spef} {
     set channel [open $spef w]
     puts -nonewline $channel $text
     close $channel
+}
+
+# Via resistance per cut, by cut layer, from the technology LEF
+proc lef_via_resistances {} {
+    set resistances [dict create]
+    set layer ""
+    set channel [open $::tech_lef]
+    foreach line [split [read $channel] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer eq ""} {
+            continue
+        } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        } elseif {$line eq "END $layer"} {
+            set layer ""
+        }
+    }
+    close $channel
+    if {[dict size $resistances] == 0} {
+        error "no via resistance in $::tech_lef"
+    }
+    return $resistances
+}
+
+# Extraction as the sign-off does it
+# The platform's setRC.tcl sets 2 ohm per cut on Via1 to Via4 for the
+# estimates, and the database keeps that. The sign-off extracts with the
+# technology LEF's 20 ohm, so the LEF's values are set again here. The
+# sign-off also leaves the metal fill out, which adds 3% of wire
+# capacitance at the top and 8% in the partition. Both changes stay in the
+# session, so the stage must be saved before this runs. The nominal SPEF
+# and one for each repair corner go into folder.
+proc extract_as_signoff {folder} {
+    global repair_corners
+    set tech [ord::get_db_tech]
+    set vias {}
+    dict for {layer ohms} [lef_via_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+        lappend vias "$layer $ohms"
+    }
+    set fills [[ord::get_db_block] getFills]
+    foreach fill $fills {
+        odb::dbFill_destroy $fill
+    }
+    puts "Extraction: [llength $fills] fill shapes left out, ohm per via [join $vias {, }]"
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $folder/nominal.spef
+    stop_on [spef_shortfall $folder/nominal.spef] "extraction"
+    foreach corner $repair_corners {
+        write_corner_spef $folder/nominal.spef $corner $folder/$corner.spef
+    }
+}
+
+# A SPEF must hold every routed net with a load. The timer's annotation
+# report leaves out nets driven by a port, so the nets are counted here.
+proc spef_shortfall {spef} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr routed
+        }
+    }
+    set channel [open $spef]
+    set extracted [regexp -all -line {^\*D_NET } [read $channel]]
+    close $channel
+    if {$extracted < $routed} {
+        return [list "$spef holds $extracted nets of $routed routed ones with a load"]
+    }
+    return {}
+}
+
+# Mode files, as the sign-off lists them: constraints/LEVEL_MODE.sdc beside
+# the functional SDC that make names
+proc mode_constraints {mode} {
+    set sdc [file join [file dirname $::env(SDC)] ${::top_module}_$mode.sdc]
+    if {![file exists $sdc]} {
+        error "no constraints for mode $mode: $sdc"
+    }
+    return $sdc
 }
 
 # Constraints
@@ -232,15 +328,16 @@ proc report_placed_timing {stage} {
 
 # Worst setup paths as tables of start and end points, for the RTL owners:
 # all endpoints first, then register to register alone
-proc report_worst_paths {stage count} {
+proc report_worst_paths {stage count {scene {}}} {
     set report $::run_dir/reports/$stage.worst_paths.rpt
+    set scope [expr {$scene eq "" ? {} : [list -scenes $scene]}]
     set channel [open $report w]
     set sections [list "all endpoints" {} "register to register" \
                       [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
     foreach {title options} $sections {
         puts $channel "$title"
         puts $channel [format "%8s  %5s  %-60s  %s" slack_ns cells startpoint endpoint]
-        foreach path [find_timing_paths -path_delay max {*}$options -group_path_count $count \
+        foreach path [find_timing_paths -path_delay max {*}$scope {*}$options -group_path_count $count \
                           -endpoint_path_count 1 -sort_by_slack] {
             puts $channel [format "%8.3f  %5d  %-60s  %s" [get_property $path slack] \
                                [expr {([llength [get_property $path points]] - 1) / 2}] \
@@ -290,14 +387,97 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
-# The routed layout's own wires: extracted, kept as SPEF and timed
-proc report_extracted_timing {stage} {
-    global run_dir
-    extract_parasitics
-    write_spef $run_dir/$stage.spef
-    read_spef $run_dir/$stage.spef
-    report_stage_timing $stage
-    report_worst_paths $stage 20
+# Final timing as the sign-off reads it: every mode by its own SDC at each
+# repair corner, on the SPEFs of extract_as_signoff. Each mode and corner
+# is a scene. Every scene must exist, with its wires, before the SDCs are
+# read, because they take port references from clock arrivals. The stage
+# is opened at the place corner alone, whose scene the first one replaces.
+proc report_signoff_timing {stage folder modes} {
+    global run_dir repair_corners place_corner
+    foreach corner $repair_corners {
+        if {$corner ne $place_corner} {
+            foreach library [corner_libraries $corner $::macro_masters] {
+                read_liberty $library
+            }
+        }
+        read_spef -name ${corner}_wires $folder/$corner.spef
+    }
+    set scenes {}
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner $repair_corners {
+            define_scene ${mode}_$corner -mode $mode \
+                -liberty [corner_libraries $corner $::macro_masters] -spef ${corner}_wires
+            lappend scenes [list $mode $corner]
+        }
+    }
+    set ::clock_tree_built 1
+    foreach mode $modes {
+        set_mode $mode
+        read_constraints [mode_constraints $mode]
+        stop_on [unwired_loaded_nets] "$stage $mode wires"
+    }
+
+    set report $run_dir/reports/$stage.timing.rpt
+    set channel [open $report w]
+    foreach scene $scenes {
+        lassign $scene mode corner
+        set line [format "%s %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $mode $corner \
+                      [sta::worst_slack -max -scene ${mode}_$corner] [sta::worst_slack -min -scene ${mode}_$corner]]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+    foreach scene $scenes {
+        lassign $scene mode corner
+        set channel [open $report a]
+        puts $channel "\n$mode mode, $corner corner"
+        close $channel
+        report_checks -path_delay max -scenes ${mode}_$corner -group_path_count 3 -endpoint_path_count 1 \
+            -fields {fanout capacitance slew} -digits 3 >> $report
+        report_checks -path_delay min -scenes ${mode}_$corner -group_path_count 3 -endpoint_path_count 1 \
+            -fields {fanout capacitance slew} -digits 3 >> $report
+    }
+
+    # Endpoint slacks, for comparing path by path with the sign-off
+    set channel [open $run_dir/reports/$stage.slack.tsv w]
+    puts $channel [join {mode corner side endpoint startpoint slack_ns} \t]
+    foreach scene $scenes {
+        lassign $scene mode corner
+        foreach side {max min} {
+            foreach path [find_timing_paths -path_delay $side -scenes ${mode}_$corner -group_path_count 500 \
+                              -endpoint_path_count 1 -sort_by_slack] {
+                puts $channel [join [list $mode $corner $side [get_full_name [get_property $path endpoint]] \
+                                         [get_full_name [get_property $path startpoint]] \
+                                         [format %.4f [get_property $path slack]]] \t]
+            }
+        }
+    }
+    close $channel
+    report_worst_paths $stage 20 [lindex $modes 0]_$place_corner
+}
+
+# Drivers of loaded nets that the timer has no wires for. A driver whose
+# net has no load (a partition output that the top leaves open) may go
+# without.
+proc unwired_loaded_nets {} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found \d+ unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> drivers partial]} {
+        puts $annotation
+        error "no annotation report"
+    }
+    set faults {}
+    if {$partial > 0} {
+        lappend faults "$partial drivers have wires on part of their net"
+    }
+    foreach name $drivers {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+            lappend faults "the net from $name has no wires"
+        }
+    }
+    return $faults
 }
 
 # Rising clk_core arrival at a pin, midway between early and late

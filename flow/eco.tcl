@@ -1,11 +1,12 @@
 # Timing ECO on a routed database, for both levels
 #
-# The ECO runs in two sessions. The first extracts the routed wires, times
-# them at each corner and decides. With no violation it copies the routed
-# stage unchanged, because an extraction drops the router's patches from
-# the database and a session that has extracted must not save it. Otherwise
-# a second session reads the routed database again with the first one's
-# corner SPEFs, repairs, and routes only the nets whose pins changed.
+# The ECO runs in two sessions. The first extracts the routed wires as the
+# sign-off does, times them at each corner and decides. With no violation
+# it copies the routed stage unchanged, because an extraction drops the
+# router's patches from the database and a session that has extracted must
+# not save it. Otherwise a second session reads the routed database again
+# with the first one's corner SPEFs, repairs, and routes only the nets
+# whose pins changed.
 
 proc eco_spef {corner} {
     return $::run_dir/eco/$corner.spef
@@ -27,11 +28,8 @@ proc eco_margins {} {
 # First session: extract, time and decide
 proc judge_timing_eco {routed stage} {
     global run_dir repair_corners
-    file mkdir $run_dir/eco
-    extract_parasitics
-    write_spef $run_dir/eco/nominal.spef
+    extract_as_signoff $run_dir/eco
     foreach corner $repair_corners {
-        write_corner_spef $run_dir/eco/nominal.spef $corner [eco_spef $corner]
         read_spef -corner $corner [eco_spef $corner]
     }
     report_stage_timing ${stage}_before
@@ -152,7 +150,10 @@ proc run_timing_eco {stage} {
     }
 
     save_stage $stage
-    extract_parasitics
+    extract_as_signoff $run_dir/eco/repaired
+    foreach corner $repair_corners {
+        read_spef -corner $corner $run_dir/eco/repaired/$corner.spef
+    }
     report_stage_timing $stage
 }
 

@@ -21,7 +21,7 @@ endef
 
 # The flow's own report on the final database and extraction: level,
 # layout folder, SDC, activity file, output folder, more variables
-power_session = RUN_DIR=$(5) LEVEL=$(1) LAYOUT_DB=$(2)/12_final.odb SPEF=$(2)/12_final.spef SDC=$(3) \
+power_session = RUN_DIR=$(5) LEVEL=$(1) LAYOUT_DB=$(2)/12_final.odb SPEF=$(2)/12_final/nominal.spef SDC=$(3) \
                 ACTIVITY=$(4) THREADS=$(THREADS) $(6) $(LAYOUT_RUN) flow/power_report.tcl > $(5)/session.log 2>&1
 
 define power_report

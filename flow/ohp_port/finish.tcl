@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_port/setup.tcl
 source $flow_dir/ohp_port/timing.tcl
 
-open_clocked_stage 11_eco
+open_stage 11_eco $place_corner
 
 fill_and_check 12_final {VDD VSS}
 
@@ -18,4 +18,6 @@ density_fill -rules $flow_dir/ohp_port/metal_fill.json
 # Results are written ahead of the extraction, which drops the router's
 # patches from the database.
 save_result 12_final final
-report_extracted_timing 12_final
+
+extract_as_signoff $run_dir/12_final
+report_signoff_timing 12_final $run_dir/12_final $signoff_modes

@@ -2,6 +2,9 @@
 
 set repair_corners {slow fast}
 
+# Modes of the sign-off, the first one the functional mode
+set signoff_modes {func shift mbist}
+
 # The shift mode times scan_en's own setup at 25 ns of a 50 ns clock, and
 # the memory BIST mode the BIST paths at 7.5 ns.
 proc read_flow_constraints {} {

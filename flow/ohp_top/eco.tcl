@@ -5,10 +5,14 @@ source $flow_dir/ohp_top/setup.tcl
 source $flow_dir/ohp_top/timing.tcl
 source $flow_dir/eco.tcl
 
-# Margins over the flow's own extraction, its capacitance scaled by corner.
-# That extraction read the top's setup 0.075 ns and its hold 0.018 ns better
-# than the sign-off did, so setup gets a wider margin than the partition's.
-set eco_setup_margin 0.1
-set eco_hold_margin 0.03
+# Margins
+# The ECO repairs where the sign-off could read under +0.30 ns of setup or
+# +0.05 ns of hold. Over the worst 100 endpoints of each mode this
+# extraction read at most 7 ps better than the sign-off on setup and 4 ps
+# on hold at the fast corner on the release layouts, and up to 92 ps worse
+# on setup. The partition's ECO demonstration read setup up to 12 ps better,
+# so setup gets 20 ps over its bar and hold 10 ps.
+set eco_setup_margin 0.32
+set eco_hold_margin 0.06
 
 run_eco_step 11_route 11_eco

@@ -2,6 +2,9 @@
 
 set repair_corners {slow fast}
 
+# Modes of the sign-off, the first one the functional mode
+set signoff_modes {func shift mbist}
+
 # Slew is held to 0.6 ns in the flow alone, where the library allows 2.5.
 # Long band nets driven by small buffers at over 1 ns of slew met by 0.13 ns
 # on the flow's extraction and missed by 0.59 ns at sign-off, which scales
