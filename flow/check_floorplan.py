@@ -2,6 +2,7 @@
 """Holds the placed ohp_port and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -212,6 +213,63 @@ def main():
         expect(not intruders, f"{name} keep-out holds {len(intruders)} cells")
     if len(blocks) == 2:
         expect(not overlaps(boxes[blocks[0]], boxes[blocks[1]]), "SRAMs apart")
+
+    # Framer region: one box on the core's south edge at the centre, holding
+    # every framer register and its logic, and filled at least as densely as
+    # the rows outside it
+    patterns = settings["framer_registers"].split()
+    with open(args.placed) as handle:
+        placed_sections = sections(handle.read())
+    region_text = placed_sections.get("REGIONS", "")
+    boxes_found = re.findall(r"-\s+framer((?:\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+\s*\))+)", region_text)
+    region = None
+    if boxes_found:
+        corners = [float(v) / placed.dbu for v in re.findall(r"-?\d+", boxes_found[0])]
+        if len(corners) == 4:
+            region = tuple(corners)
+    expect(region is not None, "framer region with a single box")
+    if region is not None:
+        middle = (region[0] + region[2]) / 2
+        site_width = float(settings["site_width"])
+        expect(abs(region[1] - core[1]) < 1e-3 and abs(middle - (core[0] + core[2]) / 2) <= site_width,
+               f"framer region {region[2] - region[0]:.1f} x {region[3] - region[1]:.1f} um at the south centre")
+        group_text = placed_sections.get("GROUPS", "")
+        group = re.search(r"-\s+framer\s+(.*?)\+\s*REGION\s+framer", group_text, re.S)
+        members = set(unescape(name) for name in group.group(1).split()) if group else set()
+
+        def is_register(name):
+            pins = macros[placed.components[name]["master"]]["pins"]
+            return "CLK" in pins and "GCLK" not in pins
+
+        framer_registers = {name for name in placed.components
+                            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) and is_register(name)}
+        logic = {name for name in members if name in placed.components and not is_register(name)}
+        expect(framer_registers and framer_registers <= members,
+               f"framer group holds {len(framer_registers & members)} of {len(framer_registers)} framer registers")
+        expect(len(logic) > 0, f"framer group holds {len(logic)} logic cells")
+
+        def inside(box):
+            return (region[0] - 1e-3 <= box[0] and box[2] <= region[2] + 1e-3
+                    and region[1] - 1e-3 <= box[1] and box[3] <= region[3] + 1e-3)
+
+        outside = [name for name in members
+                   if name in placed.components and not inside(box_of(placed, macros, name))]
+        expect(not outside, f"{len(outside)} framer cells outside the region")
+
+        def cell_area(names):
+            total = 0.0
+            for name in names:
+                master = macros[placed.components[name]["master"]]
+                if not master["cls"].startswith("BLOCK"):
+                    total += master["size"][0] * master["size"][1]
+            return total
+
+        region_area = (region[2] - region[0]) * (region[3] - region[1])
+        row_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in placed.rows)
+        inside_fill = cell_area(members & set(placed.components)) / region_area
+        outside_fill = cell_area(set(placed.components) - members) / (row_area - region_area)
+        expect(inside_fill >= outside_fill,
+               f"framer region {100 * inside_fill:.1f}% full, rows outside it {100 * outside_fill:.1f}%")
 
     # Pins
     west_end = max(boxes[n][2] for n in blocks if boxes[n][0] < (die[0] + die[2]) / 2)

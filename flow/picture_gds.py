@@ -208,7 +208,7 @@ elif level == "port":
         kind = "section DCC" if "256x16" in inst.cell.name else "line DCC"
         label(top, layers[LABEL], kind, box.center().x, box.center().y, text_size * 3 // 4)
 
-    # The framer's placement region, which holds its registers alone
+    # The framer's placement region, with its registers and logic
     framer = read_region(def_file, "framer")
     outline(top, layers[REGION], framer, 4 * um)
     label(top, layers[LABEL], "framer region", framer.center().x, framer.top + text_size, text_size)

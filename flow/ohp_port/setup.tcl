@@ -36,5 +36,7 @@ set min_tm1_width_per_net 25.0
 # Placement
 set density_margin 0.10
 set framer_registers {u_rx_path.u_framer.* u_rx_path/u_framer/*}
-set framer_region {400.0 300.0}
+# The framer's region is twice as wide as it is high, so that it lies
+# along the south edge over the receive pins.
+set framer_aspect 2.0
 set scan_chains 2
