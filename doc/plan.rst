@@ -221,13 +221,18 @@ For the registers, 150 ps lies in the first 27% of the straight line from
 by 50 ps and their hold by 30 ps against a 50 ps leaf, less than the SRAMs'
 94 ps.
 
-The layout flow builds both trees to 100 ps at its placement estimate, and
+The layout flow builds both trees to 125 ps at its placement estimate, and
 then sizes up any buffer or inverter of the tree whose net passes that, once
-after the tree and once after the repair that follows it. The 50 ps between
-100 and 150 ps are left for the routed wires and the corner extraction,
+after the tree and once after the repair that follows it. The 25 ps between
+125 and 150 ps are left for the routed wires and the corner extraction,
 which at the slow corner scales capacitance by 1.12 and resistance by 1.17.
-A 30 ps allowance was too little, because a long leaf net of the top went
-from 117 ps at the estimate to 157 ps once routed.
+Release 1.0 built to 100 ps, because a long leaf net of an earlier top went
+from 117 ps at the estimate to 157 ps once routed. The tree builder sizes
+its leaf drivers to the aim, and at 100 ps most of them were ``buf_8``
+driving eight sinks. At 125 ps they are ``buf_2`` and ``inv_4``, which took
+1.6 mW off each partition and 1.2 mW off the top's own cells on the
+workload (run record Power fixes of release 1.1), and the worst routed
+clock pin of the die reads 124.5 ps at the slow corner.
 
 Clock tree
 ~~~~~~~~~~
