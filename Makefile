@@ -100,11 +100,12 @@ PICTURE_DIR ?= runs
 
 .PHONY: picture-gds
 picture-gds: $(TOP_LAYOUT_DIR)/final.gds $(TOP_LAYOUT_DIR)/final.def $(PORT_LAYOUT_DIR)/final.gds \
-             $(PORT_LAYOUT_DIR)/final.def flow/picture_gds.py
+             $(PORT_LAYOUT_DIR)/final.def $(PORT_LAYOUT_DIR)/placed.def flow/picture_gds.py
 	klayout -zz -r flow/picture_gds.py -rd level=top -rd gds=$(TOP_LAYOUT_DIR)/final.gds \
 	    -rd def_file=$(TOP_LAYOUT_DIR)/final.def -rd image=$(PICTURE_DIR)/ohp_top_gds.png -rd width=1400 -rd height=460
 	klayout -zz -r flow/picture_gds.py -rd level=port -rd gds=$(PORT_LAYOUT_DIR)/final.gds \
-	    -rd def_file=$(PORT_LAYOUT_DIR)/final.def -rd image=$(PICTURE_DIR)/ohp_port_gds.png -rd width=800 -rd height=800
+	    -rd def_file=$(PORT_LAYOUT_DIR)/final.def -rd region_def=$(PORT_LAYOUT_DIR)/placed.def \
+	    -rd image=$(PICTURE_DIR)/ohp_port_gds.png -rd width=800 -rd height=800
 
 # Tables of the integration notes, from the hand-off views, the sign-off
 # configuration, the scan trace and flat timing at every corner

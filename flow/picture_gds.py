@@ -1,5 +1,6 @@
 # Picture of a merged, routed GDS with its regions marked, drawn by KLayout:
 # klayout -zz -r flow/picture_gds.py -rd level=top|port -rd gds=... -rd def_file=... -rd image=...
+# (-rd region_def=... for the partition's placed DEF, which still holds the framer region)
 import re
 import sys
 
@@ -209,7 +210,9 @@ elif level == "port":
         label(top, layers[LABEL], kind, box.center().x, box.center().y, text_size * 3 // 4)
 
     # The framer's placement region, with its registers and logic
-    framer = read_region(def_file, "framer")
+    # The region is removed before the clock tree, so it comes from the
+    # placed DEF
+    framer = read_region(globals().get("region_def", def_file), "framer")
     outline(top, layers[REGION], framer, 4 * um)
     label(top, layers[LABEL], "framer region", framer.center().x, framer.top + text_size, text_size)
 

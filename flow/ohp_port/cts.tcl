@@ -9,6 +9,18 @@ read_flow_constraints
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Framer region
+# The region has done its work once the cells are placed. Repair buffers
+# and tree cells join no group, and the placer keeps them out of a region,
+# so the framer's gates would reach their registers from outside it, with
+# slow edges and skew. The region is removed before either is added.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Port buffers
 # Every switching port needs a buffer between it and the logic. test_mode
 # and mbist_en are held by case analysis in each mode and get none.
