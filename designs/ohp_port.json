@@ -3,6 +3,7 @@
   "files": [
     "rtl/ohp_b1_check.sv",
     "rtl/ohp_b2_check.sv",
+    "rtl/ohp_clock_gate.sv",
     "rtl/ohp_dcc.sv",
     "rtl/ohp_descrambler.sv",
     "rtl/ohp_sram_256x32.sv",

@@ -17,16 +17,20 @@ module ohp_b1_check (
   localparam logic [13:0] B1_WORD = 14'd1080;
 
   // parity of the scrambled frame
-  // A frame counts as complete only when every word from word 0 on was
-  // received in frame. Both flags drop on any word out of frame, so the
-  // partial frame after a lock is never checked.
-  logic        frame_start;
-  logic [31:0] parity;
-  logic        parity_complete;
-  logic [7:0]  parity_previous;
-  logic        previous_complete;
+  // Each word is folded to one byte before it enters the accumulator, which
+  // gives the same BIP-8 with a quarter of the registers. A frame counts as
+  // complete only when every word from word 0 on was received in frame. Both
+  // flags drop on any word out of frame, so the partial frame after a lock is
+  // never checked.
+  logic       frame_start;
+  logic [7:0] word_parity;
+  logic [7:0] parity;
+  logic       parity_complete;
+  logic [7:0] parity_previous;
+  logic       previous_complete;
 
   assign frame_start = aligned_valid && aligned_in_frame && (aligned_index == 14'd0);
+  assign word_parity = aligned_data[31:24] ^ aligned_data[23:16] ^ aligned_data[15:8] ^ aligned_data[7:0];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,12 +39,12 @@ module ohp_b1_check (
       parity_previous <= '0;
       previous_complete <= 1'b0;
     end else if (frame_start) begin
-      parity <= aligned_data;
+      parity <= word_parity;
       parity_complete <= 1'b1;
-      parity_previous <= parity[31:24] ^ parity[23:16] ^ parity[15:8] ^ parity[7:0];
+      parity_previous <= parity;
       previous_complete <= parity_complete;
     end else if (aligned_valid) begin
-      parity <= parity ^ aligned_data;
+      parity <= parity ^ word_parity;
       if (!aligned_in_frame) begin
         parity_complete <= 1'b0;
         previous_complete <= 1'b0;
@@ -49,15 +53,25 @@ module ohp_b1_check (
   end
 
   // compare with the descrambled B1
+  // The difference is read only behind compare, so it loads at the B1 word.
+  logic       compare_next;
   logic       compare;
   logic [7:0] difference;
+
+  assign compare_next = word_valid && in_frame && (word_index == B1_WORD) && previous_complete;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       compare <= 1'b0;
-      difference <= '0;
     end else begin
-      compare <= word_valid && in_frame && (word_index == B1_WORD) && previous_complete;
+      compare <= compare_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= '0;
+    end else if (compare_next) begin
       difference <= parity_previous ^ word_data[31:24];
     end
   end

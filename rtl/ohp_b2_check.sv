@@ -33,10 +33,24 @@ module ohp_b2_check (
   assign last_b2_word = word_valid && in_frame && (word_index == LAST_B2_WORD);
 
   // parity accumulators
+  // The sum is zero except for the group that takes the word, so the data
+  // pins of the other accumulators stay still while their clocks are gated.
+  // The sums are kept as nets because synthesis otherwise may fold the
+  // enable into the XOR and leave a group without its clock gate.
   logic [31:0] parity [GROUPS];
   logic [31:0] parity_previous [GROUPS];
+  (* keep *) logic [31:0] group_sum [GROUPS];
+  logic        accumulate;
   logic        parity_complete;
   logic        previous_complete;
+
+  assign accumulate = word_valid && !word_section_overhead;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_sum[g] = (accumulate && (word_group == 4'(g))) ? parity[g] ^ word_data : '0;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,10 +63,10 @@ module ohp_b2_check (
         parity[g] <= '0;
         parity_previous[g] <= parity[g];
       end
-    end else if (word_valid && !word_section_overhead) begin
+    end else if (accumulate) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (word_group == 4'(g)) begin
-          parity[g] <= parity[g] ^ word_data;
+          parity[g] <= group_sum[g];
         end
       end
     end
@@ -72,16 +86,23 @@ module ohp_b2_check (
   end
 
   // compare with the received B2 bytes
+  // The difference is read only behind compare. It loads at the B2 words, and
+  // its inputs are masked elsewhere so that they stay still.
   logic [31:0] expected_parity;
+  logic [31:0] b2_data;
+  logic        compare_next;
   logic        compare;
   logic        compare_last;
   logic [3:0]  compare_group;
   logic [31:0] difference;
 
+  assign compare_next = b2_word && previous_complete;
+  assign b2_data = word_data & {32{compare_next}};
+
   always_comb begin
     expected_parity = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (word_group == 4'(g)) begin
+      if (compare_next && (word_group == 4'(g))) begin
         expected_parity = parity_previous[g];
       end
     end
@@ -92,12 +113,18 @@ module ohp_b2_check (
       compare <= 1'b0;
       compare_last <= 1'b0;
       compare_group <= '0;
-      difference <= '0;
     end else begin
-      compare <= b2_word && previous_complete;
+      compare <= compare_next;
       compare_last <= last_b2_word;
       compare_group <= word_group;
-      difference <= expected_parity ^ word_data;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= '0;
+    end else if (compare_next) begin
+      difference <= expected_parity ^ b2_data;
     end
   end
 
@@ -118,13 +145,21 @@ module ohp_b2_check (
     if (!rst_n) begin
       b2_valid <= 1'b0;
       b2_group <= '0;
-      b2_errors <= '0;
       counted_last <= 1'b0;
     end else begin
       b2_valid <= compare;
       b2_group <= compare_group;
-      b2_errors <= compare ? difference_bits : 16'd0;
       counted_last <= compare_last;
+    end
+  end
+
+  // The counts are zero whenever b2_valid is low, so they need loading only
+  // at a compare and the edge after it.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      b2_errors <= '0;
+    end else if (compare || b2_valid) begin
+      b2_errors <= compare ? difference_bits : 16'd0;
     end
   end
 

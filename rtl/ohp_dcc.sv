@@ -82,6 +82,8 @@ module ohp_dcc (
 
   logic        section_full;
   logic        line_full;
+  logic        section_accept;
+  logic        line_accept;
   logic        section_commit;
   logic [7:0]  section_commit_addr;
   logic [15:0] section_commit_data;
@@ -175,6 +177,8 @@ module ohp_dcc (
   // One slot always stays empty, so equal pointers mean an empty buffer.
   assign section_full = (section_write_pointer + 8'd1) == section_read_pointer;
   assign line_full = (line_write_pointer + 8'd1) == line_read_pointer;
+  assign section_accept = section_word_valid && !section_full && !mbist_en;
+  assign line_accept = line_word_valid && !line_full && !mbist_en;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,10 +192,12 @@ module ohp_dcc (
       dcc_section_lost <= 1'b0;
       dcc_overflow[0] <= 1'b0;
     end else begin
-      section_commit <= section_word_valid && !section_full && !mbist_en;
-      section_commit_addr <= section_write_pointer;
-      section_commit_data <= section_word;
-      if (section_word_valid && !section_full && !mbist_en) begin
+      // The commit address and data are loaded only for a write, since the
+      // macro ignores them at any other time.
+      section_commit <= section_accept;
+      if (section_accept) begin
+        section_commit_addr <= section_write_pointer;
+        section_commit_data <= section_word;
         section_write_pointer <= section_write_pointer + 8'd1;
       end
 
@@ -227,10 +233,10 @@ module ohp_dcc (
       dcc_line_lost <= 1'b0;
       dcc_overflow[1] <= 1'b0;
     end else begin
-      line_commit <= line_word_valid && !line_full && !mbist_en;
-      line_commit_addr <= line_write_pointer;
-      line_commit_data <= line_word;
-      if (line_word_valid && !line_full && !mbist_en) begin
+      line_commit <= line_accept;
+      if (line_accept) begin
+        line_commit_addr <= line_write_pointer;
+        line_commit_data <= line_word;
         line_write_pointer <= line_write_pointer + 8'd1;
       end
 
@@ -303,10 +309,15 @@ module ohp_dcc (
     end
   end
 
-  // Read data is registered at the macros before any logic.
+  // Read data is registered at the macros before any logic, and only in the
+  // cycle that a window read returns.
   always_ff @(posedge clk_core) begin
-    section_data <= section_dout;
-    line_data <= line_dout;
+    if (section_read_issued) begin
+      section_data <= section_dout;
+    end
+    if (line_read_issued) begin
+      line_data <= line_dout;
+    end
   end
 
   assign window_valid = section_data_valid || line_data_valid;

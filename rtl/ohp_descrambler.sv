@@ -48,22 +48,31 @@ module ohp_descrambler (
     end
   end
 
+  // The data register loads in every cycle because the keystream moves on
+  // after a valid word, so its value in a gap differs from the last word.
+  // The position and frame flags change only on valid words.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_data <= '0;
-      word_index <= '0;
-      word_group <= '0;
-      word_section_overhead <= 1'b0;
       word_frame_start <= 1'b0;
-      in_frame <= 1'b0;
     end else begin
       word_valid <= aligned_valid;
       word_data <= aligned_data ^ (keystream & {32{apply}});
+      word_frame_start <= aligned_valid && aligned_in_frame && (aligned_index == 14'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      word_group <= '0;
+      word_section_overhead <= 1'b0;
+      in_frame <= 1'b0;
+    end else if (aligned_valid) begin
       word_index <= aligned_index;
       word_group <= aligned_group;
       word_section_overhead <= aligned_section_overhead;
-      word_frame_start <= aligned_valid && aligned_in_frame && (aligned_index == 14'd0);
       in_frame <= aligned_in_frame;
     end
   end

@@ -1,8 +1,9 @@
-// A1/A2 framer of one OC-48 line. Every valid word is searched at all 32 bit
-// offsets for the A1/A2 boundary (F6F62828) in the window of the last two
-// valid words. While out of frame the state machine takes the first hit, checks
-// the same offset one frame later and then checks it in every frame. The
-// barrel shifter aligns the words with the offset that the state machine holds.
+// A1/A2 framer of one OC-48 line. The window of the last two valid words is
+// searched at all 32 bit offsets for the A1/A2 boundary (F6F62828), on every
+// word while out of frame and only around the expected position in frame.
+// While out of frame the state machine takes the first hit, checks the same
+// offset one frame later and then checks it in every frame. The barrel shifter
+// aligns the words with the offset that the state machine holds.
 module ohp_framer (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -55,26 +56,41 @@ module ohp_framer (
   assign window = {previous_word, rx_data};
 
   // hit vector
+  // The hits of a word are read two edges later. In frame they matter only to
+  // the pattern check at word count 10 or 11 and to a search that starts when
+  // that check drops the frame, so word counts 8 to 11 cover them. Elsewhere
+  // the comparators see a zero window and the hit vector keeps its value,
+  // which nothing reads before the search opens again.
   logic [31:0] hit_now;
   logic [31:0] hit_vector;
+  logic        search_active;
+  logic [63:0] search_window;
   logic        search_valid;
-  logic [31:0] search_word;
+  frame_state_t state;
+  logic [13:0]  word_count;
+
+  assign search_active = (state != IN_FRAME) || (word_count[13:2] == 12'd2);
+  assign search_window = search_active ? window : '0;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      hit_now[p] = rx_valid && (window[p +: 32] == FRAMING_PATTERN);
+      hit_now[p] = rx_valid && (search_window[p +: 32] == FRAMING_PATTERN);
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       hit_vector <= '0;
-      search_valid <= 1'b0;
-      search_word <= '0;
-    end else begin
+    end else if (search_active) begin
       hit_vector <= hit_now;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+    end else begin
       search_valid <= rx_valid;
-      search_word <= rx_data;
     end
   end
 
@@ -108,24 +124,31 @@ module ohp_framer (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       encoded_valid <= 1'b0;
-      encoded_word <= '0;
       encoded_found <= 1'b0;
       encoded_position <= '0;
       encoded_expected <= 1'b0;
     end else begin
       encoded_valid <= search_valid;
-      encoded_word <= search_word;
       encoded_found <= any_hit;
       encoded_position <= first_hit;
       encoded_expected <= hit_vector[expected_position];
     end
   end
 
+  // data pipe
+  // Whenever search_valid is high, previous_word holds the receive word of the
+  // edge before, so the data pipe takes its word from there.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      encoded_word <= '0;
+    end else if (search_valid) begin
+      encoded_word <= previous_word;
+    end
+  end
+
   // frame state
-  frame_state_t state;
   frame_state_t state_next;
   logic [1:0]   missed_count;
-  logic [13:0]  word_count;
   logic [10:0]  column_count;
   logic [3:0]   row_count;
   logic [3:0]   group_count;
@@ -309,16 +332,25 @@ module ohp_framer (
   assign shifted = 32'(shift_window >> shift_amount);
 
   // aligned word
+  // The shifter's inputs, the word position and the state change only at
+  // edges where encoded_valid is high, so loading on shift_valid gives the
+  // same outputs in every cycle.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
+    end else begin
+      aligned_valid <= shift_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       aligned_data <= '0;
       aligned_index <= '0;
       aligned_group <= '0;
       aligned_section_overhead <= 1'b0;
       aligned_in_frame <= 1'b0;
-    end else begin
-      aligned_valid <= shift_valid;
+    end else if (shift_valid) begin
       aligned_data <= shifted;
       aligned_index <= word_count;
       aligned_group <= group_count;

@@ -26,11 +26,15 @@ module ohp_los (
   assign good_word = rx_valid && (rx_data != 32'd0);
   assign los_set = !good_word && (quiet_count == (QUIET_LIMIT - 14'd1));
 
+  // A good word clears the count only if it is not zero already, so that
+  // the count is not clocked on every word of a live line.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= '0;
     end else if (good_word) begin
-      quiet_count <= '0;
+      if (quiet_count != '0) begin
+        quiet_count <= '0;
+      end
     end else if (quiet_count != QUIET_LIMIT) begin
       quiet_count <= quiet_count + 14'd1;
     end

@@ -59,7 +59,6 @@ module ohp_overhead (
     if (!rst_n) begin
       k1_received <= '0;
       k_candidate <= '0;
-      k_repeat <= '0;
       k_accepted <= 1'b0;
       k1 <= '0;
       k2 <= '0;
@@ -70,17 +69,8 @@ module ohp_overhead (
         k1_received <= first_byte;
       end
 
-      if (lost_frame) begin
-        k_repeat <= '0;
-      end else if (k2_word) begin
-        if (k_same) begin
-          if (k_repeat != 2'd3) begin
-            k_repeat <= k_repeat + 2'd1;
-          end
-        end else begin
-          k_candidate <= {k1_received, first_byte};
-          k_repeat <= 2'd1;
-        end
+      if (k2_word && !k_same) begin
+        k_candidate <= {k1_received, first_byte};
       end
 
       if (k_accept) begin
@@ -139,8 +129,6 @@ module ohp_overhead (
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      ais_run <= '0;
-      rdi_run <= '0;
       ais_l <= 1'b0;
       rdi_l <= 1'b0;
       ais_l_frame <= 1'b0;
@@ -150,16 +138,39 @@ module ohp_overhead (
       rdi_l <= rdi_l_next;
       ais_l_frame <= k2_word && ais_l_next;
       rdi_l_frame <= k2_word && rdi_l_next;
+    end
+  end
 
-      if (lost_frame || (k2_word && ((ais_indication == ais_l) || ais_toggle))) begin
+  // persistence counts
+  // The K2 word and a word out of frame are the only events that move the
+  // counts, so they load under one enable and can sit behind a clock gate.
+  logic persistence_update;
+
+  assign persistence_update = k2_word || lost_frame;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      k_repeat <= '0;
+      ais_run <= '0;
+      rdi_run <= '0;
+    end else if (persistence_update) begin
+      if (lost_frame) begin
+        k_repeat <= '0;
+      end else if (k_same) begin
+        k_repeat <= (k_repeat == 2'd3) ? 2'd3 : k_repeat + 2'd1;
+      end else begin
+        k_repeat <= 2'd1;
+      end
+
+      if (lost_frame || (ais_indication == ais_l) || ais_toggle) begin
         ais_run <= '0;
-      end else if (k2_word) begin
+      end else begin
         ais_run <= ais_run + 3'd1;
       end
 
-      if (lost_frame || (k2_word && ((rdi_indication == rdi_l) || rdi_toggle))) begin
+      if (lost_frame || (rdi_indication == rdi_l) || rdi_toggle) begin
         rdi_run <= '0;
-      end else if (k2_word) begin
+      end else begin
         rdi_run <= rdi_run + 3'd1;
       end
     end

@@ -8,6 +8,7 @@ module ohp_pointer #(
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic [13:0] word_index,
@@ -33,6 +34,9 @@ module ohp_pointer #(
 
   // Capture
   logic        word_taken;
+  logic [23:0] capture_match;
+  logic        capture_next;
+  logic        capture_open;
   logic [23:0] capture_hit;
   logic [31:0] capture_data;
   logic        h_open;
@@ -40,18 +44,29 @@ module ohp_pointer #(
 
   assign word_taken = word_valid && in_frame;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_hit <= '0;
-    end else begin
-      for (int k = 0; k < 24; k++) begin
-        capture_hit[k] <= word_taken && word_index == FIRST_H1_WORD + 14'(k);
-      end
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      capture_match[k] = word_taken && word_index == FIRST_H1_WORD + 14'(k);
     end
   end
 
+  assign capture_next = |capture_match;
+  assign capture_open = |capture_hit;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_hit <= '0;
+    end else if (capture_next || capture_open) begin
+      capture_hit <= capture_match;
+    end
+  end
+
+  // capture_data loads only with the H words, so that the banks' D pins stay
+  // still for the rest of the frame. Nothing reads it without a capture_hit bit.
   always_ff @(posedge clk_core) begin
-    capture_data <= word_data;
+    if (capture_next) begin
+      capture_data <= word_data;
+    end
   end
 
   // A walk needs all 24 words of one frame, so framing lost between H1 and H2 skips
@@ -85,6 +100,8 @@ module ohp_pointer #(
     ) u_lane (
       .clk_core(clk_core),
       .rst_n(rst_n),
+      .scan_en(scan_en),
+      .capture_open(capture_open),
       .capture_hit(capture_hit),
       .capture_data(capture_data),
       .start(walk_start),
@@ -125,6 +142,7 @@ module ohp_pointer #(
   ohp_pointer_merge u_merge (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(&lane_done),
     .channel_state(channel_state),
     .channel_pointer(channel_pointer),

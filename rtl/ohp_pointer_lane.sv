@@ -9,6 +9,8 @@ module ohp_pointer_lane #(
 ) (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   capture_open,
   input  logic [23:0]            capture_hit,
   input  logic [31:0]            capture_data,
   input  logic                   start,
@@ -117,6 +119,19 @@ module ohp_pointer_lane #(
     end
   end
 
+  // Bank clock for the H bytes, the ring and the classification. It stops
+  // outside a capture or a walk. It also runs in reset, because a reset that is
+  // low from power-up has no falling edge in RTL simulation, and the flops below
+  // then take it only at a clock edge.
+  logic bank_clk;
+
+  ohp_clock_gate u_bank_gate (
+    .clk         (clk_core),
+    .enable      (capture_open || start || busy || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (bank_clk)
+  );
+
   // H-byte bank
   logic [COUNT-1:0][7:0] h1_bank;
   logic [COUNT-1:0][7:0] h2_bank;
@@ -126,7 +141,7 @@ module ohp_pointer_lane #(
     localparam int WORD = NUMBER / 4;
     localparam int SHIFT = 24 - 8 * (NUMBER % 4);
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge bank_clk) begin
       if (capture_hit[WORD]) begin
         h1_bank[j] <= capture_data[SHIFT +: 8];
       end
@@ -154,7 +169,7 @@ module ohp_pointer_lane #(
       assign next_adjust = adjust[j+1];
     end
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
         channel[j] <= CHANNEL_RESET;
         adjust[j] <= ADJUST_NONE;
@@ -206,7 +221,7 @@ module ohp_pointer_lane #(
   logic cls_inc;
   logic cls_dec;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge bank_clk) begin
     if (classify_enable) begin
       cls_ais <= {h1, h2} == 16'hffff;
       cls_conc <= n_bits == 4'b1001 && offset == 10'h3ff;

@@ -7,6 +7,7 @@
 module ohp_pointer_merge (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [143:0] channel_state,
   input  logic [479:0] channel_pointer,
@@ -62,15 +63,35 @@ module ohp_pointer_merge (
   // Step pulses, segment k is written in step k
   logic [4:0] step_q;
   logic [3:0] segment;
+  logic       merge_clk;
 
   assign segment = {step_q[2:0], start};
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Merge clock. The report, the frame counts and their pipeline change only
+  // from start until step_q has run out, and flags_q and ones_q are back at zero
+  // by then, so the stopped clock holds what the free clock would load.
+  // ptr_frame and the register read stay on the free clock. As in the lanes,
+  // the clock also runs in reset so that RTL simulation applies a reset held
+  // from power-up.
+  ohp_clock_gate u_merge_gate (
+    .clk         (clk_core),
+    .enable      (start || step_q != 5'd0 || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q <= '0;
-      ptr_frame <= 1'b0;
     end else begin
       step_q <= {step_q[3:0], start};
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      ptr_frame <= 1'b0;
+    end else begin
       ptr_frame <= step_q[4];
     end
   end
@@ -139,7 +160,7 @@ module ohp_pointer_merge (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge merge_clk) begin
     for (int k = 0; k < 3; k++) begin
       if (segment[k]) begin
         carry_q <= chained[12*k+11];
@@ -152,7 +173,7 @@ module ohp_pointer_merge (
   logic [47:0]      report_slave;
 
   for (genvar c = 0; c < 48; c++) begin : g_report
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge merge_clk or negedge rst_n) begin
       if (!rst_n) begin
         report_state[c] <= REPORT_LOP;
       end else if (segment[c / 12]) begin
@@ -163,7 +184,7 @@ module ohp_pointer_merge (
 
   // All slave bits change together, so that a read never finds a master in a
   // half-written map.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_slave <= '0;
     end else if (start) begin
@@ -247,7 +268,7 @@ module ohp_pointer_merge (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_q <= '0;
       ones_q <= '0;
@@ -260,7 +281,7 @@ module ohp_pointer_merge (
   end
 
   // Totals, complete with ptr_frame
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       ptr_inc <= 6'd0;
       ptr_dec <= 6'd0;
@@ -302,7 +323,7 @@ module ohp_pointer_merge (
   end
 
   // any_lop_p starts set, like every report state.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       any_ais_p <= 1'b0;
       any_lop_p <= 1'b1;

@@ -174,6 +174,7 @@ module ohp_port #(
   ) u_pointer (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_index      (word_index),
@@ -318,6 +319,7 @@ module ohp_port #(
   ohp_port_bist u_bist (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .mbist_en     (mbist_en),
     .mbist_start  (mbist_start),
     .section_dout (section_dout),
@@ -433,6 +435,7 @@ module ohp_port #(
   ohp_port_events u_events (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .los             (los),
     .lof             (lof),
     .oof             (oof),
@@ -487,12 +490,8 @@ module ohp_port #(
       st_ais_l <= 1'b0;
       st_rdi_l <= 1'b0;
       st_sf <= 1'b1;
-      st_k1 <= 8'd0;
-      st_k2 <= 8'd0;
       st_k_valid <= 1'b0;
-      st_s1 <= 4'd0;
       st_frame <= 1'b0;
-      st_b2_errors <= 9'd0;
     end else begin
       st_los <= los;
       st_lof <= lof;
@@ -500,11 +499,35 @@ module ohp_port #(
       st_ais_l <= ais_l;
       st_rdi_l <= rdi_l;
       st_sf <= sf;
+      st_k_valid <= k_valid;
+      st_frame <= frame_pulse;
+    end
+  end
+
+  // The wide outputs load only when their value can change. K1, K2 and S1
+  // change a few times at most in a frame, the B2 count is non-zero for the
+  // one cycle after frame_pulse, and the counter and event fields change
+  // only together with their valid.
+  logic overhead_change;
+
+  assign overhead_change = {k1, k2, s1} != {st_k1, st_k2, st_s1};
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      st_k1 <= 8'd0;
+      st_k2 <= 8'd0;
+      st_s1 <= 4'd0;
+    end else if (overhead_change) begin
       st_k1 <= k1;
       st_k2 <= k2;
-      st_k_valid <= k_valid;
       st_s1 <= s1;
-      st_frame <= frame_pulse;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      st_b2_errors <= 9'd0;
+    end else if (frame_pulse || st_frame) begin
       st_b2_errors <= frame_pulse ? b2_total : 9'd0;
     end
   end
@@ -512,16 +535,28 @@ module ohp_port #(
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pm_valid <= 1'b0;
-      pm_index <= 6'd0;
-      pm_delta <= 16'd0;
       ev_valid <= 1'b0;
-      ev_code <= 6'd0;
-      ev_data <= 8'd0;
     end else begin
       pm_valid <= counter_valid;
+      ev_valid <= event_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pm_index <= 6'd0;
+      pm_delta <= 16'd0;
+    end else if (counter_valid) begin
       pm_index <= counter_index;
       pm_delta <= counter_delta;
-      ev_valid <= event_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_code <= 6'd0;
+      ev_data <= 8'd0;
+    end else if (event_valid) begin
       ev_code <= event_code;
       ev_data <= event_data;
     end

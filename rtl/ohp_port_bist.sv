@@ -3,6 +3,7 @@
 module ohp_port_bist (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_en,
   input  logic        mbist_start,
 
@@ -29,21 +30,38 @@ module ohp_port_bist (
   logic start;
   logic section_done;
   logic line_done;
+  logic section_running;
+  logic line_running;
+  logic march_enable;
+  logic march_clk;
 
   // The BIST port is only selected while mbist_en is high, so a start
   // outside BIST mode would test nothing and is ignored.
   assign start = mbist_start && mbist_en;
 
+  // Both engines sit behind one gate that opens on a start and stays open
+  // until the last compare has settled done and fail. Between runs nothing
+  // in them changes, and read_data is only compared while running.
+  // As at every gate of the partition, the clock also runs in reset.
+  assign march_enable = start || section_running || line_running || !rst_n;
+
+  ohp_clock_gate u_march_gate (
+    .clk         (clk_core),
+    .enable      (march_enable),
+    .test_enable (scan_en),
+    .gclk        (march_clk)
+  );
+
   ohp_march #(
     .WIDTH (16)
   ) u_section_march (
-    .clk_core  (clk_core),
+    .clk_core  (march_clk),
     .rst_n     (rst_n),
     .start     (start),
     .bist_dout (section_dout),
     .done      (section_done),
     .fail      (section_fail),
-    .running   (),
+    .running   (section_running),
     .bist_men  (section_men),
     .bist_wen  (section_wen),
     .bist_ren  (section_ren),
@@ -54,13 +72,13 @@ module ohp_port_bist (
   ohp_march #(
     .WIDTH (32)
   ) u_line_march (
-    .clk_core  (clk_core),
+    .clk_core  (march_clk),
     .rst_n     (rst_n),
     .start     (start),
     .bist_dout (line_dout),
     .done      (line_done),
     .fail      (line_fail),
-    .running   (),
+    .running   (line_running),
     .bist_men  (line_men),
     .bist_wen  (line_wen),
     .bist_ren  (line_ren),

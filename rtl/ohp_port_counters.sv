@@ -92,12 +92,19 @@ module ohp_port_counters (
   logic        transfer_wait;
   logic        request;
   logic [14:0] idle_timer;
+  logic        idle_full;
+  logic        idle_carry;
 
   // Out of frame no frame end arrives, so the idle timer forces a transfer every
   // 32,768 cycles (about two frames) to let declarations reach the top while the
   // line is down.
-  assign request = frame_end || idle_timer == 15'h7fff;
+  assign idle_full = idle_timer == 15'h7fff;
+  assign request = frame_end || idle_full;
   assign transfer = (request || transfer_wait) && !busy;
+
+  // The timer's upper bits move only on a carry out of the low four, so they
+  // are loaded apart from them and spend most cycles with their clock stopped.
+  assign idle_carry = idle_timer[3:0] == 4'hf && !idle_full;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,41 +113,61 @@ module ohp_port_counters (
     end else begin
       transfer_wait <= (request || transfer_wait) && busy;
       if (transfer) begin
-        idle_timer <= 15'd0;
-      end else if (idle_timer != 15'h7fff) begin
-        idle_timer <= idle_timer + 15'd1;
+        idle_timer[3:0] <= 4'd0;
+      end else if (!idle_full) begin
+        idle_timer[3:0] <= idle_timer[3:0] + 4'd1;
+      end
+      if (transfer) begin
+        idle_timer[14:4] <= 11'd0;
+      end else if (idle_carry) begin
+        idle_timer[14:4] <= idle_timer[14:4] + 11'd1;
       end
     end
   end
 
   // Accumulators and drain buffer
+  // The added counts change only on one of their strobes or a transfer.
   logic [63:0]       nonzero;
   logic [63:0][15:0] held_value;
+  logic              add_enable;
+  logic              accumulate;
+
+  assign add_enable = b1_valid || b2_valid || rei_valid || oof_declared || los_declared
+                   || lof_declared || ais_l_frame || rdi_l_frame || ptr_frame || good_frame
+                   || dcc_section_lost || dcc_line_lost;
+  assign accumulate = transfer || add_enable;
 
   for (genvar i = 0; i < 64; i++) begin : g_counter
     localparam int WIDTH = counter_width(i);
     logic [WIDTH-1:0] total;
     logic [WIDTH-1:0] held;
     logic [WIDTH-1:0] next_total;
+    logic             load;
 
     // A per-STS-1 B2 count comes once a frame, so it is loaded, not added.
     if (i < 48) begin : g_load
-      assign next_total = (b2_valid && b2_group == 4'(position_of(i) / 4)) ? amount[i][WIDTH-1:0] : total;
+      assign load = transfer || (b2_valid && b2_group == 4'(position_of(i) / 4));
+      assign next_total = amount[i][WIDTH-1:0];
     end else begin : g_add
       logic [WIDTH:0] sum;
+      assign load = accumulate;
       assign sum = {1'b0, total} + {1'b0, amount[i][WIDTH-1:0]};
-      assign next_total = sum[WIDTH] ? '1 : sum[WIDTH-1:0];
+      assign next_total = transfer ? amount[i][WIDTH-1:0] : sum[WIDTH] ? '1 : sum[WIDTH-1:0];
     end
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
         total <= '0;
+      end else if (load) begin
+        total <= next_total;
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
         held <= '0;
       end else if (transfer) begin
-        total <= amount[i][WIDTH-1:0];
         held <= total;
-      end else begin
-        total <= next_total;
       end
     end
 
@@ -154,8 +181,10 @@ module ohp_port_counters (
   logic [5:0]  selected_index;
   logic [5:0]  first_index;
   logic [3:0]  hold;
+  logic        select;
 
   assign busy = |waiting || selected;
+  assign select = !selected && |waiting && hold <= 4'd1;
 
   always_comb begin
     first_index = 6'd0;
@@ -181,12 +210,15 @@ module ohp_port_counters (
         hold <= hold - 4'd1;
       end
 
+      // The whole vector is written under one condition, so that it shares
+      // clock gates rather than a multiplexer per bit. first_index is the
+      // lowest waiting counter, so clearing the lowest set bit clears it.
       if (transfer) begin
         waiting <= nonzero;
-      end else if (!selected && |waiting && hold <= 4'd1) begin
+      end else if (select) begin
         selected <= 1'b1;
         selected_index <= first_index;
-        waiting[first_index] <= 1'b0;
+        waiting <= waiting & (waiting - 64'd1);
       end
 
       if (selected && hold == 4'd0) begin

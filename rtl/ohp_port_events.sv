@@ -5,6 +5,7 @@
 module ohp_port_events (
   input  logic       clk_core,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       los,
   input  logic       lof,
   input  logic       oof,
@@ -33,19 +34,30 @@ module ohp_port_events (
   logic [7:0] k2_q;
   logic [3:0] s1_q;
   logic [4:0] level;
+  logic       source_change;
   logic [11:1] trigger;
 
   assign level = {rdi_l, ais_l, oof, lof, los};
 
+  // The previous values are loaded only when a source differs from them,
+  // which leaves them exactly as a copy taken every cycle would be.
+  assign source_change = {level, k1, k2, s1} != {level_q, k1_q, k2_q, s1_q};
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
+    end else begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       level_q <= 5'd0;
       k1_q <= 8'd0;
       k2_q <= 8'd0;
       s1_q <= 4'd0;
-    end else begin
-      armed <= 1'b1;
+    end else if (source_change) begin
       level_q <= level;
       k1_q <= k1;
       k2_q <= k2;
@@ -135,16 +147,31 @@ module ohp_port_events (
 
   assign lost_sum = {1'b0, (push && pick_lost) ? 8'd0 : lost} + {5'd0, lost_now};
 
+  // Waiting flags and the lost count stay as they are unless a source
+  // triggers or something waits to be sent.
+  logic arbiter_load;
+
+  assign arbiter_load = |trigger || pick_valid;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
+      lost <= 8'd0;
+    end else if (arbiter_load) begin
+      waiting <= (waiting & ~pick_mask) | trigger;
+      lost <= lost_sum[8] ? 8'hff : lost_sum[7:0];
+    end
+  end
+
+  // Pointer counts, written at most once a frame
+  logic event_clk;
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ais_changes_q <= 6'd0;
       lop_changes_q <= 6'd0;
       ndf_q <= 6'd0;
-      dcc_q <= 2'd0;
-      lost <= 8'd0;
     end else begin
-      waiting <= (waiting & ~pick_mask) | trigger;
       if (trigger[8]) begin
         ais_changes_q <= ptr_ais_changes;
       end
@@ -154,10 +181,14 @@ module ohp_port_events (
       if (trigger[10]) begin
         ndf_q <= ptr_ndf;
       end
-      if (trigger[11]) begin
-        dcc_q <= (waiting[11] && !pick_mask[11]) ? dcc_q | dcc_overflow : dcc_overflow;
-      end
-      lost <= lost_sum[8] ? 8'hff : lost_sum[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      dcc_q <= 2'd0;
+    end else if (trigger[11]) begin
+      dcc_q <= (waiting[11] && !pick_mask[11]) ? dcc_q | dcc_overflow : dcc_overflow;
     end
   end
 
@@ -170,13 +201,31 @@ module ohp_port_events (
 
   assign pop = fill != 5'd0 && hold == 4'd0;
 
+  // The pointer counts and the FIFO control share a clock gate. The counts
+  // only load on ptr_frame, and nothing in the FIFO control moves without a
+  // push, a pop or a running hold count (ev_valid falls within the hold that
+  // its pop starts). Each is a few cycles in a frame.
+  logic event_enable;
+
+  // The gate also runs in reset, because a reset that is low from power-up
+  // has no falling edge in RTL simulation and the flops behind the gate
+  // would then wait for a clock edge to take it.
+  assign event_enable = ptr_frame || push || pop || hold != 4'd0 || !rst_n;
+
+  ohp_clock_gate u_event_gate (
+    .clk         (clk_core),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
   always_ff @(posedge clk_core) begin
     if (push) begin
       fifo[write_pointer] <= {pick_code, pick_data};
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;

@@ -147,7 +147,9 @@ module ohp_port_regs (
     end else begin
       reply_pending <= request && !window_read;
       sts_selected <= request && !request_write && sts_space;
-      read_value <= request_write ? 32'd0 : register_value;
+      if (request) begin
+        read_value <= request_write ? 32'd0 : register_value;
+      end
       config_write <= request && request_write && register_space && (request_addr[7:0] == CONFIG_ADDR);
       sticky_write <= request && request_write && register_space && (request_addr[7:0] == STICKY_ADDR);
       section_pointer_write <= request && request_write && register_space && (request_addr[7:0] == DCC_SECTION_ADDR);
@@ -159,20 +161,28 @@ module ohp_port_regs (
   assign overflow_clear = request_wdata[16];
 
   // Reply
+  // cfg_rdata is non-zero only in the cycle of an acknowledge, so between
+  // replies it holds zero and needs no load.
+  logic reply_load;
+
+  assign reply_load = reply_pending || window_valid || cfg_ack;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
       cfg_ack <= reply_pending || window_valid;
-      if (sts_selected) begin
-        cfg_rdata <= {19'd0, sts_rd_data};
-      end else if (reply_pending) begin
-        cfg_rdata <= read_value;
-      end else if (window_valid) begin
-        cfg_rdata <= window_data;
-      end else begin
-        cfg_rdata <= 32'd0;
+      if (reply_load) begin
+        if (sts_selected) begin
+          cfg_rdata <= {19'd0, sts_rd_data};
+        end else if (reply_pending) begin
+          cfg_rdata <= read_value;
+        end else if (window_valid) begin
+          cfg_rdata <= window_data;
+        end else begin
+          cfg_rdata <= 32'd0;
+        end
       end
     end
   end

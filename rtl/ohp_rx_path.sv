@@ -43,15 +43,23 @@ module ohp_rx_path (
 );
 
   // receive register
+  // LOS and the framer read the data only with receive_valid, so the data
+  // register loads valid words alone and holds still in the gaps.
   logic        receive_valid;
   logic [31:0] receive_data;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       receive_valid <= 1'b0;
-      receive_data <= '0;
     end else begin
       receive_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_data <= '0;
+    end else if (rx_valid) begin
       receive_data <= rx_data;
     end
   end
