@@ -92,19 +92,12 @@ module ohp_port_counters (
   logic        transfer_wait;
   logic        request;
   logic [14:0] idle_timer;
-  logic        idle_full;
-  logic        idle_carry;
 
   // Out of frame no frame end arrives, so the idle timer forces a transfer every
   // 32,768 cycles (about two frames) to let declarations reach the top while the
   // line is down.
-  assign idle_full = idle_timer == 15'h7fff;
-  assign request = frame_end || idle_full;
+  assign request = frame_end || idle_timer == 15'h7fff;
   assign transfer = (request || transfer_wait) && !busy;
-
-  // The timer's upper bits move only on a carry out of the low four, so they
-  // are loaded apart from them and spend most cycles with their clock stopped.
-  assign idle_carry = idle_timer[3:0] == 4'hf && !idle_full;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,14 +106,9 @@ module ohp_port_counters (
     end else begin
       transfer_wait <= (request || transfer_wait) && busy;
       if (transfer) begin
-        idle_timer[3:0] <= 4'd0;
-      end else if (!idle_full) begin
-        idle_timer[3:0] <= idle_timer[3:0] + 4'd1;
-      end
-      if (transfer) begin
-        idle_timer[14:4] <= 11'd0;
-      end else if (idle_carry) begin
-        idle_timer[14:4] <= idle_timer[14:4] + 11'd1;
+        idle_timer <= 15'd0;
+      end else if (idle_timer != 15'h7fff) begin
+        idle_timer <= idle_timer + 15'd1;
       end
     end
   end
