@@ -96,23 +96,43 @@ module ohp_aps (
       wtr_time0 <= '0;
       wtr_time1 <= '0;
     end else begin
-      fail_count <= fail_count_next;
-      degrade_count <= degrade_count_next;
+      // A port's two counts load together, at a tick while either input is
+      // set and when a count has to clear. The K bytes load when they
+      // change.
       for (int p = 0; p < 4; p++) begin
+        if (((failed[p] || sd[p]) && tick) || (!failed[p] && (fail_count[p] != 8'd0))
+            || (!sd[p] && (degrade_count[p] != 8'd0))) begin
+          fail_count[p] <= fail_count_next[p];
+          degrade_count[p] <= degrade_count_next[p];
+        end
         fail[p] <= failed[p] && (fail_count_next[p] >= hold_off[p]);
         degrade[p] <= sd[p] && (degrade_count_next[p] >= hold_off[p]);
+        if (rx_k1[8*p +: 8] != k1[p]) begin
+          k1[p] <= rx_k1[8*p +: 8];
+        end
+        if (rx_k2[8*p +: 8] != k2[p]) begin
+          k2[p] <= rx_k2[8*p +: 8];
+        end
       end
       usable <= ~failed;
-      k1 <= rx_k1;
-      k2 <= rx_k2;
       write_seen <= cmd_write;
       command_write <= write_seen;
       command0 <= {cmd0[8], cmd0[2:0]};
       command1 <= {cmd1[8], cmd1[2:0]};
-      config0 <= cfg0[15:0];
-      config1 <= cfg1[15:0];
-      wtr_time0 <= timer0[15:0];
-      wtr_time1 <= timer1[15:0];
+
+      // Copies of the register file's words
+      if (cfg0[15:0] != config0) begin
+        config0 <= cfg0[15:0];
+      end
+      if (cfg1[15:0] != config1) begin
+        config1 <= cfg1[15:0];
+      end
+      if (timer0[15:0] != wtr_time0) begin
+        wtr_time0 <= timer0[15:0];
+      end
+      if (timer1[15:0] != wtr_time1) begin
+        wtr_time1 <= timer1[15:0];
+      end
     end
   end
 

@@ -64,9 +64,7 @@ module ohp_mbist_ctrl (
         failed <= 10'd0;
         port_start <= port_open;
         march_start <= 2'b11;
-      end else if (!mbist_en) begin
-        running <= 1'b0;
-      end else if (running) begin
+      end else if (running && mbist_en) begin
         for (int u = 0; u < 6; u++) begin
           if (!unit_done[u]) begin
             armed[u] <= 1'b1;
@@ -89,6 +87,8 @@ module ohp_mbist_ctrl (
           mbist_done <= 1'b1;
           finished <= 1'b1;
         end
+      end else begin
+        running <= 1'b0;
       end
     end
   end

@@ -116,12 +116,14 @@ module ohp_pm_counters (
   // Write data
   // The pending update of port p is picked in phase 2p and added in phase
   // 2p+1, so the multiplexer and the adder get a cycle each. Nothing
-  // changes a port's pending base between those two phases.
+  // changes a port's pending base between those two phases. The sum is
+  // used only in phases 1, 3, 5 and 7, so the operands load only at the end
+  // of phases 0, 2, 4 and 6 and keep their clock gate shut otherwise.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       operand_base <= 32'd0;
       operand_delta <= 16'd0;
-    end else begin
+    end else if (!phase[3] && !phase[0]) begin
       operand_base <= pend_base[slot_port];
       operand_delta <= pend_delta[slot_port];
     end

@@ -384,7 +384,7 @@ module ohp_regs (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       defects_previous <= {4{DEFECTS_RESET}};
-    end else begin
+    end else if (|defect_change) begin
       defects_previous <= port_defects;
     end
   end

@@ -248,6 +248,9 @@ module ohp_top (
   logic [1:0][7:0]    march_addr;
   logic [1:0][31:0]   march_din;
   logic [1:0][31:0]   march_dout;
+  logic [1:0]         march_running;
+  logic               bist_clock_enable;
+  logic               bist_clock;
 
   // Reset synchronizers
   ohp_reset_sync u_core_reset_sync (
@@ -584,19 +587,11 @@ module ohp_top (
         cap_ais_l[p] <= 1'b0;
         cap_rdi_l[p] <= 1'b0;
         cap_aps_sf[p] <= 1'b1;
-        cap_k1[p] <= 8'd0;
-        cap_k2[p] <= 8'd0;
         cap_k_valid[p] <= 1'b0;
         cap_frame[p] <= 1'b0;
-        cap_b2_errors[p] <= 9'd0;
         cap_pm_valid[p] <= 1'b0;
-        cap_pm_index[p] <= 6'd0;
-        cap_pm_delta[p] <= 16'd0;
         cap_ev_valid[p] <= 1'b0;
-        cap_ev_code[p] <= 6'd0;
-        cap_ev_data[p] <= 8'd0;
         cap_cfg_ack[p] <= 1'b0;
-        cap_cfg_rdata[p] <= 32'd0;
         cap_mbist_done[p] <= 1'b0;
         cap_mbist_fail[p] <= 1'b0;
       end else begin
@@ -606,25 +601,118 @@ module ohp_top (
         cap_ais_l[p] <= safe_ais_l[p] && port_live[p];
         cap_rdi_l[p] <= safe_rdi_l[p] && port_live[p];
         cap_aps_sf[p] <= safe_sf[p] || !port_live[p] || ber_sf[p];
-        cap_k1[p] <= port_live[p] ? safe_k1[p] : 8'd0;
-        cap_k2[p] <= port_live[p] ? safe_k2[p] : 8'd0;
         cap_k_valid[p] <= safe_k_valid[p] && port_live[p];
         cap_frame[p] <= safe_frame[p] && port_live[p];
-        cap_b2_errors[p] <= safe_b2_errors[p];
         cap_pm_valid[p] <= safe_pm_valid[p] && port_live[p];
-        cap_pm_index[p] <= safe_pm_index[p];
-        cap_pm_delta[p] <= safe_pm_delta[p];
         cap_ev_valid[p] <= safe_ev_valid[p] && port_live[p];
-        cap_ev_code[p] <= safe_ev_code[p];
-        cap_ev_data[p] <= safe_ev_data[p];
         cap_cfg_ack[p] <= safe_cfg_ack[p] && port_live[p];
-        cap_cfg_rdata[p] <= safe_cfg_rdata[p];
         cap_mbist_done[p] <= safe_mbist_done[p];
         cap_mbist_fail[p] <= safe_mbist_fail[p];
       end
     end
 
     assign cap_defects[p] = {cap_rdi_l[p], cap_ais_l[p], cap_oof[p], cap_lof[p], cap_los[p]};
+
+    // Payload captures
+    // Each field sits behind a clock gate of its own in the RTL, because
+    // synthesis leaves an enable that comes straight from the partition's
+    // pins as a multiplexer. The B2 count, PM and event fields and the read
+    // data load only with their strobe, which is the only cycle the BER
+    // monitor, the counters, the log and the register file sample them.
+    // The K bytes load only when they change.
+    logic [7:0] k1_next;
+    logic [7:0] k2_next;
+    logic       k_clock_enable;
+    logic       k_clock;
+    logic       b2_clock;
+    logic       pm_clock;
+    logic       ev_clock;
+    logic       cfg_clock;
+
+    assign k1_next = port_live[p] ? safe_k1[p] : 8'd0;
+    assign k2_next = port_live[p] ? safe_k2[p] : 8'd0;
+    assign k_clock_enable = (k1_next != cap_k1[p]) || (k2_next != cap_k2[p]);
+
+    ohp_clock_gate u_k_clock_gate (
+      .clk         (clk_core),
+      .enable      (k_clock_enable),
+      .test_enable (scan_en),
+      .gclk        (k_clock)
+    );
+
+    ohp_clock_gate u_b2_clock_gate (
+      .clk         (clk_core),
+      .enable      (safe_frame[p] && port_live[p]),
+      .test_enable (scan_en),
+      .gclk        (b2_clock)
+    );
+
+    ohp_clock_gate u_pm_clock_gate (
+      .clk         (clk_core),
+      .enable      (safe_pm_valid[p] && port_live[p]),
+      .test_enable (scan_en),
+      .gclk        (pm_clock)
+    );
+
+    ohp_clock_gate u_ev_clock_gate (
+      .clk         (clk_core),
+      .enable      (safe_ev_valid[p] && port_live[p]),
+      .test_enable (scan_en),
+      .gclk        (ev_clock)
+    );
+
+    ohp_clock_gate u_cfg_clock_gate (
+      .clk         (clk_core),
+      .enable      (safe_cfg_ack[p] && port_live[p]),
+      .test_enable (scan_en),
+      .gclk        (cfg_clock)
+    );
+
+    always_ff @(posedge k_clock or negedge region_rst_n[REGION_CAPTURE]) begin
+      if (!region_rst_n[REGION_CAPTURE]) begin
+        cap_k1[p] <= 8'd0;
+        cap_k2[p] <= 8'd0;
+      end else begin
+        cap_k1[p] <= k1_next;
+        cap_k2[p] <= k2_next;
+      end
+    end
+
+    always_ff @(posedge b2_clock or negedge region_rst_n[REGION_CAPTURE]) begin
+      if (!region_rst_n[REGION_CAPTURE]) begin
+        cap_b2_errors[p] <= 9'd0;
+      end else begin
+        cap_b2_errors[p] <= safe_b2_errors[p];
+      end
+    end
+
+    always_ff @(posedge pm_clock or negedge region_rst_n[REGION_CAPTURE]) begin
+      if (!region_rst_n[REGION_CAPTURE]) begin
+        cap_pm_index[p] <= 6'd0;
+        cap_pm_delta[p] <= 16'd0;
+      end else begin
+        cap_pm_index[p] <= safe_pm_index[p];
+        cap_pm_delta[p] <= safe_pm_delta[p];
+      end
+    end
+
+    always_ff @(posedge ev_clock or negedge region_rst_n[REGION_CAPTURE]) begin
+      if (!region_rst_n[REGION_CAPTURE]) begin
+        cap_ev_code[p] <= 6'd0;
+        cap_ev_data[p] <= 8'd0;
+      end else begin
+        cap_ev_code[p] <= safe_ev_code[p];
+        cap_ev_data[p] <= safe_ev_data[p];
+      end
+    end
+
+    always_ff @(posedge cfg_clock or negedge region_rst_n[REGION_CAPTURE]) begin
+      if (!region_rst_n[REGION_CAPTURE]) begin
+        cap_cfg_rdata[p] <= 32'd0;
+      end else begin
+        cap_cfg_rdata[p] <= safe_cfg_rdata[p];
+      end
+    end
   end
 
   // APB bridge and registers
@@ -819,16 +907,32 @@ module ohp_top (
   );
 
   // Memory BIST
+  // The march engines and the controller sit behind one clock gate, so
+  // their whole tree stops while BIST is idle. It opens for a start in BIST
+  // mode, while the controller or an engine runs, and for the one cycle
+  // that clears the controller's finished pulse. Every register below is
+  // then at rest, apart from an engine's read data register, which nothing
+  // reads outside a run.
+  assign bist_clock_enable = (mbist_start && mbist_en) || mbist_status[1] || mbist_finished
+                             || (|march_running);
+
+  ohp_clock_gate u_bist_clock_gate (
+    .clk         (clk_core),
+    .enable      (bist_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (bist_clock)
+  );
+
   ohp_march #(
     .WIDTH (32)
   ) u_march_counters (
-    .clk_core  (clk_core),
+    .clk_core  (bist_clock),
     .rst_n     (region_rst_n[REGION_COUNTERS]),
     .start     (march_start[0]),
     .bist_dout (march_dout[0]),
     .done      (march_done[0]),
     .fail      (march_fail[0]),
-    .running   (),
+    .running   (march_running[0]),
     .bist_men  (march_men[0]),
     .bist_wen  (march_wen[0]),
     .bist_ren  (march_ren[0]),
@@ -839,13 +943,13 @@ module ohp_top (
   ohp_march #(
     .WIDTH (32)
   ) u_march_log (
-    .clk_core  (clk_core),
+    .clk_core  (bist_clock),
     .rst_n     (region_rst_n[REGION_LOG]),
     .start     (march_start[1]),
     .bist_dout (march_dout[1]),
     .done      (march_done[1]),
     .fail      (march_fail[1]),
-    .running   (),
+    .running   (march_running[1]),
     .bist_men  (march_men[1]),
     .bist_wen  (march_wen[1]),
     .bist_ren  (march_ren[1]),
@@ -854,7 +958,7 @@ module ohp_top (
   );
 
   ohp_mbist_ctrl u_mbist_ctrl (
-    .clk_core    (clk_core),
+    .clk_core    (bist_clock),
     .rst_n       (region_rst_n[REGION_LOG]),
     .mbist_en    (mbist_en),
     .start       (mbist_start),
