@@ -108,15 +108,15 @@ gatesim-scan-fault: gatesim-netlists
 gatesim-reset-fault: gatesim-netlists
 	$(call gatesim_fault,no-reset,gatesim-reset,TOP_FINAL_NETLIST,unknown sel_switch)
 
-# The clamp cell on bit 0 of port 2's st_b2_errors left open: a flop with reset
-# goes X in the unpowered run alone, so the two runs differ as well.
-# The clamp on bit 0 of port 2's cfg_rdata left open and the reset taken off
-# its capture register: only the rule on every top register sees it.
+# The clamp cell on port 2's mbist_done left open: a flop with reset goes X
+# in the unpowered run alone, so the two runs differ as well.
+# The clamp on port 2's mbist_fail left open and the reset taken off its
+# capture register: only the rule on every top register sees it.
 # A register without reset that never loads: unknown in both runs alike.
 gatesim-unpowered-fault: gatesim-netlists
 	$(call gatesim_fault,open-clamp,gatesim-unpowered,TOP_FINAL_NETLIST,^FAIL .*flops with reset unknown)
 	grep -E '^(known in powered only|unpowered and powered differ)' $(GATESIM_FAULTS)/open-clamp/check.log
-	$(call gatesim_fault,open-clamp-no-reset,gatesim-unpowered,TOP_FINAL_NETLIST,^unknown in unpowered: cap_cfg_rdata)
+	$(call gatesim_fault,open-clamp-no-reset,gatesim-unpowered,TOP_FINAL_NETLIST,^unknown in unpowered: cap_mbist_fail)
 	! grep '^FAIL .*flops with reset unknown' $(GATESIM_FAULTS)/open-clamp-no-reset/check.log
 	$(call gatesim_fault,unloaded,gatesim-unpowered,TOP_FINAL_NETLIST,^unknown in .*holds its own X)
 	grep 'know the same' $(GATESIM_FAULTS)/unloaded/check.log

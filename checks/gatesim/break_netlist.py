@@ -165,13 +165,16 @@ def main():
     parser.add_argument("--first", type=int, default=100)
     parser.add_argument("--second", type=int, default=200)
     parser.add_argument("--port", type=int, default=2)
-    parser.add_argument("--pin", help="partition output behind the clamp (st_b2_errors[0], or cfg_rdata[0] with "
+    parser.add_argument("--pin", help="partition output behind the clamp (mbist_done, or mbist_fail with "
                                       "open-clamp-no-reset)")
     parser.add_argument("--output", default="sel_switch[0]")
     parser.add_argument("--register", default="u_event_log.reg_rdata[0]", help="RTL name of a register without reset")
     arguments = parser.parse_args()
     if arguments.pin is None:
-        arguments.pin = "cfg_rdata[0]" if arguments.fault == "open-clamp-no-reset" else "st_b2_errors[0]"
+        # The BIST flags are captured in every cycle. The status and read data
+        # are captured only with their strobes, which a clamped port never
+        # raises, so an open clamp there reaches no register.
+        arguments.pin = "mbist_fail" if arguments.fault == "open-clamp-no-reset" else "mbist_done"
 
     text = open(arguments.netlist).read()
     edit = {"swap-scan": swap_scan, "port-reset": port_reset, "no-reset": no_reset, "open-clamp": open_clamp,
