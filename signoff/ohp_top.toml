@@ -96,6 +96,12 @@ sources.VSS = [
     ["TopMetal2", 3651.47, 1421.06],
 ]
 
+# The die's workload power at the typical corner, the partitions included:
+# at least 10% below the 130.0 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 117.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
