@@ -65,10 +65,13 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
 # The model's output slew leaves out the wire between the driving cell and
 # the pin, and the views read up to 2.0 ps optimistic on setup against
 # flat timing without a guard. Each clock-to-output arc gets parallel
-# copies 5 ps later and 5 ps earlier, and each setup and hold check a copy
-# 5 ps larger, so that late and early paths both read the views at least
-# as pessimistic as flat timing (check-views-timing).
-set view_guard 0.005
+# copies later and earlier, and each setup and hold check a larger copy,
+# so that late and early paths both read the views at least as
+# pessimistic as flat timing (check-views-timing). 5 ps held until the
+# BIST's clock gate took mbist_start into its enable: the model's hold
+# check at that pin then read 7.5 ps optimistic at the fast corner in the
+# mbist mode, so the guard is 10 ps.
+set view_guard 0.010
 puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard]
 
 # The abstract closes every layer that the partition uses over its whole
