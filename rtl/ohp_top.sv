@@ -631,7 +631,13 @@ module ohp_top (
 
     assign k1_next = port_live[p] ? safe_k1[p] : 8'd0;
     assign k2_next = port_live[p] ? safe_k2[p] : 8'd0;
-    assign k_clock_enable = (k1_next != cap_k1[p]) || (k2_next != cap_k2[p]);
+    // Every capture gate also runs in reset, because a reset held from
+    // power-up has no falling edge in simulation, and the registers behind
+    // a stopped gate would not take it.
+    logic capture_reset;
+
+    assign capture_reset = !region_rst_n[REGION_CAPTURE];
+    assign k_clock_enable = (k1_next != cap_k1[p]) || (k2_next != cap_k2[p]) || capture_reset;
 
     ohp_clock_gate u_k_clock_gate (
       .clk         (clk_core),
@@ -642,28 +648,28 @@ module ohp_top (
 
     ohp_clock_gate u_b2_clock_gate (
       .clk         (clk_core),
-      .enable      (safe_frame[p] && port_live[p]),
+      .enable      ((safe_frame[p] && port_live[p]) || capture_reset),
       .test_enable (scan_en),
       .gclk        (b2_clock)
     );
 
     ohp_clock_gate u_pm_clock_gate (
       .clk         (clk_core),
-      .enable      (safe_pm_valid[p] && port_live[p]),
+      .enable      ((safe_pm_valid[p] && port_live[p]) || capture_reset),
       .test_enable (scan_en),
       .gclk        (pm_clock)
     );
 
     ohp_clock_gate u_ev_clock_gate (
       .clk         (clk_core),
-      .enable      (safe_ev_valid[p] && port_live[p]),
+      .enable      ((safe_ev_valid[p] && port_live[p]) || capture_reset),
       .test_enable (scan_en),
       .gclk        (ev_clock)
     );
 
     ohp_clock_gate u_cfg_clock_gate (
       .clk         (clk_core),
-      .enable      (safe_cfg_ack[p] && port_live[p]),
+      .enable      ((safe_cfg_ack[p] && port_live[p]) || capture_reset),
       .test_enable (scan_en),
       .gclk        (cfg_clock)
     );
@@ -910,11 +916,13 @@ module ohp_top (
   // The march engines and the controller sit behind one clock gate, so
   // their whole tree stops while BIST is idle. It opens for a start in BIST
   // mode, while the controller or an engine runs, and for the one cycle
-  // that clears the controller's finished pulse. Every register below is
+  // that clears the controller's finished pulse, and in reset, as the
+  // capture gates do. Every register below is
   // then at rest, apart from an engine's read data register, which nothing
   // reads outside a run.
   assign bist_clock_enable = (mbist_start && mbist_en) || mbist_status[1] || mbist_finished
-                             || (|march_running);
+                             || (|march_running) || !region_rst_n[REGION_LOG]
+                             || !region_rst_n[REGION_COUNTERS];
 
   ohp_clock_gate u_bist_clock_gate (
     .clk         (clk_core),
