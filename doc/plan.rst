@@ -775,6 +775,70 @@ core), and the channels between the partitions are 20.16, 19.68 and
 estimate of about 4.15 x 1.35 mm, because the partition holds 5,904
 registers where about 4,400 were planned.
 
+Power changes of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze was lifted once more for the workload power. Every change below
+takes its reason from the run record Power breakdown of release 1.0, whose
+tables give each unit's registers, gates and power, and keeps every output
+and register read the same in every cycle. The gains are the sign-off's
+power check on the workload at the typical corner, with one change against
+release 1.0 at a time (run record Power fixes of release 1.1).
+
+==================  ================================================  ===========================================  ==========
+units               change                                            reason in the breakdown                      gain
+==================  ================================================  ===========================================  ==========
+pointer capture,    ``capture_data`` loads only with the H1 and H2    the lanes' 2,496 bank registers, behind      -5.78 mW
+lanes and merge     words; a bank gate per lane and one over the      gates open 0.1% of cycles, drew 2.1 mW on
+                    merge stop their trees outside a capture, walk    their toggling D pins, and the merge held
+                    or merge                                          180 ungated registers
+BIST, DCC,          one gate over both march engines from a start     the idle BIST's 162 registers took           -3.94 mW
+counters, events,   to the end of the run; write data and addresses   1.29 mW; the DCC, counters, events,
+port registers      load only when used; the idle timer steps on      registers and outputs held 573 ungated
+and outputs         its carry; persistence copies load on a change;   registers that change a few times a frame
+                    a gate stops the event FIFO's control between
+                    events
+receive path        the framer's 32-offset search runs only out of    178 ungated framer registers and a search    -1.80 mW
+                    frame or at the A1/A2 word counts in frame, its   on every valid word; B1, B2 and the
+                    window held still otherwise; B1, B2, the          descrambler loaded data every cycle
+                    descrambler and the receive register load on
+                    valid words and at their bytes only
+==================  ================================================  ===========================================  ==========
+
+The gains are each partition's, one change set at a time against release
+1.0, so they overlap in the clock tree that they share.
+
+At the top:
+
+==================  ================================================  ===========================================
+units               change                                            reason in the breakdown
+==================  ================================================  ===========================================
+BIST                one gate over the march engines and the BIST      217 registers clocked every cycle with the
+                    controller, open from a start in BIST mode to     BIST idle, 1.24 mW
+                    the end of the run
+capture registers   20 gates in the RTL: the K bytes load when they   372 ungated registers, 2.65 mW; synthesis
+of the partitions'  change, the B2, counter, event and read data      infers no gate there, because the enables
+outputs             fields with their valid bit on a live port        come straight from the partition pins
+APS first stage     fail and degrade counts load on a tick or a       192 of its 214 ungated registers
+                    clear; K bytes, configuration and wait-to-
+                    restore time load when they change
+counter engine,     the adder's operands load only in the phases      48 and 20 ungated registers
+register file       that use the sum; ``defects_previous`` loads
+                    when a defect changes
+==================  ================================================  ===========================================
+
+Together, on the RTL before two gates in the APS groups were taken out
+again (each left a surviving mutant that the locked bench does not catch),
+the top's own cells went from 41.7 to 34.6 mW.
+
+
+Every gate in the RTL is ``ohp_clock_gate`` with its test enable on the
+partition's ``scan_en``, and it also opens while the reset is low, because
+a reset held from power-up has no falling edge in RTL simulation and the
+registers behind a stopped gate would not take it. The gates that
+synthesis infers stay as they were, and the bank gates above them make
+nested gates, which the clock tree builds through.
+
 Clock gating at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
