@@ -35,6 +35,8 @@ ohp_port    release 1.0                GDS       +0.455    0         +0.079    0
 ohp_top     release 1.0                GDS       +0.428    0         +0.066    0          0      570,866       release.rst, f9092a0
 ohp_port    timing correlation, flow   GDS       +0.359    0         +0.079    0          0      625,566       correlation.rst, 9e0c6e2
 ohp_top     timing correlation, flow   GDS       +0.411    0         +0.068    0          0      570,866       correlation.rst, 9e0c6e2
+ohp_port    power, sign-off            GDS       +0.406    0         +0.091    0          0      623,769       power_fixes.rst, abade1f
+ohp_top     power, slack check         GDS       +0.349    0         +0.101    --         --     --            power_fixes.rst, abade1f
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
