@@ -12,12 +12,19 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
+The figures on this page are those of release 1.0 (commit f9092a0) and its
+hand-off. The RTL, the clock trees and the partition's placement have
+changed since then for the workload power; section Release notes lists
+the changes, and the tables will be measured again for release 1.1.
+
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
 
    The merged, routed top. Shades of grey give the density of logic cells,
    orange the SRAMs, green the channels and red the three bus stages. The
-   white area low in each port is the framer's placement region.
+   pictures are drawn from the layouts after release 1.0, whose framer
+   region holds the framer as one unit (outlined in the partition's
+   picture).
 
 .. figure:: ../runs/ohp_port_gds.png
    :width: 60%
@@ -437,6 +444,29 @@ Not checked and known limits
 
 Release notes
 -------------
+
+Since release 1.0 (not yet released as 1.1):
+
+* The workload power of the die went from 130.0 mW to 77.1 mW (run record
+  Power fixes of release 1.1). Clock gates in the RTL stop whole banks
+  that change a few times a frame (the pointer lanes and merge, the BIST
+  engines at both levels, the event FIFO and the top's capture
+  registers), wide operands are held still where their result is not
+  used, and both clock trees are built to 125 ps in place of 100 ps. The
+  specification's section RTL freeze lists every change with its reason.
+* The dies are narrower by 0.96 um (partition) and 3.84 um (top), and the
+  top's supply taps moved with them.
+* Every clock gate in the RTL has its test enable on ``scan_en`` and opens
+  while its reset is low.
+* The partition's models carry a guard band of 20 ps in place of 5 ps,
+  because a hold check that ends at the BIST gate's enable read up to
+  13.6 ps optimistic without it.
+* The framer's placement region holds the framer's registers, logic and
+  clock gates, sized from their area.
+* The layout's final stage and timing ECO extract the wires as the
+  sign-off does, and the ECO repairs under +0.32 ns of setup and
+  +0.06 ns of hold.
+
 
 Release 1.0 is commit f9092a0. From a clean checkout of it, ``make
 THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the

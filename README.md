@@ -12,11 +12,11 @@ SG13G2 for 133 MHz at the slow corner.
 
 ![Merged, routed top: the four port partitions along the south edge with their two SRAMs each, the band with the top's logic and its two SRAMs above them, and the three bus stages](runs/ohp_top_gds.png)
 
-The picture is the merged, routed top of the run "release 1.0" in the run
-table (`make picture-gds`, drawn from the final GDS). Grey gives the
+The picture is the merged, routed top of the run "power, slack check" in the
+run table (`make picture-gds`, drawn from the final GDS). Grey gives the
 density of logic cells, orange the SRAMs and red the bus pipeline's three
-stages; the white area low in each partition is the framer's placement
-region. The routed partition alone is in runs/ohp_port_gds.png.
+stages. The routed partition alone, with its framer region, is in
+runs/ohp_port_gds.png.
 
 **Status: release 1.0, commit f9092a0.** Every figure below comes from
 that commit's files unless its row names another. From a clean checkout
@@ -30,6 +30,41 @@ runs/signoff.csv. All 15 steps of the project's own checks passed on the
 same layouts. The run took 120 minutes (run record Release 1.0). Nothing
 stands in signoff/pending. The open items at the end of this page list
 what is still weak; none of them is an unmet target.
+
+**Since release 1.0.** The workload power was cut at its causes, for a
+release 1.1 that has not been made yet. The run record Power breakdown of
+release 1.0 found most of the partition's 22.09 mW in registers clocked
+every cycle that change a few times a frame, the tree that clocks them,
+and gated banks whose D pins toggled every cycle. The fixes are in the
+RTL (specification, section RTL freeze) and in the clock trees, built to
+125 ps in place of 100 ps, and each is measured in the run record Power
+fixes of release 1.1. The layout's final stage now extracts and times as
+the sign-off does (run record Timing correlation), and the framer's
+placement region holds the framer as one unit (run record Framer region).
+The die draws 77.09 mW on the workload at the typical corner against
+130.0 mW, under the top's goal of 117.0 mW: each partition 10.60 mW and
+the top's own cells 34.71 mW. The partition's whole sign-off run on these
+layouts gave SIGNOFF PASS and was recorded; the top's whole run has not
+been made yet, only its power, IR drop, slack, bench, coverage and mutant
+checks, and all 15 steps of the own checks passed on the same
+layouts. Flat timing misses the setup margin that release 1.1 must keep
+(see the table and Open items), so release 1.1 is not made from these
+commits.
+
+| figure | release 1.0 | now | run | commit |
+|---|---|---|---|---|
+| workload power, die (typical corner) | 130.0 mW | 77.09 mW (goal at most 117.0 mW) | top `--only power,ir` on the layouts of abade1f | abade1f |
+| workload power, each partition | 22.09 mW | 10.60 mW | partition whole sign-off `--record` | abade1f |
+| workload power, top's own cells | 41.7 mW | 34.71 mW | top `--only power,ir` | abade1f |
+| partition, whole sign-off | SIGNOFF PASS, setup +0.455 ns, hold +0.079 ns | SIGNOFF PASS, 29 checks, setup +0.406 ns, hold +0.091 ns | partition whole sign-off `--record` | abade1f |
+| top slack, every mode and corner | setup +0.428 ns, hold +0.066 ns | setup +0.349 ns, hold +0.101 ns (sign-off slack check only) | top `--only slack` | abade1f |
+| flat timing through the partitions | setup +0.305 ns, hold +0.061 ns | setup +0.247 ns (slow, a reset recovery path inside the top, from `region_release[3]` to the counter engine), hold +0.089 ns: under the +0.30 ns to keep | `make check-flat-timing` | abade1f |
+| clock-path slew (150 ps) | 112.7 ps | 140.9 ps at a leaf `buf_2` of the top's tree | `make check-clock-slew` | abade1f |
+| mutants caught, partition / top | 28 of 30 and 20 of 20 / 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | partition whole run, top `--only mutants` | abade1f |
+| coverage, partition / top | 98.1% lines, 96.5% branches / 96.0%, 93.6% | 98.2%, 96.9% / 96.1%, 94.2% | same runs | abade1f |
+| die outline, partition / top | 1,072.80 x 1,073.52 um / 4,521.60 x 1,425.06 um | 1,071.84 x 1,073.52 um / 4,517.76 x 1,425.06 um | final DEFs | abade1f |
+| IR drop, top / partition | VDD 0.57%, VDD_SW 0.11%, VSS 0.64% / 0.036% | VDD 0.37%, VDD_SW 0.05%, VSS 0.59% / 0.035% (limits 1.35% and 0.25%) | top `--only power,ir`, partition whole run | abade1f |
+| own checks | 15 of 15 | 15 of 15 | `make own-checks` | abade1f |
 
 ## Targets and results
 
@@ -133,7 +168,9 @@ and the routed partition drawn from their GDS), `make integration-tables`
 (the generated tables of the integration notes), and `make eco-port-demo`, which
 runs the timing ECO's repair path on a copy of the routed partition with a
 hold margin that it does not meet (run record "Timing ECO, repair path").
-`make report-clock-tree` writes the clock tree's record (specification,
+`make power-breakdown` writes the workload power by level, group, unit and
+clock gate from the sign-off's power figures (run record Power breakdown of
+release 1.0). `make report-clock-tree` writes the clock tree's record (specification,
 section Clock tree), and `make equiv-top` proves the top's synthesized
 netlist equal to its RTL. The integration notes (Pielinen-OHP integration notes, in `doc/`) are
 written for the team that places the block.
@@ -171,12 +208,32 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- The partition's views meet flat timing through a fixed 5 ps guard band,
-  set against the 2.0 ps of optimism that the check found without it. A
-  later partition layout with a longer wire from an output's driving cell
-  to its pin could need more; `make check-views-timing` would then fail.
-- The top's hold at the fast corner is +0.066 ns, into the event-log
-  SRAM's BIST data input; SRAM hold rises with clock slew.
+- The partition's views meet flat timing through a fixed guard band of
+  20 ps. Release 1.0 needed 5 ps, against 2.0 ps of optimism on output
+  setup. Since the BIST's clock gate takes `mbist_start` into its enable,
+  the models' hold check at that pin has read 7.5 and 13.6 ps optimistic
+  on two layouts, so a later layout could need more;
+  `make check-views-timing` would then fail.
+- The partition's views and flat timing still extract with the flow's
+  2 ohm vias and count the fill, where the sign-off and the layout's final
+  stage take the technology LEF's 20 ohm vias and leave the fill out (run
+  record Timing correlation).
+- Flat timing reads +0.247 ns of setup at the slow corner on the layouts
+  of abade1f, under the +0.30 ns that release 1.1 must keep. The path is a
+  reset recovery check inside the top, from `region_release[3]` through a
+  chain of repair buffers to the counter engine's `pend_base` registers.
+  The sign-off's slack check reads the top at +0.349 ns: flat timing
+  scales the wires' resistance by 1.17 at the slow corner and the sign-off
+  does not, which costs a long RC chain like this one about 0.1 ns. The
+  timing ECO judges as the sign-off does, so it let the path through.
+- The top's whole sign-off run has not been made on these layouts; its
+  power, IR drop, goal, slack, bench, coverage and mutant checks ran alone.
+- The floorplan sizes each die from its cells at 52% utilization, so the
+  power changes' smaller cell area made the partition 0.96 um narrower and
+  the top 3.84 um narrower than release 1.0's outline, within the area
+  limits. Whether release 1.1 keeps release 1.0's outline is still open.
+- The worst clock pin of the die reads 140.9 ps at the slow corner, 9.1 ps
+  under the 150 ps limit, since the trees are built to 125 ps for power.
 - The fill is floating metal. The router's fill is in the database and in
   the flow's extraction and the hand-off's models; the sign-off's own
   extraction appears not to count it. Metal3 clears its 35% density floor
@@ -188,10 +245,9 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 - No die-wide clock skew bound is specified; over every register of the
   die the skew is 0.255 ns at the slow corner (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
-- Three of the partition's gated clock nets stay at 105 to 111 ps in the
-  flow's estimate, over its 100 ps aim (the clock gate has one size); they
-  meet the 150 ps limit at sign-off. The slew check's fault case is a
-  lowered or missing limit, not a broken layout.
+- The clock trees are built to 125 ps for power, leaving 25 ps of the
+  150 ps limit to the routed wires and the corner extraction. The slew
+  check's fault case is a lowered or missing limit, not a broken layout.
 - In the BIST mode case analysis stops the clocks of the top's gated
   event-log and counter banks, so 469 tree pins and 747 endpoints have no
   clock there; the slew check and the hand-off comparison judge them in the
@@ -209,12 +265,19 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 - The unpowered simulation holds only the top's registers to be known: 72
   flops without a reset in ports 0 and 1 stay unknown, and the clamps'
   opening at power-up is not simulated.
-- The partition's framer region holds only the framer's 325 registers and
-  a few other cells; the framer's logic sits outside it.
+- On the RTL of release 1.0, the framer's region as one unit raised the
+  partition's power by 0.57 mW, all of it in the ungated tree's leaf
+  drivers (run record Framer region); the cause was not found.
+- Two power changes were taken back because each left a mutant that the
+  locked bench can't reach (the counters' idle timer split and two gates in
+  each APS group), and a gate's reset term stuck at 0 in the pointer merge
+  survives, because the bench's reset has a falling edge (run record Power
+  fixes of release 1.1).
 - The hand-off SDCs name the reference pins of the routed netlists, so an
   ECO that renames one of those registers needs new files. The databases
   in the hand-off are the router's own format; the DEF is the portable
   form.
-- The timing ECO judges on the flow's own extraction. Its repair path has
-  run only on a copy of the partition, where the sign-off ran just its
-  slack check (run record "Timing ECO, repair path").
+- The timing ECO now judges on the sign-off's way of extracting, and on
+  the layouts of abade1f it repaired both levels (a clock gate's enable in
+  the partition, a reset path at the top); the partition's whole sign-off
+  passed after the repair, the top's only its slack check.
