@@ -1,12 +1,50 @@
 # Timing ECO on a routed database, for both levels
 #
-# The ECO runs in two sessions. The first extracts the routed wires as the
-# sign-off does, times them at each corner and decides. With no violation
-# it copies the routed stage unchanged, because an extraction drops the
-# router's patches from the database and a session that has extracted must
-# not save it. Otherwise a second session reads the routed database again
-# with the first one's corner SPEFs, repairs, and routes only the nets
-# whose pins changed.
+# The ECO runs in two sessions. The first extracts the routed wires, times
+# them at each corner and decides. With no violation it copies the routed
+# stage unchanged, because an extraction drops the router's patches from
+# the database and a session that has extracted must not save it.
+# Otherwise a second session reads the routed database again with the
+# first one's corner SPEFs, repairs, and routes only the nets whose pins
+# changed.
+
+# Wires for the ECO
+# The ECO must leave both the sign-off and flat timing with their margins,
+# so it extracts the more pessimistic of the two. Vias take the technology
+# LEF's resistance, as in the sign-off. The metal fill of the final stage
+# is put in first, as flat timing counts it: the fill cost a partition path
+# 0.21 ns that the sign-off's extraction, without fill, did not show. The
+# resistance is scaled by corner from the kit's max and min rule sets, as
+# in flat timing. The fill stays in the session only.
+array set eco_resistance {slow 1.17 fast 0.83}
+
+proc extract_for_eco {folder} {
+    global repair_corners
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_via_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    density_fill -rules $::flow_dir/$::top_module/metal_fill.json
+    puts "Extraction: [llength [[ord::get_db_block] getFills]] fill shapes counted"
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $folder/nominal.spef
+    stop_on [spef_shortfall $folder/nominal.spef] "extraction"
+    foreach corner $repair_corners {
+        set spef $folder/$corner.spef
+        write_corner_spef $folder/nominal.spef $corner $spef
+        set channel [open $spef]
+        set text [read $channel]
+        close $channel
+        set unit "*R_UNIT $::eco_resistance($corner) OHM"
+        if {[regsub -line {^\*R_UNIT 1 OHM$} $text $unit text] != 1} {
+            error "no resistance unit line of 1 OHM in $spef"
+        }
+        set channel [open $spef w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+}
 
 proc eco_spef {corner} {
     return $::run_dir/eco/$corner.spef
@@ -28,7 +66,7 @@ proc eco_margins {} {
 # First session: extract, time and decide
 proc judge_timing_eco {routed stage} {
     global run_dir repair_corners
-    extract_as_signoff $run_dir/eco
+    extract_for_eco $run_dir/eco
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
@@ -150,7 +188,7 @@ proc run_timing_eco {stage} {
     }
 
     save_stage $stage
-    extract_as_signoff $run_dir/eco/repaired
+    extract_for_eco $run_dir/eco/repaired
     foreach corner $repair_corners {
         read_spef -corner $corner $run_dir/eco/repaired/$corner.spef
     }
