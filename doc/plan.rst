@@ -715,16 +715,20 @@ the final database. The partition's views for the top (abstract, Liberty
 and SPEF at each corner, each corner in a session of its own) come from
 its final database.
 
-The timing ECO works on the routed database. It extracts the wires as the
-sign-off does (via resistance from the technology LEF, no metal fill,
-capacitance scaled by corner) and times both corners. Where hold is under
-0.06 ns or setup under 0.32 ns (the specification's bars of +0.05 and
-+0.30 ns plus the largest optimism measured against the sign-off, run
-record Timing correlation), the ECO repairs timing, lets only new and
-resized cells move, and routes the nets on their pins again, repeating
-antenna repair until the route is clean. Otherwise the routed database
-passes through unchanged, because a session that has extracted can no
-longer save the router's patches. ``make eco-port-demo`` runs the repair
+The timing ECO works on the routed database. It extracts the wires as
+they will be in the final layout and times both corners: via resistance
+from the technology LEF, as the sign-off takes it, the router's metal fill
+put in first, and capacitance and resistance scaled by corner, as flat
+timing counts them. This is the more pessimistic of the sign-off's and the
+flat timing check's ways of reading the wires, since both must keep the
+margins (run record Timing correlation, section Flat timing). Where hold
+is under 0.06 ns or setup under 0.32 ns (the specification's bars of
++0.05 and +0.30 ns plus the largest optimism measured against the
+sign-off), the ECO repairs timing, lets only new and resized cells move,
+and routes the nets on their pins again, repeating antenna repair until
+the route is clean. Otherwise the routed database passes through
+unchanged, because a session that has extracted can no longer save the
+router's patches. ``make eco-port-demo`` runs the repair
 path on a copy of the partition with a hold margin that the layout does not
 meet. The final stage extracts the same way and times every mode from its
 own constraints at both corners, so its figures are the sign-off's within

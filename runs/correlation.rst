@@ -181,6 +181,63 @@ There the flow's worst endpoints are output ports (``dsc_data[4]`` on
 setup, ``dsc_data[15]`` on hold), which it reads lower than the sign-off
 for the reason above.
 
+Flat timing
+-----------
+
+Release 1.1 must keep the same margins in flat timing (``make
+check-flat-timing``) as at each level, and flat timing reads the wires
+differently from the sign-off. It extracts the final databases with the
+router's metal fill and the database's via values, and scales both
+capacitance and resistance by corner (resistance by 1.17 at the slow corner
+and 0.83 at the fast one, the kit's max and min rule sets against the
+nominal set). On the layouts of abade1f it read +0.247 ns of setup at the
+slow corner, on a reset recovery path from ``region_release[3]`` to the
+counter engine's ``pend_base`` registers, a chain of repair buffers about
+3.5 mm long, which the sign-off's slack check read about 0.1 ns higher.
+The ECO had let it through, because it judged on the sign-off's wires.
+
+The ECO then scaled the resistance as flat timing does. On the next layout
+it read the top at +0.196 ns before the repair and +0.299 ns after it, with
+the reset paths at +1.22 ns, but flat timing still read +0.282 ns, now on a
+path inside the partition from ``u_pointer.g_lane[1].u_lane.entry[0]`` to
+``cls_enable`` of the same lane. Timed on the partition alone with each
+kind of wires in turn, that path reads:
+
+===============================================  ==============
+partition wires, slow corner                     setup slack
+===============================================  ==============
+the sign-off's (LEF vias, no fill)               +0.484 ns
+the same, resistance scaled by 1.17              +0.481 ns
+database vias, no fill                           +0.489 ns
+LEF vias, with the fill                          +0.277 ns
+flat timing's (database vias, fill, R x 1.17)    +0.282 ns
+===============================================  ==============
+
+The fill costs the path 0.21 ns. Its weak drivers (an ``a21oi_1`` into
+63 fF at 0.83 ns of slew) load each stage with the fill's capacitance,
+while the scaled resistance and the via values make a few ps. The
+extraction counts the floating fill as grounded, which is pessimistic,
+and the sign-off leaves it out, which is optimistic; the margins must hold
+in both. So the ECO's judging session now puts the final stage's fill in
+(``density_fill`` with the level's rules file) before it extracts, takes
+the LEF's via resistance and scales resistance as well as capacitance by
+corner. The fill stays in that session, and the repair session reads its
+SPEFs. The margins stay 0.32 and 0.06 ns, since the ECO now reads below
+both the sign-off and flat timing.
+
+On the next layouts the partition's ECO read -0.121 ns of setup before the
+repair and +0.371 ns after it, and the final stage, on the sign-off's
+wires, +0.390 ns. The top, laid out again on the new partition views,
+judged clean at +0.414 ns and passed through. Flat timing then read:
+
+=========================================  ==========  ==========
+flat timing, worst of every mode           setup       hold
+=========================================  ==========  ==========
+layouts of abade1f                         +0.247      +0.089
+ECO with resistance scaled                 +0.282      +0.094
+ECO with fill and resistance scaled        +0.512      +0.080
+=========================================  ==========  ==========
+
 Not checked
 -----------
 
@@ -192,3 +249,6 @@ Not checked
   partition's 60 ps lower (+0.300 ns instead of +0.359 ns).
 - The partition's views and the flat timing check still extract with the
   database's via values and with the fill. They were not changed here.
+- The ECO's own figures after a repair read the wires with the fill of its
+  session, which the final stage then lays again. The two fills were not
+  compared shape by shape.

@@ -2,18 +2,18 @@ name,figure,value
 ohp_port,bench_bus_latency_cycles,3
 ohp_port,bench_line_rate_mbps,9953
 ohp_port,bench_sf_to_select_cycles,3
-ohp_port,cell_area_um2,546153
+ohp_port,cell_area_um2,548907
 ohp_port,core_area_um2,1.10515e+06
 ohp_port,die_area_um2,1.15064e+06
 ohp_port,excepted_endpoints,0
 ohp_port,exceptions,8
-ohp_port,hold_slack_ns,0.091187
+ohp_port,hold_slack_ns,0.090085
 ohp_port,period_ns,7.5
-ohp_port,power_mw,10.5951
-ohp_port,setup_slack_ns,0.406294
+ohp_port,power_mw,10.5926
+ohp_port,setup_slack_ns,0.41273
 ohp_port,synth_cells,18095
 ohp_port,timed_endpoints,58299
-ohp_port,wire_length_um,1.31255e+06
+ohp_port,wire_length_um,1.31701e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
