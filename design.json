@@ -36,6 +36,7 @@
     "rtl/ohp_port.sv",
     "rtl/ohp_regs.sv",
     "rtl/ohp_reset_sync.sv",
+    "rtl/ohp_reset_bypass.sv",
     "rtl/ohp_top.sv"
   ],
   "inc": [],

@@ -54,6 +54,7 @@
       "rtl/ohp_pm_counters.sv",
       "rtl/ohp_regs.sv",
       "rtl/ohp_reset_sync.sv",
+      "rtl/ohp_reset_bypass.sv",
       "rtl/ohp_top.sv",
       "tb/ohp_top_tb.sv"
     ],

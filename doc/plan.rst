@@ -843,6 +843,25 @@ registers behind a stopped gate would not take it. The gates that
 synthesis infers stay as they were, and the bank gates above them make
 nested gates, which the clock tree builds through.
 
+Reset bypass as kit cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the top on the RTL of release 1.1 failed its
+crossings check in the BIST mode: ``rst_core_n`` reached the capture
+registers' clears as a raw reset, without a synchronizer. Synthesis had
+built the test-mode bypass of the capture region, ``test_mode ?
+rst_core_n : region_release[2]``, as an AND of the pin with the release
+register ORed with the rest, which is the same function but leaves the
+pin's path open when ``test_mode`` is 0. The new capture gates read that
+region's reset too, so the logic was shared and restructured, where
+release 1.0 had a plain multiplexer.
+
+The bypass of every region and port is now ``ohp_reset_bypass``, one
+``sg13g2_mux2_1`` from the kit a reset, instantiated as the clamps and
+clock gates are, with ``test_mode`` on its select. Case analysis on
+``test_mode`` then closes the pin's path in the functional and BIST modes.
+The function is unchanged.
+
 Clock gating at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -282,8 +282,23 @@ module ohp_top (
     end
   end
 
-  assign region_rst_n = test_mode ? {REGIONS{rst_core_n}} : region_release;
-  assign port_rst_n = test_mode ? {4{rst_core_n}} : port_release;
+  // The bypass is one kit mux a reset. Written as logic, synthesis folded
+  // rst_core_n into a capture region's reset as an AND with its release
+  // register, where test_mode no longer blocks the pin and the raw reset
+  // reached the capture registers in the functional modes.
+  ohp_reset_bypass #(.WIDTH(REGIONS)) u_region_bypass (
+    .test_mode     (test_mode),
+    .pin_rst_n     (rst_core_n),
+    .release_rst_n (region_release),
+    .rst_n         (region_rst_n)
+  );
+
+  ohp_reset_bypass #(.WIDTH(4)) u_port_bypass (
+    .test_mode     (test_mode),
+    .pin_rst_n     (rst_core_n),
+    .release_rst_n (port_release),
+    .rst_n         (port_rst_n)
+  );
 
   // Clamps are held open in test mode.
   assign clamp_enable = port_enable[3:2] | {2{test_mode}};
