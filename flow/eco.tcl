@@ -10,13 +10,31 @@
 
 # Wires for the ECO
 # The ECO must leave both the sign-off and flat timing with their margins,
-# so it extracts the more pessimistic of the two. Vias take the technology
-# LEF's resistance, as in the sign-off. The metal fill of the final stage
-# is put in first, as flat timing counts it: the fill cost a partition path
-# 0.21 ns that the sign-off's extraction, without fill, did not show. The
-# resistance is scaled by corner from the kit's max and min rule sets, as
-# in flat timing. The fill stays in the session only.
+# so it reads the wires the more pessimistic way for each check. Vias take
+# the technology LEF's resistance, as in the sign-off, and resistance is
+# scaled by corner from the kit's max and min rule sets, as in flat timing.
+# Setup binds at the slow corner, which is extracted with the final stage's
+# metal fill put in, as flat timing counts it: the fill cost a partition
+# path 0.21 ns that the sign-off's extraction, without fill, did not show.
+# Hold binds at the fast corner, where the fill's capacitance helps, so
+# that corner is extracted without it, as the sign-off does. The fill stays
+# in the session only.
 array set eco_resistance {slow 1.17 fast 0.83}
+array set eco_fill {slow 1 fast 0}
+
+proc write_eco_spef {nominal corner spef} {
+    write_corner_spef $nominal $corner $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set unit "*R_UNIT $::eco_resistance($corner) OHM"
+    if {[regsub -line {^\*R_UNIT 1 OHM$} $text $unit text] != 1} {
+        error "no resistance unit line of 1 OHM in $spef"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+}
 
 proc extract_for_eco {folder} {
     global repair_corners
@@ -24,25 +42,21 @@ proc extract_for_eco {folder} {
     dict for {layer ohms} [lef_via_resistances] {
         [$tech findLayer $layer] setResistance $ohms
     }
-    density_fill -rules $::flow_dir/$::top_module/metal_fill.json
-    puts "Extraction: [llength [[ord::get_db_block] getFills]] fill shapes counted"
     file mkdir $folder
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $folder/nominal.spef
-    stop_on [spef_shortfall $folder/nominal.spef] "extraction"
-    foreach corner $repair_corners {
-        set spef $folder/$corner.spef
-        write_corner_spef $folder/nominal.spef $corner $spef
-        set channel [open $spef]
-        set text [read $channel]
-        close $channel
-        set unit "*R_UNIT $::eco_resistance($corner) OHM"
-        if {[regsub -line {^\*R_UNIT 1 OHM$} $text $unit text] != 1} {
-            error "no resistance unit line of 1 OHM in $spef"
+    foreach fill {0 1} {
+        if {$fill} {
+            density_fill -rules $::flow_dir/$::top_module/metal_fill.json
         }
-        set channel [open $spef w]
-        puts -nonewline $channel $text
-        close $channel
+        set nominal $folder/nominal_fill$fill.spef
+        puts "Extraction: [llength [[ord::get_db_block] getFills]] fill shapes counted"
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $nominal
+        stop_on [spef_shortfall $nominal] "extraction"
+        foreach corner $repair_corners {
+            if {$::eco_fill($corner) == $fill} {
+                write_eco_spef $nominal $corner $folder/$corner.spef
+            }
+        }
     }
 }
 

@@ -69,10 +69,10 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
 # so that late and early paths both read the views at least as
 # pessimistic as flat timing (check-views-timing). 5 ps held until the
 # BIST's clock gate took mbist_start into its enable. The model's hold
-# check at that pin, which ends at the gate's enable, then read 7.5 ps
-# optimistic at the fast corner in the mbist mode on one layout and
-# 13.6 ps on the next, so the guard is 20 ps.
-set view_guard 0.020
+# check at that pin, which ends at the gate's enable, has since read 7.5,
+# 13.6 and 20.4 ps optimistic in the mbist mode on three layouts, so the
+# guard is 30 ps.
+set view_guard 0.030
 puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard]
 
 # The abstract closes every layer that the partition uses over its whole
