@@ -218,25 +218,37 @@ The fill costs the path 0.21 ns. Its weak drivers (an ``a21oi_1`` into
 while the scaled resistance and the via values make a few ps. The
 extraction counts the floating fill as grounded, which is pessimistic,
 and the sign-off leaves it out, which is optimistic; the margins must hold
-in both. So the ECO's judging session now puts the final stage's fill in
-(``density_fill`` with the level's rules file) before it extracts, takes
-the LEF's via resistance and scales resistance as well as capacitance by
-corner. The fill stays in that session, and the repair session reads its
-SPEFs. The margins stay 0.32 and 0.06 ns, since the ECO now reads below
-both the sign-off and flat timing.
+in both. So the ECO's judging session puts the final stage's fill in
+(``density_fill`` with the level's rules file) before it extracts the slow
+corner, takes the LEF's via resistance and scales resistance as well as
+capacitance by corner. The fill stays in that session, and the repair
+session reads its SPEFs.
 
-On the next layouts the partition's ECO read -0.121 ns of setup before the
-repair and +0.371 ns after it, and the final stage, on the sign-off's
-wires, +0.390 ns. The top, laid out again on the new partition views,
-judged clean at +0.414 ns and passed through. Flat timing then read:
+A first version counted the fill at both corners. The fill's capacitance
+slows the fast corner's short paths too, which helps hold: on the next top
+layout the ECO read +0.066 ns of hold and passed the layout, while the
+final stage, without the fill, read +0.055 ns. The ECO now extracts twice,
+the slow corner, where setup binds, with the fill and the fast corner,
+where hold binds, without it. The margins stay 0.32 and 0.06 ns, since the
+ECO now reads below both the sign-off and flat timing on the check that
+binds at each corner.
 
-=========================================  ==========  ==========
-flat timing, worst of every mode           setup       hold
-=========================================  ==========  ==========
-layouts of abade1f                         +0.247      +0.089
-ECO with resistance scaled                 +0.282      +0.094
-ECO with fill and resistance scaled        +0.512      +0.080
-=========================================  ==========  ==========
+With that, the partition's ECO read -0.121 ns of setup and +0.054 ns of
+hold before the repair and +0.369 and +0.093 ns after it, and the final
+stage, on the sign-off's wires, +0.386 and +0.090 ns. The top, laid out
+again on the new partition views and with the reset bypass of the run
+record Release 1.1, read +0.559 ns of setup and +0.055 ns of hold in the
+ECO, was repaired to +0.558 and +0.108 ns, and read +0.637 and +0.100 ns
+in the final stage. Flat timing, over every mode:
+
+===============================================  ==========  ==========
+flat timing, worst of every mode                 setup       hold
+===============================================  ==========  ==========
+layouts of abade1f                               +0.247      +0.089
+ECO with resistance scaled                       +0.282      +0.094
+ECO with fill and resistance scaled              +0.512      +0.080
+ECO with fill at the slow corner only (8534cf0)  +0.511      +0.093
+===============================================  ==========  ==========
 
 Not checked
 -----------
@@ -249,6 +261,6 @@ Not checked
   partition's 60 ps lower (+0.300 ns instead of +0.359 ns).
 - The partition's views and the flat timing check still extract with the
   database's via values and with the fill. They were not changed here.
-- The ECO's own figures after a repair read the wires with the fill of its
-  session, which the final stage then lays again. The two fills were not
-  compared shape by shape.
+- The ECO's own figures after a repair read the slow corner with the fill
+  of its session, which the final stage then lays again. The two fills were
+  not compared shape by shape.
