@@ -232,15 +232,18 @@ CI_STEPS := check-levels synth-port place-port equiv-port early-port check-floor
 ci:
 	scripts/steps.sh $(CI_STEPS)
 
-# Whole sign-off, partition first; SIGNOFF_FLAGS can add --record or --release
+# Whole sign-off, partition first; SIGNOFF_FLAGS can add --record or --release.
+# The sign-off's own checks run side by side in SIGNOFF_JOBS jobs, apart
+# from the layout's thread count, which fixes the layouts.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 12
 signoff-port: $(PORT_FINAL)
-	signoff run signoff/ohp_port.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/ohp_port.full
+	signoff run signoff/ohp_port.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ohp_port.full
 
 # The top's sign-off reads the partition's views at every corner, the
 # typical one too, which the top's layout does not need
 signoff-top: $(TOP_FINAL) views-port
-	signoff run signoff/ohp_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -D partition_views=$(PORT_LAYOUT)/routed -j $(THREADS) --out $(BUILD)/signoff/ohp_top.full
+	signoff run signoff/ohp_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) -D partition_views=$(PORT_LAYOUT)/routed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ohp_top.full
 
 # The project's own checks of the final layouts and netlists, each with a
 # target that shows it failing on a bad input
