@@ -60,6 +60,50 @@ proc extract_for_eco {folder} {
     }
 }
 
+# Clock slew
+# The tree is built to 125 ps on estimated wires. On these wires the top's
+# trunk read up to 153.6 ps at the slow corner, over the 150 ps clock-path
+# limit, so the ECO upsizes the driver of each tree net that reads over
+# 145 ps.
+set eco_clock_slew 0.145
+
+proc clock_slew_over {aim} {
+    set over {}
+    foreach net [clock_tree_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > $aim} {
+            lappend over [list $net $worst]
+        }
+    }
+    return $over
+}
+
+proc upsize_slow_clock_drivers {aim} {
+    set sizes {1 2 4 8 16}
+    for {set round 1} {$round <= 3} {incr round} {
+        set resized 0
+        foreach entry [clock_slew_over $aim] {
+            lassign $entry net worst
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set cell [expr {[llength $driver] == 1 ? [get_property [get_property $driver instance] ref_name] : "port"}]
+            if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $cell -> family size] && $size < 16} {
+                set larger ${family}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+                replace_cell [get_full_name [get_property $driver instance]] $larger
+                incr resized
+            } else {
+                puts [format "ECO: clock net %s (%s) stays at %.3f ns" [get_full_name $net] $cell $worst]
+            }
+        }
+        puts "ECO: round $round, $resized clock tree drivers upsized for a slew of $aim ns"
+        if {$resized == 0} {
+            break
+        }
+    }
+}
+
 proc eco_spef {corner} {
     return $::run_dir/eco/$corner.spef
 }
@@ -89,9 +133,10 @@ proc judge_timing_eco {routed stage} {
     lassign [eco_margins] setup_margin hold_margin
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    set verdict [expr {$setup < $setup_margin || $hold < $hold_margin ? "repair" : "clean"}]
-    puts [format "ECO: worst setup slack %.3f ns against %.3f, worst hold slack %.3f ns against %.3f: %s" \
-              $setup $setup_margin $hold $hold_margin $verdict]
+    set slew_over [llength [clock_slew_over $::eco_clock_slew]]
+    set verdict [expr {$setup < $setup_margin || $hold < $hold_margin || $slew_over > 0 ? "repair" : "clean"}]
+    puts [format "ECO: worst setup slack %.3f ns against %.3f, worst hold slack %.3f ns against %.3f, %d clock nets over %.3f ns: %s" \
+              $setup $setup_margin $hold $hold_margin $slew_over $::eco_clock_slew $verdict]
     set channel [open $run_dir/eco/verdict w]
     puts $channel $verdict
     close $channel
@@ -152,6 +197,7 @@ proc run_timing_eco {stage} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    upsize_slow_clock_drivers $::eco_clock_slew
 
     # Only new and resized cells may move: the rest are locked while the
     # legalizer runs, then released.
