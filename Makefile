@@ -250,11 +250,22 @@ signoff-top: $(TOP_FINAL) views-port
 OWN_CHECKS := gatesim gatesim-faults check-flat-timing check-clock-slew check-views-timing check-tm2-spacing check-antenna-strict \
               check-floorplan-figures layout-checks-faults check-upf check-upf-fault \
               check-clamps check-clamps-fault handoff check-handoff-fault
-.PHONY: own-checks
+.PHONY: own-checks own-checks-layouts own-checks-signoff
 own-checks:
 	scripts/steps.sh $(OWN_CHECKS)
 
-# Every level from the sources to GDS, the sign-off command on each, then
-# the project's own checks and the hand-off views
-signoff: signoff-port signoff-top
-	$(MAKE) --no-print-directory own-checks
+# Flat timing and its fault case compare with the top's sign-off report;
+# the other own checks read only the layouts, so they can run beside the
+# top's sign-off.
+OWN_CHECKS_SIGNOFF := check-flat-timing layout-checks-faults
+own-checks-layouts: $(TOP_FINAL) views-port
+	scripts/steps.sh $(filter-out $(OWN_CHECKS_SIGNOFF),$(OWN_CHECKS))
+own-checks-signoff:
+	scripts/steps.sh $(OWN_CHECKS_SIGNOFF)
+
+# Every level from the sources to GDS, the sign-off command on each, and
+# the project's own checks and the hand-off views, most of them beside the
+# top's sign-off
+signoff: signoff-port
+	$(MAKE) --no-print-directory -k -j 2 signoff-top own-checks-layouts
+	$(MAKE) --no-print-directory own-checks-signoff

@@ -17,7 +17,7 @@ ohp_port,wire_length_um,1.31626e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,484811
+ohp_top,cell_area_um2,484819
 ohp_top,core_area_um2,6.35488e+06
 ohp_top,die_area_um2,6.43808e+06
 ohp_top,excepted_endpoints,828
@@ -26,7 +26,7 @@ ohp_top,hold_slack_ns,0.099031
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
 ohp_top,power_mw,77.1291
-ohp_top,setup_slack_ns,0.688703
+ohp_top,setup_slack_ns,0.633817
 ohp_top,synth_cells,12784
 ohp_top,timed_endpoints,44163
-ohp_top,wire_length_um,4.29688e+06
+ohp_top,wire_length_um,4.29697e+06
