@@ -231,8 +231,12 @@ from 117 ps at the estimate to 157 ps once routed. The tree builder sizes
 its leaf drivers to the aim, and at 100 ps most of them were ``buf_8``
 driving eight sinks. At 125 ps they are ``buf_2`` and ``inv_4``, which took
 1.6 mW off each partition and 1.2 mW off the top's own cells on the
-workload (run record Power fixes of release 1.1), and the worst routed
-clock pin of the die reads 124.5 ps at the slow corner.
+workload (run record Power fixes of release 1.1). On the first release 1.1
+layouts a trunk net of the top read 153.6 ps in flat timing, with the fill
+and the scaled resistance, so the timing ECO now also upsizes the driver
+of any tree net that its slow-corner wires read over 145 ps. The worst
+clock pin of the die then reads 136.6 ps at the slow corner (run record
+Release 1.1).
 
 Clock tree
 ~~~~~~~~~~
@@ -715,20 +719,21 @@ the final database. The partition's views for the top (abstract, Liberty
 and SPEF at each corner, each corner in a session of its own) come from
 its final database.
 
-The timing ECO works on the routed database. It extracts the wires as
-they will be in the final layout and times both corners: via resistance
-from the technology LEF, as the sign-off takes it, the router's metal fill
-put in first, and capacitance and resistance scaled by corner, as flat
-timing counts them. This is the more pessimistic of the sign-off's and the
-flat timing check's ways of reading the wires, since both must keep the
-margins (run record Timing correlation, section Flat timing). Where hold
-is under 0.06 ns or setup under 0.32 ns (the specification's bars of
-+0.05 and +0.30 ns plus the largest optimism measured against the
-sign-off), the ECO repairs timing, lets only new and resized cells move,
-and routes the nets on their pins again, repeating antenna repair until
-the route is clean. Otherwise the routed database passes through
-unchanged, because a session that has extracted can no longer save the
-router's patches. ``make eco-port-demo`` runs the repair
+The timing ECO works on the routed database. It extracts the wires the
+more pessimistic way for each check, because both the sign-off and flat
+timing must keep the margins (run record Timing correlation, section Flat
+timing). Vias take the technology LEF's resistance, as in the sign-off,
+and resistance and capacitance are scaled by corner, as in flat timing.
+The slow corner, where setup binds, is extracted with the final stage's
+metal fill put in, and the fast corner, where hold binds, without it.
+Where hold is under 0.06 ns or setup under 0.32 ns (the specification's
+bars of +0.05 and +0.30 ns plus the largest optimism measured against the
+sign-off), or a clock tree net reads over 145 ps of slew against the
+150 ps limit, the ECO repairs timing, upsizes those tree drivers, lets
+only new and resized cells move, and routes the nets on their pins again,
+repeating antenna repair until the route is clean. Otherwise the routed
+database passes through unchanged, because a session that has extracted
+can no longer save the router's patches. ``make eco-port-demo`` runs the repair
 path on a copy of the partition with a hold margin that the layout does not
 meet. The final stage extracts the same way and times every mode from its
 own constraints at both corners, so its figures are the sign-off's within

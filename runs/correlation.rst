@@ -250,6 +250,29 @@ ECO with fill and resistance scaled              +0.512      +0.080
 ECO with fill at the slow corner only (8534cf0)  +0.511      +0.093
 ===============================================  ==========  ==========
 
+Release 1.1 layouts
+-------------------
+
+On the layouts of c1d6b4e (the top) and 8534cf0 (the partition, which
+c1d6b4e left as it was), the worst slack of every mode, in ns:
+
+========  ===============  ==========  ==========  ==========
+level     check            flow        sign-off    flat timing
+========  ===============  ==========  ==========  ==========
+ohp_top   setup, slow      +0.587      +0.634      +0.511
+ohp_top   hold, fast       +0.096      +0.099      +0.093
+ohp_port  setup, slow      +0.386      +0.414      (above)
+ohp_port  hold, fast       +0.090      +0.091      (above)
+========  ===============  ==========  ==========  ==========
+
+The flow's column is the final stage, on the sign-off's way of extracting;
+flat timing is one run through both levels, whose worst setup path lies
+in a partition and whose worst hold path at the top. The final stage reads
+below the sign-off at both levels, by 28 to 47 ps on setup and 1 to 3 ps
+on hold. The partition's worst setup endpoint in the sign-off is a BIST
+path from ``mbist_start`` (BIST mode); in the functional mode the sign-off
+reads +0.515 ns, at the output ``dsc_data[20]``.
+
 Not checked
 -----------
 

@@ -150,7 +150,8 @@ Open points
   supply taps moved. The feed points of the top's IR check were read again
   from the grid stage.
 - The top's whole sign-off run was not made on these layouts.
-- Flat timing misses its setup margin, as above.
+- Flat timing misses its setup margin, as above. The run record Release
+  1.1 gives the fix and the release layouts' figures.
 
 Mutants
 -------

@@ -37,10 +37,16 @@ ohp_port    timing correlation, flow   GDS       +0.359    0         +0.079    0
 ohp_top     timing correlation, flow   GDS       +0.411    0         +0.068    0          0      570,866       correlation.rst, 9e0c6e2
 ohp_port    power, sign-off            GDS       +0.406    0         +0.091    0          0      623,769       power_fixes.rst, abade1f
 ohp_top     power, slack check         GDS       +0.349    0         +0.101    --         --     --            power_fixes.rst, abade1f
+ohp_port    ECO on final wires         GDS       +0.413    0         +0.090    0          0      548,907       correlation.rst, 3468145
+ohp_top     ECO on final wires         GDS       +0.536    0         +0.062    0          0      580,490       release_1_1.rst, 3468145
+ohp_port    release 1.1 layouts        GDS       +0.414    0         +0.091    0          0      548,767       release_1_1.rst, 8534cf0
+ohp_top     release 1.1 layouts        GDS       +0.689    0         +0.099    0          --     583,788       release_1_1.rst, 8534cf0
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
-only its slack check there. The top's area is the sign-off's cell area
+only its slack check there. The top's run "ECO on final wires" was a whole
+sign-off that failed its crossings check (run record Release 1.1), and
+its run "release 1.1 layouts" left DRC to the release run. The top's area is the sign-off's cell area
 plus its two SRAMs (98,977 um2). The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
 
