@@ -1,7 +1,7 @@
 Pielinen-OHP integration notes
 ==============================
 
-``ohp_top`` is placed on the chip as one hard block of 4,521.60 x 1,425.06 um
+``ohp_top`` is placed on the chip as one hard block of 4,517.76 x 1,425.06 um
 in IHP SG13G2. Four copies of the port partition ``ohp_port`` sit in a row
 along its south edge, with 20 um channels between them, and a band of top
 logic above them holds the APB registers, the APS controller, the BER
@@ -12,19 +12,17 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
-The figures on this page are those of release 1.0 (commit f9092a0) and its
-hand-off. The RTL, the clock trees and the partition's placement have
-changed since then for the workload power; section Release notes lists
-the changes, and the tables will be measured again for release 1.1.
+The figures on this page are those of release 1.1 (commit 9979df5) and its
+hand-off, unless they name another run. Section Release notes lists what
+changed since release 1.0.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
 
    The merged, routed top. Shades of grey give the density of logic cells,
    orange the SRAMs, green the channels and red the three bus stages. The
-   pictures are drawn from the layouts after release 1.0, whose framer
-   region holds the framer as one unit (outlined in the partition's
-   picture).
+   pictures are drawn from the release 1.1 layouts, whose framer region
+   holds the framer as one unit (outlined in the partition's picture).
 
 .. figure:: ../runs/ohp_port_gds.png
    :width: 60%
@@ -112,41 +110,43 @@ the shift mode (50 ns, test mode)    not modelled. The plain constraints
 The partition's own models in the hand-off (``ohp_port_slow.lib``,
 ``ohp_port_typ.lib``, ``ohp_port_fast.lib``) scale the wires' resistance
 by corner as well as their capacitance, as flat timing does, and carry a
-guard band of 5 ps: each clock-to-output arc has parallel copies 5 ps later
-and 5 ps earlier, and each setup and hold check a copy 5 ps larger. A
+guard band of 30 ps: each clock-to-output arc has parallel copies 30 ps
+later and 30 ps earlier, and each setup and hold check a copy 30 ps
+larger. A
 timer takes the latest of parallel arcs for late paths and the earliest
 for early ones, so setup reads the later copy and hold the earlier one;
 the output slews are the model's own. ``make check-views-timing`` times,
 for every partition pin, the worst setup and hold path between the
 partitions and the band twice: once on the models and once flat with the
 partition's netlist and wires, with the same top wires in both, and fails
-if a model reads any pin's slack above flat timing. On the layouts of
-commit cbfee63, in the functional mode (the shift and BIST modes agree
-within 0.1 ps, but for BIST setup into the partitions, where the models
-are up to 6.5 ps pessimistic):
+if a model reads any pin's slack above flat timing. On the release 1.1
+layouts, in the functional mode (in the shift and BIST modes, too, every
+model is at least 29.3 ps below flat timing):
 
 ======  ==============  ====  ========  ========  ===================
 corner  path            pins  models    flat      models below flat,
-                                                  least to most
+                                                  at least
 ======  ==============  ====  ========  ========  ===================
-slow    out, setup      424   2.704 ns  2.709 ns  3.3 to 6.6 ps
-slow    out, hold       424   0.524 ns  0.529 ns  4.9 to 6.4 ps
-slow    in, setup       124   4.754 ns  4.759 ns  4.8 to 4.9 ps
-slow    in, hold        124   0.866 ns  0.871 ns  5.1 to 5.3 ps
-fast    out, setup      424   5.573 ns  5.579 ns  4.5 to 5.7 ps
-fast    out, hold       424   0.203 ns  0.208 ns  4.8 to 5.6 ps
-fast    in, setup       124   6.325 ns  6.330 ns  4.9 to 5.0 ps
-fast    in, hold        124   0.266 ns  0.271 ns  5.0 to 5.1 ps
+slow    out, setup      424   3.041 ns  3.073 ns  32.8 ps
+slow    out, hold       424   0.839 ns  0.868 ns  31.2 ps
+slow    in, setup       124   4.434 ns  4.463 ns  30.0 ps
+slow    in, hold        124   0.886 ns  0.916 ns  30.2 ps
+fast    out, setup      424   5.651 ns  5.682 ns  31.8 ps
+fast    out, hold       424   0.281 ns  0.310 ns  29.3 ps
+fast    in, setup       124   6.146 ns  6.176 ns  30.1 ps
+fast    in, hold        124   0.289 ns  0.319 ns  30.1 ps
 ======  ==============  ====  ========  ========  ===================
 
 The slack columns give the worst pin. No model is optimistic at any pin,
-in any mode or corner. Without the guard, on the closure layouts, the
-models were up to 2.0 ps optimistic on setup out of the partitions at the
-slow corner (out of ``u_port0`` at ``pm_index[5]``), because a model takes
-its output slew from the driving cell's own table and leaves out the wire
-to the pin; before the resistance was scaled, 178 pins were up to 4.2 ps
-optimistic there. The guard costs the top 5 ps on each path across a
-partition's edge.
+in any mode or corner. Without the guard, on the closure layouts of
+release 1.0, the models were up to 2.0 ps optimistic on setup out of the
+partitions at the slow corner (out of ``u_port0`` at ``pm_index[5]``),
+because a model takes its output slew from the driving cell's own table
+and leaves out the wire to the pin; before the resistance was scaled, 178
+pins were up to 4.2 ps optimistic there. Since the BIST's clock gate takes
+``mbist_start`` into its enable, the model's hold check there has read up
+to 20.4 ps optimistic without the guard. The guard costs the top 30 ps on
+each path across a partition's edge.
 
 ``test_mode`` is a static pin, and the chip must constrain it itself. The
 sign-off gives it 3.75 ns of outside delay in the functional modes and
@@ -182,14 +182,15 @@ the release layouts stays inside the block's 1.35%:
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.57%       1.35%   85.9 mW
-VDD_SW    0.11%       1.35%   44.2 mW
-VSS       0.64%       1.35%   130.0 mW
+VDD       0.38%       1.35%   55.9 mW
+VDD_SW    0.05%       1.35%   21.2 mW
+VSS       0.74%       1.35%   77.1 mW
 ========  ==========  ======  ===========
 
-The figures are those of the top's release run (run record Release 1.0);
-the rail powers split the workload power by domain, the two
-switched partitions at 22.09 mW each.
+The figures are those of the top's release run of release 1.1 (run record
+Release 1.1); the rail powers split the workload power by domain, the two
+switched partitions at 10.59 mW each. The worst VSS drop lies at a hold
+buffer at the die's east end.
 
 Power intent and the switched domain
 ------------------------------------
@@ -413,10 +414,10 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* The block's hold at the fast corner is +0.066 ns, into the event-log
-  SRAM's BIST data input.
-* The partition's models meet flat timing through a fixed 5 ps guard
-  band, set against 2.0 ps of optimism found without it.
+* The block's hold at the fast corner is +0.099 ns.
+* The partition's models meet flat timing through a fixed 30 ps guard
+  band, set against up to 20.4 ps of optimism found without it; the
+  optimism grew over three layouts for a reason not found.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). The difference has not been traced.
@@ -424,7 +425,7 @@ Not checked and known limits
   model.
 * The sign-off's own extraction of the top scales capacitance by corner
   and not resistance. The partitions' views scale both, and with their
-  5 ps guard band read every partition pin at or below flat timing.
+  30 ps guard band read every partition pin at or below flat timing.
 * No skew bound across the block is specified.
 * The TopMetal2 straps keep exactly the 5 um of the kit's rule TM2.bR,
   with no margin.
@@ -436,7 +437,9 @@ Not checked and known limits
 * The unpowered simulation holds only the top's registers to be known;
   72 flops without a reset in ports 0 and 1 stay unknown, and the opening
   of the clamps at power-up is not simulated.
-* The timing ECO's repair path has run only on a copy of the partition.
+* The timing ECO reads the slow corner with the metal fill and the fast
+  corner without it. The fill's real effect as floating metal was not
+  measured.
 * The power sequence of ``VDD_SW`` has no specified settling time, and the
   order of ``VDD`` and ``VDD_SW`` at the chip's power-up is not specified.
 * Scan shift is simulated on the final netlists, but no capture patterns
@@ -445,28 +448,44 @@ Not checked and known limits
 Release notes
 -------------
 
-Since release 1.0 (not yet released as 1.1):
+Release 1.1 is commit 9979df5. From a clean checkout of it, ``make
+THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
+sources to GDS, gave SIGNOFF PASS in the sign-off's release runs of
+``ohp_port`` (30 checks) and ``ohp_top`` (31 checks), and passed all 15
+steps of the project's own checks, the hand-off among them, in 80 minutes
+(run record Release 1.1). The hand-off folder below is that run's. What
+changed since release 1.0:
 
-* The workload power of the die went from 130.0 mW to 77.1 mW (run record
-  Power fixes of release 1.1). Clock gates in the RTL stop whole banks
-  that change a few times a frame (the pointer lanes and merge, the BIST
-  engines at both levels, the event FIFO and the top's capture
-  registers), wide operands are held still where their result is not
-  used, and both clock trees are built to 125 ps in place of 100 ps. The
+* Power: the workload power of the die went from 130.0 mW to 77.13 mW at
+  the typical corner (run record Power fixes of release 1.1), each
+  partition from 22.09 to 10.59 mW and the top's own cells from 41.7 to
+  34.75 mW. Clock gates in the RTL stop whole banks that change a few
+  times a frame (the pointer lanes and merge, the BIST engines at both
+  levels, the event FIFO and the top's capture registers), and wide
+  operands are held still where their result is not used. The
   specification's section RTL freeze lists every change with its reason.
-* The dies are narrower by 0.96 um (partition) and 3.84 um (top), and the
-  top's supply taps moved with them.
-* Every clock gate in the RTL has its test enable on ``scan_en`` and opens
+  Every clock gate in the RTL has its test enable on ``scan_en`` and opens
   while its reset is low.
-* The partition's models carry a guard band of 20 ps in place of 5 ps,
-  because a hold check that ends at the BIST gate's enable read up to
-  13.6 ps optimistic without it.
-* The framer's placement region holds the framer's registers, logic and
-  clock gates, sized from their area.
-* The layout's final stage and timing ECO extract the wires as the
-  sign-off does, and the ECO repairs under +0.32 ns of setup and
-  +0.06 ns of hold.
-
+* IR drop: with less current the drop fell on ``VDD`` (0.57 to 0.38%) and
+  ``VDD_SW`` (0.11 to 0.05%). ``VSS`` rose from 0.64 to 0.74%, at a hold
+  buffer at the die's east end, inside the 1.35% limit. The dies are
+  narrower by 0.96 um (partition) and 3.84 um (top), because the floorplan
+  sizes them from their cells, and the top's supply taps moved with them
+  (section Supplies gives their places).
+* Clock tree: both trees are built to a slew of 125 ps in place of 100 ps,
+  which takes power from the tree's drivers and leaves 25 ps of the
+  150 ps clock-path limit to the routed wires.
+* Framer region: the partition's framer region holds the framer's
+  registers, logic and clock gates as one unit, sized from their area
+  (run record Framer region).
+* Timing: the layout's final stage extracts the wires as the sign-off
+  does, and the timing ECO reads setup with the metal fill and hold
+  without it, so that flat timing keeps its margins (+0.511 ns setup,
+  +0.093 ns hold).
+* The top's test-mode reset bypass is one kit multiplexer a reset, so that
+  ``rst_core_n`` does not reach any register unsynchronized outside test
+  mode.
+* The partition's models carry a guard band of 30 ps in place of 5 ps.
 
 Release 1.0 is commit f9092a0. From a clean checkout of it, ``make
 THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
@@ -480,8 +499,8 @@ SHA-256:
 
 .. include:: generated/views.rst
 
-No file of the RTL has changed since the RTL freeze. These changes went
-into synthesis, the constraints, the flow and the hand-off:
+Release 1.0 changed no file of the RTL after the RTL freeze. Its changes
+went into synthesis, the constraints, the flow and the hand-off:
 
 * A timing ECO stage on the routed database at both levels. Both levels
   pass it unchanged.
@@ -504,23 +523,25 @@ into synthesis, the constraints, the flow and the hand-off:
   routed layouts as DEF and database, with the partition's own views, in
   the hand-off.
 
-The figures of the release runs (run record Release 1.0) are below.
+The figures of the release runs (run records Release 1.0 and Release 1.1)
+are below.
 
-=================================  ===================================
-figure                             release 1.0
-=================================  ===================================
-top setup, slow corner             +0.428 ns
-top hold, fast corner              +0.066 ns
-partition setup / hold             +0.455 / +0.079 ns
-flat setup / hold                  +0.305 / +0.061 ns
-models against flat timing         none optimistic; 3.3 to 6.6 ps below
-top DRC (862 rules and density),   clean
-LVS
-IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.64%
-workload power, typical corner     130.0 mW
-strict antenna check               no marker in 31 rules
-scan shift, 11 chains              intact
-=================================  ===================================
+=================================  ======================  =========================
+figure                             release 1.0             release 1.1
+=================================  ======================  =========================
+top setup, slow corner             +0.428 ns               +0.634 ns
+top hold, fast corner              +0.066 ns               +0.099 ns
+partition setup / hold             +0.455 / +0.079 ns      +0.414 / +0.091 ns
+flat setup / hold                  +0.305 / +0.061 ns      +0.511 / +0.093 ns
+models against flat timing         none optimistic;        none optimistic; at
+                                   3.3 to 6.6 ps below     least 29.3 ps below
+top DRC (rules and density), LVS   clean                   clean, 590 rules and
+                                                           density
+IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.64%     0.38 / 0.05 / 0.74%
+workload power, typical corner     130.0 mW                77.13 mW
+strict antenna check               no marker in 31 rules   no marker in 31 rules
+scan shift, 11 chains              intact                  intact
+=================================  ======================  =========================
 
 ``make integration-tables`` refreshes every generated table on this page
 from the hand-off views, the sign-off configuration, the scan trace of the

@@ -152,4 +152,64 @@ layouts of abade1f and the limit of 1.35%.
 Release run from a clean checkout
 ---------------------------------
 
-The release run is described here once it has ended.
+A clean clone of commit 9979df5, with an empty build folder, ran ``make
+THREADS=4 SIGNOFF_FLAGS=--release signoff``: both levels from the sources
+to GDS, the partition's release run, then the top's release run beside the
+own checks that read only the layouts, then flat timing and the layout
+fault cases. It ended with exit status 0 after 80 minutes. Its final
+layouts and the partition's views are the same files as those of the
+recorded runs (the top's final DEF and the partition's slow view have the
+same SHA-256), and both record checks matched runs/signoff.csv::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ohp_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ohp_top: 31 passed; not applicable: frozen, rebuilt, faults
+    13 passed, 0 failed
+    2 passed, 0 failed
+
+The 13 are the own checks beside the top's run (``gatesim``,
+``gatesim-faults``, ``check-clock-slew``, ``check-views-timing``,
+``check-tm2-spacing``, ``check-antenna-strict``,
+``check-floorplan-figures``, ``check-upf``, ``check-upf-fault``,
+``check-clamps``, ``check-clamps-fault``, ``handoff``,
+``check-handoff-fault``), and the 2 are ``check-flat-timing`` and
+``layout-checks-faults``. The release runs measured:
+
+=================================  ===============  ===============
+figure                             ``ohp_port``     ``ohp_top``
+=================================  ===============  ===============
+workload power, typical corner     10.59 mW         77.13 mW (die),
+                                                    34.75 mW own
+setup slack, slow corner           +0.414 ns        +0.634 ns
+hold slack, fast corner            +0.091 ns        +0.099 ns
+IR drop                            VDD 0.034%,      VDD 0.38%, VDD_SW
+                                   VSS 0.035%       0.05%, VSS 0.74%
+DRC                                590 rules        590 rules and the
+                                                    density rules
+mutants caught                     27 of 30,        26 of 30,
+                                   19 of 20         20 of 20
+coverage, lines / branches         98.2 / 96.9%     96.1 / 94.4%
+=================================  ===============  ===============
+
+The sign-off found no DRC marker and left the kit's extra rules out at both
+levels ("the kit's extra rules were not run: this is a release of over
+10,000 cells"); the partition's density is judged on the merged die. The
+die's power is 40.7% under release 1.0's 130.0 mW and under the top's
+goal of 117.0 mW. Flat timing read setup +0.511 ns and hold +0.093 ns,
+the die's worst clock pin 136.6 ps, the partition's views at least
+29.3 ps below flat timing, and the strict antenna check no marker in 31
+rules. The hand-off of this run gave the integration notes' generated
+tables (``make integration-tables`` with the release run's hand-off
+folder).
+
+Not run or weak
+---------------
+
+- The top's whole run with ``--record`` on the final layouts was not made
+  apart from the release run; its record comes from the runs above.
+- The cause of the views' growing hold optimism at ``mbist_start`` and of
+  the crossings check's different verdicts in the functional and BIST
+  modes were not found.
+- The fill's real effect on timing, as floating metal, was not measured;
+  the ECO reads setup with it counted as grounded and hold without it.

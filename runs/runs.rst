@@ -41,6 +41,9 @@ ohp_port    ECO on final wires         GDS       +0.413    0         +0.090    0
 ohp_top     ECO on final wires         GDS       +0.536    0         +0.062    0          0      580,490       release_1_1.rst, 3468145
 ohp_port    release 1.1 layouts        GDS       +0.414    0         +0.091    0          0      548,767       release_1_1.rst, 8534cf0
 ohp_top     release 1.1 layouts        GDS       +0.689    0         +0.099    0          --     583,788       release_1_1.rst, 8534cf0
+ohp_top     clock slew fix, record     GDS       +0.634    0         +0.099    0          --     583,796       release_1_1.rst, c1d6b4e
+ohp_port    release 1.1                GDS       +0.414    0         +0.091    0          0      548,767       release_1_1.rst, 9979df5
+ohp_top     release 1.1                GDS       +0.634    0         +0.099    0          0      583,796       release_1_1.rst, 9979df5
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
