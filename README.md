@@ -23,17 +23,16 @@ that commit's files unless its row names another. From a clean checkout
 of 9979df5, `make THREADS=4 SIGNOFF_FLAGS=--release signoff` builds both
 levels from the sources to GDS, runs the sign-off's release runs of the
 port partition `ohp_port` and the top `ohp_top`, in every mode at the
-slow and fast corners, with DRC (the kit's extra rules and, at the top,
-its density rules included) and LVS, and each release run's record check
-against runs/signoff.csv, and then all 15 steps of the project's own
+slow and fast corners, with DRC and LVS and each release run's record
+check against runs/signoff.csv, and all 15 steps of the project's own
 checks. That run ended with exit status 0 after 80 minutes: SIGNOFF PASS
 for `ohp_port` (30 checks) and `ohp_top` (31 checks), their record checks
 17 of 17 and 18 of 18 against runs/signoff.csv, and all 15 own-check
 steps passed (run record Release 1.1). The sign-off leaves the kit's extra
-DRC rules out of a release of over 10,000 cells; its 590 rules ran at both
-levels, with the density rules at the top. Nothing stands in signoff/pending. The open items
-at the end of this page list what is still weak. Release 1.0 is commit
-f9092a0.
+DRC rules out of a release of over 10,000 cells; its 590 rules ran at
+both levels, with the density rules at the top. Nothing stands in
+signoff/pending. The open items at the end of this page list what is
+still weak. Release 1.0 is commit f9092a0.
 
 **Release 1.1 against release 1.0.** Release 1.1 cuts the workload power
 of the die by 40.7%, from 130.0 to 77.13 mW at the typical corner, under
