@@ -1,4 +1,4 @@
-# ohp_port floorplan: core size from the netlist
+# ohp_port floorplan
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_port/setup.tcl
@@ -8,6 +8,17 @@ read_verilog $::env(NETLIST)
 link_design $top_module
 read_constraints $::env(SDC)
 check_constraints 1_floorplan
+
+# Outline
+# The outline is fixed at release 1.0's, which the chip's floorplan is
+# built on, so it no longer follows the cell count. The utilization that
+# the netlist gives at the start is reported against it.
+set die_width 1072.80
+set die_height 1073.52
+set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 # Area to place
 set scan_area [expr {[[[ord::get_db] findMaster $scan_register] getWidth]
@@ -27,16 +38,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Square core, rounded to whole sites and rows, with margins that keep
-# the rows on the cell grid
-set side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
-set core_width [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Floorplan: %d registers, cells %.0f um2 (scan), SRAMs %.0f um2,\
               core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
           $registers $cell_area $macro_area $core_width $core_height \

@@ -4,8 +4,9 @@ set top_module ohp_port
 set macro_masters {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # Floorplan
-# Cells plus SRAMs fill 52% of the core, with every register counted at
-# the area of the scan register that replaces it after the floorplan.
+# The fixed outline gives cells plus SRAMs 52% of the core at the start,
+# with every register counted at the area of the scan register that
+# replaces it after the floorplan.
 set target_utilization 0.52
 set scan_register sg13g2_sdfrbpq_1
 set core_margin 10.0

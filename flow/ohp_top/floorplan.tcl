@@ -1,4 +1,4 @@
-# ohp_top floorplan: die from the partition's abstract
+# ohp_top floorplan
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
@@ -10,20 +10,21 @@ keep_isolation_cells
 read_constraints $::env(SDC)
 check_constraints 1_floorplan
 
+# Outline
+# The outline is fixed at release 1.0's, and the partitions' pins, the
+# channels and the supply taps are placed from it. A partition of another
+# size would move them, so it stops the run.
+set die_width 4521.60
+set die_height 1425.06
 set master [[ord::get_db] findMaster $partition_master]
 set partition_width [microns [$master getWidth]]
 set partition_height [microns [$master getHeight]]
-set count [llength $partitions]
-
-set die_width [expr {$west_strip + $count * $partition_width + ($count - 1) * $channel + $east_margin}]
-set die_height [expr {$south_margin + $partition_height + $band_height + $north_margin}]
-
-# Rows over the whole die but a thin margin, on the cell grid
+if {abs($partition_width - 1072.80) > 1e-6 || abs($partition_height - 1073.52) > 1e-6} {
+    error [format "partition abstract is %.2f x %.2f um, the floorplan takes 1072.80 x 1073.52 um" \
+               $partition_width $partition_height]
+}
 set margin_x [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
-set die_width [expr {ceil($die_width / $site_width - 1e-9) * $site_width}]
-set die_height [expr {$margin_y * 2 + ceil(($die_height - 2 * $margin_y) / $row_height - 1e-9) * $row_height}]
-
 puts [format "Top: partition %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
           $partition_width $partition_height $die_width $die_height \
           [expr {$die_width * $die_height / 1e6}]]

@@ -7,9 +7,9 @@ set switched_partitions {u_port2 u_port3}
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # Floorplan
-# One row of partitions on the south edge, the top band above it. The die
-# follows the partition's abstract: west strip + 4 partitions + 3 channels
-# + east margin across, south margin + partition + band + north margin up.
+# One row of partitions on the south edge, the top band above it: west
+# strip + 4 partitions + 3 channels + east margin across, south margin +
+# partition + band + north margin up, on the fixed outline.
 set west_strip 100.0
 set east_margin 70.0
 set channel 20.0
