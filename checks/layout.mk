@@ -138,13 +138,31 @@ FLOORPLAN_TOP_DEF ?= $(TOP_LAYOUT_DIR)/final.def
 FLOORPLAN_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
                   $(PORT_SPEF_DIR)/ohp_port.lef
 
-check-floorplan-figures: $(PORT_START_DEF) $(PORT_LAYOUT_DIR)/final.def $(FLOORPLAN_TOP_DEF) $(FLAT_RESULTS)
+# Outline, pins and supply taps of both levels as release 1.0 handed them
+# off. The table is generated from that release's hand-off LEFs (make
+# handoff at its commit, then make outline-table OUTLINE_SOURCE=its
+# hand-off folder).
+OUTLINE_TABLE := checks/layout/outline_1_0.tsv
+OUTLINE_TOP_LEF ?= $(HANDOFF)/ohp_top.lef
+OUTLINE_LEFS = $(OUTLINE_TOP_LEF) $(PORT_SPEF_DIR)/ohp_port.lef
+
+check-floorplan-figures: $(PORT_START_DEF) $(PORT_LAYOUT_DIR)/final.def $(FLOORPLAN_TOP_DEF) $(FLAT_RESULTS) \
+                         $(OUTLINE_TABLE) $(OUTLINE_LEFS)
 	python3 checks/layout/floorplan_figures.py --start $(PORT_START_DEF) --final $(PORT_LAYOUT_DIR)/final.def \
 	    --top $(FLOORPLAN_TOP_DEF) --lef $(FLOORPLAN_LEFS) --partitions u_port0 u_port1 u_port2 u_port3 \
 	    --utilization-pct 52 --utilization-tolerance 1 --channel-um 30
+	python3 checks/layout/outline_table.py compare --table $(OUTLINE_TABLE) $(OUTLINE_LEFS)
 	python3 checks/layout/flat_report.py arrival $(dir $(FLAT_RESULTS))
 
-# Port 1 moved 15 um east opens its west channel past 30 um.
+.PHONY: outline-table
+outline-table:
+	test -n "$(OUTLINE_SOURCE)" || { echo "OUTLINE_SOURCE must name release 1.0's hand-off folder"; exit 1; }
+	python3 checks/layout/outline_table.py write \
+	    --source "release 1.0's hand-off LEFs (make handoff at commit f9092a0)" \
+	    $(OUTLINE_SOURCE)/ohp_top.lef $(OUTLINE_SOURCE)/ohp_port/ohp_port.lef > $(OUTLINE_TABLE)
+
+# Port 1 moved 15 um east opens its west channel past 30 um, and the
+# top's bus_in[0] moved 1.44 um down leaves the table.
 check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	mkdir -p $(CHECKS)/fault
 	awk '$$1 == "-" && $$2 == "u_port1" && $$3 == "ohp_port" && $$6 == "(" { $$7 += 15000 } { print }' $< \
@@ -154,6 +172,15 @@ check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	    echo "the floorplan figures passed a 35 um channel"; exit 1; \
 	fi
 	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
+	awk 'BEGIN { pin = 0 } /^  PIN / { pin = ($$2 == "bus_in[0]") } pin && $$1 == "RECT" && !done \
+	        { $$3 = sprintf("%.2f", $$3 - 1.44); $$5 = sprintf("%.2f", $$5 - 1.44); done = 1 } { print }' \
+	    $(OUTLINE_TOP_LEF) > $(CHECKS)/fault/moved_pin.lef
+	! cmp -s $(OUTLINE_TOP_LEF) $(CHECKS)/fault/moved_pin.lef
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan-figures OUTLINE_TOP_LEF=$(CHECKS)/fault/moved_pin.lef \
+	        > $(CHECKS)/fault/outline.log 2>&1; then \
+	    echo "the floorplan figures passed a top pin moved 1.44 um"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS)/fault/outline.log
 
 layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault \
                       check-views-timing-fault check-fill-fault

@@ -36,32 +36,32 @@ sources.VDD = [
     ["TopMetal2", 880.82, 4.00],
     ["TopMetal2", 884.82, 4.00],
     ["TopMetal2", 888.82, 4.00],
-    ["TopMetal2", 1746.02, 4.00],
-    ["TopMetal2", 1750.02, 4.00],
-    ["TopMetal2", 1754.02, 4.00],
-    ["TopMetal2", 790.06, 1421.06],
-    ["TopMetal2", 794.06, 1421.06],
-    ["TopMetal2", 798.06, 1421.06],
-    ["TopMetal2", 2270.04, 1421.06],
-    ["TopMetal2", 2274.04, 1421.06],
-    ["TopMetal2", 2278.04, 1421.06],
-    ["TopMetal2", 3738.46, 1421.06],
-    ["TopMetal2", 3742.46, 1421.06],
-    ["TopMetal2", 3746.46, 1421.06],
+    ["TopMetal2", 1746.98, 4.00],
+    ["TopMetal2", 1750.98, 4.00],
+    ["TopMetal2", 1754.98, 4.00],
+    ["TopMetal2", 790.67, 1421.06],
+    ["TopMetal2", 794.67, 1421.06],
+    ["TopMetal2", 798.67, 1421.06],
+    ["TopMetal2", 2271.96, 1421.06],
+    ["TopMetal2", 2275.96, 1421.06],
+    ["TopMetal2", 2279.96, 1421.06],
+    ["TopMetal2", 3741.77, 1421.06],
+    ["TopMetal2", 3745.77, 1421.06],
+    ["TopMetal2", 3749.77, 1421.06],
 ]
 sources.VDD_SW = [
-    ["TopMetal2", 2535.14, 4.00],
-    ["TopMetal2", 2539.14, 4.00],
-    ["TopMetal2", 2543.14, 4.00],
-    ["TopMetal2", 3064.34, 4.00],
-    ["TopMetal2", 3068.34, 4.00],
-    ["TopMetal2", 3072.34, 4.00],
-    ["TopMetal2", 3627.14, 4.00],
-    ["TopMetal2", 3631.14, 4.00],
-    ["TopMetal2", 3635.14, 4.00],
-    ["TopMetal2", 4156.34, 4.00],
-    ["TopMetal2", 4160.34, 4.00],
-    ["TopMetal2", 4164.34, 4.00],
+    ["TopMetal2", 2537.06, 4.00],
+    ["TopMetal2", 2541.06, 4.00],
+    ["TopMetal2", 2545.06, 4.00],
+    ["TopMetal2", 3066.26, 4.00],
+    ["TopMetal2", 3070.26, 4.00],
+    ["TopMetal2", 3074.26, 4.00],
+    ["TopMetal2", 3630.02, 4.00],
+    ["TopMetal2", 3634.02, 4.00],
+    ["TopMetal2", 3638.02, 4.00],
+    ["TopMetal2", 4159.22, 4.00],
+    ["TopMetal2", 4163.22, 4.00],
+    ["TopMetal2", 4167.22, 4.00],
 ]
 sources.VSS = [
     ["TopMetal2", 389.42, 4.00],
@@ -70,30 +70,30 @@ sources.VSS = [
     ["TopMetal2", 918.62, 4.00],
     ["TopMetal2", 922.62, 4.00],
     ["TopMetal2", 926.62, 4.00],
-    ["TopMetal2", 1783.82, 4.00],
-    ["TopMetal2", 1787.82, 4.00],
-    ["TopMetal2", 1791.82, 4.00],
-    ["TopMetal2", 2497.34, 4.00],
-    ["TopMetal2", 2501.34, 4.00],
-    ["TopMetal2", 2505.34, 4.00],
-    ["TopMetal2", 3102.14, 4.00],
-    ["TopMetal2", 3106.14, 4.00],
-    ["TopMetal2", 3110.14, 4.00],
-    ["TopMetal2", 3589.34, 4.00],
-    ["TopMetal2", 3593.34, 4.00],
-    ["TopMetal2", 3597.34, 4.00],
-    ["TopMetal2", 4194.14, 4.00],
-    ["TopMetal2", 4198.14, 4.00],
-    ["TopMetal2", 4202.14, 4.00],
-    ["TopMetal2", 691.86, 1421.06],
-    ["TopMetal2", 695.86, 1421.06],
-    ["TopMetal2", 699.86, 1421.06],
-    ["TopMetal2", 2220.66, 1421.06],
-    ["TopMetal2", 2224.66, 1421.06],
-    ["TopMetal2", 2228.66, 1421.06],
-    ["TopMetal2", 3640.26, 1421.06],
-    ["TopMetal2", 3644.26, 1421.06],
-    ["TopMetal2", 3648.26, 1421.06],
+    ["TopMetal2", 1784.78, 4.00],
+    ["TopMetal2", 1788.78, 4.00],
+    ["TopMetal2", 1792.78, 4.00],
+    ["TopMetal2", 2499.26, 4.00],
+    ["TopMetal2", 2503.26, 4.00],
+    ["TopMetal2", 2507.26, 4.00],
+    ["TopMetal2", 3104.06, 4.00],
+    ["TopMetal2", 3108.06, 4.00],
+    ["TopMetal2", 3112.06, 4.00],
+    ["TopMetal2", 3667.82, 4.00],
+    ["TopMetal2", 3671.82, 4.00],
+    ["TopMetal2", 3675.82, 4.00],
+    ["TopMetal2", 4197.02, 4.00],
+    ["TopMetal2", 4201.02, 4.00],
+    ["TopMetal2", 4205.02, 4.00],
+    ["TopMetal2", 692.37, 1421.06],
+    ["TopMetal2", 696.37, 1421.06],
+    ["TopMetal2", 700.37, 1421.06],
+    ["TopMetal2", 2222.57, 1421.06],
+    ["TopMetal2", 2226.57, 1421.06],
+    ["TopMetal2", 2230.57, 1421.06],
+    ["TopMetal2", 3643.47, 1421.06],
+    ["TopMetal2", 3647.47, 1421.06],
+    ["TopMetal2", 3651.47, 1421.06],
 ]
 
 # The die's workload power at the typical corner, the partitions included:
