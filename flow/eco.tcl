@@ -10,55 +10,9 @@
 
 # Wires for the ECO
 # The ECO must leave both the sign-off and flat timing with their margins,
-# so it reads the wires the more pessimistic way for each check. Vias take
-# the technology LEF's resistance, as in the sign-off, and resistance is
-# scaled by corner from the kit's max and min rule sets, as in flat timing.
-# Setup binds at the slow corner, which is extracted with the final stage's
-# metal fill put in, as flat timing counts it: the fill cost a partition
-# path 0.21 ns that the sign-off's extraction, without fill, did not show.
-# Hold binds at the fast corner, where the fill's capacitance helps, so
-# that corner is extracted without it, as the sign-off does. The fill stays
-# in the session only.
-array set eco_resistance {slow 1.17 fast 0.83}
-array set eco_fill {slow 1 fast 0}
-
-proc write_eco_spef {nominal corner spef} {
-    write_corner_spef $nominal $corner $spef
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    set unit "*R_UNIT $::eco_resistance($corner) OHM"
-    if {[regsub -line {^\*R_UNIT 1 OHM$} $text $unit text] != 1} {
-        error "no resistance unit line of 1 OHM in $spef"
-    }
-    set channel [open $spef w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-proc extract_for_eco {folder} {
-    global repair_corners
-    set tech [ord::get_db_tech]
-    dict for {layer ohms} [lef_via_resistances] {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    file mkdir $folder
-    foreach fill {0 1} {
-        if {$fill} {
-            density_fill -rules $::flow_dir/$::top_module/metal_fill.json
-        }
-        set nominal $folder/nominal_fill$fill.spef
-        puts "Extraction: [llength [[ord::get_db_block] getFills]] fill shapes counted"
-        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-        write_spef $nominal
-        stop_on [spef_shortfall $nominal] "extraction"
-        foreach corner $repair_corners {
-            if {$::eco_fill($corner) == $fill} {
-                write_eco_spef $nominal $corner $folder/$corner.spef
-            }
-        }
-    }
-}
+# so it judges on the wires of the own checks, which read each corner the
+# more pessimistic way.
+source $flow_dir/extract.tcl
 
 # Clock slew
 # The tree is built to 125 ps on estimated wires. On these wires the top's
@@ -124,7 +78,7 @@ proc eco_margins {} {
 # First session: extract, time and decide
 proc judge_timing_eco {routed stage} {
     global run_dir repair_corners
-    extract_for_eco $run_dir/eco
+    extract_by_corner $run_dir/eco $repair_corners
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
@@ -248,7 +202,7 @@ proc run_timing_eco {stage} {
     }
 
     save_stage $stage
-    extract_for_eco $run_dir/eco/repaired
+    extract_by_corner $run_dir/eco/repaired $repair_corners
     foreach corner $repair_corners {
         read_spef -corner $corner $run_dir/eco/repaired/$corner.spef
     }

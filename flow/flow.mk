@@ -76,7 +76,7 @@ $(PORT_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_port/route.tcl) $(PORT_LAYOUT
 
 # Timing ECO on the routed database: one session judges, a second one
 # repairs only where the first found a violation
-$(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl flow/ohp_port/metal_fill.json)
+$(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_port/metal_fill.json)
 	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge,judge)
 	$(call port_eco_stage,$(call unstamp,$<),11_eco,repair)
 
@@ -209,7 +209,7 @@ $(TOP_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_top/route.tcl) $(TOP_LAYOUT)/1
 	$(call top_closing_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(TOP_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl flow/ohp_top/metal_fill.json)
+$(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
 
