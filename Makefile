@@ -117,10 +117,6 @@ INTEGRATION_CORNERS := slow typ fast
 INTEGRATION_LIBS := $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_VIEWS)/ohp_top_$(corner).lib)
 INTEGRATION_FLAT := $(foreach corner,$(INTEGRATION_CORNERS),$(FLAT_DIR)/$(corner)/slack.tsv)
 
-# The typical corner times the nominal extraction as it is
-RC_SCALE_typ := --cap 1 --res 1
-.SECONDARY: $(CHECKS)/wires/top_typ.spef $(CHECKS)/wires/port_typ.spef
-
 .PHONY: integration-tables integration-tables-fault
 integration-tables: $(INTEGRATION_LEF) $(INTEGRATION_VIEWS)/manifest.txt $(INTEGRATION_LIBS) $(INTEGRATION_FLAT) \
                     gatesim-netlists flow/handoff/integration_tables.py signoff/ohp_top.toml constraints/ohp_top_shift.sdc

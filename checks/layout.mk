@@ -9,31 +9,32 @@ PORT_SPEF_DIR ?= $(PORT_LAYOUT_DIR)/routed
 SIGNOFF_REPORT ?= $(BUILD)/signoff/ohp_top.full/report.json
 FLAT_CORNERS ?= slow fast
 
-# Corner wires: capacitance and resistance factors on the flow's nominal
-# extraction, from the kit's max and min rule sets against its nominal one
-RC_SCALE_slow := --cap 1.12 --res 1.17
-RC_SCALE_fast := --cap 0.88 --res 0.83
-
-
-.PHONY: check-flat-timing check-clock-slew check-tm2-spacing check-floorplan-figures layout-checks-faults
-.PHONY: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault
-
 # Wires at each corner
-.SECONDARY: $(foreach corner,slow fast,$(CHECKS)/wires/top_$(corner).spef $(CHECKS)/wires/port_$(corner).spef)
+# Both levels' final databases are extracted as the timing ECO judges its
+# layouts (flow/extract.tcl), one session a level for every corner.
+WIRE_CORNERS := slow fast typ
+WIRE_SCRIPTS := checks/layout/extract.tcl flow/extract.tcl flow/common.tcl
+.SECONDARY: $(foreach level,top port,$(foreach corner,$(WIRE_CORNERS),$(CHECKS)/wires/$(level)_$(corner).spef))
 
-$(CHECKS)/wires/top_nominal.spef: $(TOP_LAYOUT_DIR)/12_final.odb checks/layout/extract.tcl
-	mkdir -p $(@D)
-	ODB=$< SPEF=$@ THREADS=$(THREADS) $(LAYOUT_RUN) checks/layout/extract.tcl > $(@D)/top_extract.log 2>&1 \
-	    || { tail -n 20 $(@D)/top_extract.log; exit 1; }
+define extract_wires
+	rm -rf $(CHECKS)/wires/$(1)
+	mkdir -p $(CHECKS)/wires/$(1)
+	ODB=$(2) LEVEL=$(3) CORNERS="$(WIRE_CORNERS)" OUT_DIR=$(CHECKS)/wires/$(1) RUN_DIR=$(CHECKS)/wires/$(1) THREADS=$(THREADS) \
+	    $(LAYOUT_RUN) checks/layout/extract.tcl > $(CHECKS)/wires/$(1)_extract.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/wires/$(1)_extract.log; exit 1; }
+	for corner in $(WIRE_CORNERS); do \
+	    mv $(CHECKS)/wires/$(1)/$$corner.spef $(CHECKS)/wires/$(1)_$$corner.spef || exit 1; \
+	done
+	grep "^Extraction:" $(CHECKS)/wires/$(1)_extract.log
+endef
 
-$(CHECKS)/wires/top_%.spef: $(CHECKS)/wires/top_nominal.spef checks/layout/scale_spef.py
-	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
+$(foreach corner,$(WIRE_CORNERS),$(CHECKS)/wires/top_$(corner).spef) &: $(TOP_LAYOUT_DIR)/12_final.odb $(WIRE_SCRIPTS) \
+                                                                        flow/ohp_top/metal_fill.json
+	$(call extract_wires,top,$<,ohp_top)
 
-# The partition's views keep its nominal extraction beside their corner
-# SPEFs, which scale capacitance alone, so it is scaled here like the top's.
-$(CHECKS)/wires/port_%.spef: $(PORT_SPEF_DIR)/ohp_port_nominal.spef checks/layout/scale_spef.py
-	mkdir -p $(@D)
-	checks/layout/scale_spef.py $< $@ $(RC_SCALE_$*)
+$(foreach corner,$(WIRE_CORNERS),$(CHECKS)/wires/port_$(corner).spef) &: $(PORT_LAYOUT_DIR)/12_final.odb $(WIRE_SCRIPTS) \
+                                                                         flow/ohp_port/metal_fill.json
+	$(call extract_wires,port,$<,ohp_port)
 
 # Flat sessions, one a corner and mode. The port references of the SDC
 # are measured when it is read, and in a session of several modes they

@@ -1,10 +1,10 @@
-# Extraction of a final database with the flow's rules, as the layout
-# flow runs it, for corner scaling afterwards
+# Corner wires of one level's final database for the own checks, extracted
+# as the timing ECO judges them
 
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+source $flow_dir/extract.tcl
 
+set top_module $::env(LEVEL)
 read_db $::env(ODB)
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF)
+extract_by_corner $::env(OUT_DIR) $::env(CORNERS)
