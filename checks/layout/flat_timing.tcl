@@ -154,6 +154,19 @@ proc clock_slew_limits {mode} {
     return $limits
 }
 
+# Every leaf pin of the die, to count the pins that carry a clock apart
+# from the walk
+set leaf_pins {}
+foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical]} {
+        lappend leaf_pins $pin
+    }
+}
+
+proc scope_of {name} {
+    return [expr {[regexp {^(u_port\d)/} $name -> partition] ? $partition : "top"}]
+}
+
 set slews [open $out_dir/clock_slew.tsv w]
 put_row $slews mode corner clocks pin cell rise_ns fall_ns
 set limits [open $out_dir/clock_slew_limits.txt w]
@@ -164,9 +177,11 @@ foreach mode $modes {
         put_row $limits $mode $line
     }
     set reached 0
+    set walked [dict create]
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             foreach pin [clock_network $source] {
+                dict set walked [get_full_name $pin] 1
                 if {[get_property $pin is_port]} {
                     set cell port
                 } elseif {[get_property $pin is_hierarchical]} {
@@ -186,6 +201,33 @@ foreach mode $modes {
     set expected [llength [all_registers -clock_pins]]
     if {$reached < $expected} {
         error "$mode: the clock walk reached $reached of $expected register clock pins"
+    }
+
+    # Census of the clock network
+    # A pin that the timer clocks but the walk missed would have no slew
+    # judged, so the session stops on it.
+    set missed {}
+    set carried [dict create top 0 u_port0 0 u_port1 0 u_port2 0 u_port3 0]
+    foreach pin $leaf_pins {
+        if {[llength [get_property $pin clocks]] == 0} continue
+        set name [get_full_name $pin]
+        dict incr carried [scope_of $name]
+        if {![dict exists $walked $name]} {
+            lappend missed $name
+        }
+    }
+    set scopes [dict create top 0 u_port0 0 u_port1 0 u_port2 0 u_port3 0]
+    foreach name [dict keys $walked] {
+        dict incr scopes [scope_of $name]
+    }
+    set counts {}
+    dict for {scope count} $scopes {
+        lappend counts "$scope $count walked, [dict get $carried $scope] clocked"
+    }
+    puts "clock walk $mode $corner: [join $counts {; }]"
+    if {[llength $missed] > 0} {
+        puts "clock walk $mode $corner missed: [join [lrange $missed 0 9] {, }]"
+        error "$mode: [llength $missed] pins carry a clock but the walk missed them"
     }
 }
 close $slews
