@@ -61,10 +61,48 @@ proc extract_by_corner {folder corners} {
         extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
         write_spef $nominal
         stop_on [spef_shortfall $nominal] "extraction"
+        stop_on [spef_missing_nets $nominal] "extraction"
         foreach corner $corners {
             if {$::corner_fill($corner) == $fill} {
                 write_scaled_spef $nominal $corner $folder/$corner.spef
             }
         }
     }
+}
+
+# Every routed net with a load must have a D_NET of its own. The count in
+# spef_shortfall alone passes a SPEF that lost a few nets, because the
+# extractor also writes unloaded nets.
+proc spef_missing_nets {spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set start [string first "\n*NAME_MAP" $text]
+    if {$start < 0 || ![regexp -line -indices -start [expr {$start + 10}] {^\*[A-Z]} $text end]} {
+        return [list "$spef has no name map"]
+    }
+    set map [string range $text $start [lindex $end 0]]
+    set names [dict create]
+    foreach {-> id name} [regexp -all -line -inline {^\*(\d+) (\S+)$} $map] {
+        dict set names $id [string map {\\ {}} $name]
+    }
+    set extracted [dict create]
+    foreach {-> id} [regexp -all -line -inline {^\*D_NET \*(\d+) } $text] {
+        if {[dict exists $names $id]} {
+            dict set extracted [dict get $names $id] 1
+        }
+    }
+    set missing {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set name [string map {\\ {}} [$net getName]]
+        if {![dict exists $extracted $name]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] > 0} {
+        return [list "$spef has no D_NET for [llength $missing] routed nets with a load, [join [lrange $missing 0 4] {, }]"]
+    }
+    return {}
 }
