@@ -36,6 +36,17 @@ $(foreach corner,$(WIRE_CORNERS),$(CHECKS)/wires/port_$(corner).spef) &: $(PORT_
                                                                          flow/ohp_port/metal_fill.json
 	$(call extract_wires,port,$<,ohp_port)
 
+# The partition's nominal SPEF without its resistance unit, without its
+# capacitance unit, and without its first net must each stop the extraction.
+.PHONY: check-wires-fault
+check-wires-fault: $(CHECKS)/wires/port_slow.spef
+	rm -rf $(CHECKS)/fault/wires
+	mkdir -p $(CHECKS)/fault/wires
+	ODB=$(PORT_LAYOUT_DIR)/12_final.odb SPEF=$(CHECKS)/wires/port/nominal_fill1.spef OUT_DIR=$(CHECKS)/fault/wires \
+	    RUN_DIR=$(CHECKS)/fault/wires THREADS=$(THREADS) $(LAYOUT_RUN) checks/layout/wires_fault.tcl \
+	    > $(CHECKS)/fault/wires/check.log 2>&1 || { tail -n 20 $(CHECKS)/fault/wires/check.log; exit 1; }
+	grep "^FAIL" $(CHECKS)/fault/wires/check.log
+
 # Flat sessions, one a corner and mode. The port references of the SDC
 # are measured when it is read, and in a session of several modes they
 # can come from a register that another mode gates off.
@@ -156,7 +167,7 @@ check-floorplan-figures-fault: $(TOP_LAYOUT_DIR)/final.def
 	fi
 	grep "^FAIL" $(CHECKS)/fault/floorplan_figures.log
 
-layout-checks-faults: check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault \
+layout-checks-faults: check-wires-fault check-flat-timing-fault check-clock-slew-fault check-tm2-spacing-fault check-floorplan-figures-fault check-antenna-strict-fault \
                       check-views-timing-fault check-fill-fault
 
 # Strict antenna rules on the merged top. The deck is derived from the kit's
