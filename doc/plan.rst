@@ -760,6 +760,38 @@ die and over every 800 um window, with the bounds that the rules set, and
 at the top it fails if a layer misses them. The run record Closure gives
 the figures.
 
+Wires of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own layout checks (flat timing, clock slew, the clock tree
+record and the views against flat timing) read one extraction of both
+levels' final databases, the one with which the timing ECO judges its
+layouts, so the ECO and the checks agree on what a wire costs. Each choice
+takes the side on which the check could only be too strict:
+
+- Vias take the technology LEF's resistance, 20 ohm per cut on Via1 to
+  Via4. The platform's 2 ohm is an estimate for placement, and with it the
+  nets kept 29% of their resistance at the top and 22% in the partition,
+  which hides delay on every path and slew on every clock net.
+- At the slow corner capacitance is scaled by 1.12 and resistance by 1.17,
+  the kit's max rule set against its nominal set. Scaling capacitance
+  alone, as the sign-off does, leaves the resistance nominal and the wires
+  faster than the corner's.
+- At the fast corner the factors are 0.88 and 0.83 from the min rule set.
+  Hold binds there, and the fastest wires give the data the least delay
+  against the clock.
+- The slow corner counts the metal fill as the final stage puts it. The
+  fill adds 3.4% of wire capacitance at the top and 8.3% in the partition,
+  which costs setup and slew, and the sign-off's extraction leaves it out.
+- The fast corner leaves the fill out, because its capacitance slows the
+  data and so helps hold.
+
+Hold at the slow corner and setup at the fast corner are judged on the
+same wires, although these are not their pessimistic sides, because they
+do not bind there. The partition's views keep an extraction of their own,
+and the views check must show them at least as pessimistic as flat timing
+on these wires.
+
 RTL freeze
 ----------
 

@@ -226,13 +226,15 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   optimistic on three layouts, and the cause of the growth was not found,
   so a later layout could need more; `make check-views-timing` would then
   fail.
-- The partition's views and flat timing extract with the flow's 2 ohm
-  vias and count the fill, where the sign-off and the layout's final stage
-  take the technology LEF's 20 ohm vias and leave the fill out. The fill
-  alone cost a pointer lane path 0.21 ns, so the timing ECO now counts it
-  at the slow corner and leaves it out at the fast one (run record Timing
-  correlation). The fill's real effect, as floating metal, lies between
-  the two readings and was not measured.
+- The own layout checks now extract both levels as the timing ECO judges
+  them, with the technology LEF's 20 ohm vias, fill at the slow corner
+  only, and capacitance and resistance scaled by corner (run record
+  Extraction of the own checks). The partition's views still extract with
+  the flow's 2 ohm vias and count the fill at both corners, and on the
+  release 1.1 layouts they read up to 26.5 ps optimistic against flat
+  timing on these wires, so `make check-views-timing` fails. The fill's
+  real effect, as floating metal, lies between the two readings and was
+  not measured.
 - The top's whole sign-off on the release 1.1 layouts is the release run
   itself. Its first whole run, on commit 3468145, failed the crossings
   check in the BIST mode alone, on a netlist structure that the functional
@@ -242,12 +244,11 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   power changes' smaller cell area made the partition 0.96 um narrower and
   the top 3.84 um narrower than release 1.0's outline, within the area
   limits. Release 1.1 keeps the narrower outline.
-- The worst clock pin of the die reads 136.6 ps at the slow corner, 13.4 ps
-  under the 150 ps limit, since the trees are built to 125 ps for power.
-  One trunk net of the top, driven by a `buf_16`, reads 155 ps on the
-  timing ECO's wires, which take the LEF's 20 ohm vias with the fill and
-  the scaled resistance; flat timing and the sign-off take other vias and
-  read it within the limit.
+- One trunk net of the top, driven by a `buf_16`, reads 154.8 ps at the
+  slow corner on the checks' wires, over the 150 ps limit, so
+  `make check-clock-slew` fails on the release 1.1 layouts. With the
+  platform's 2 ohm vias the same check had read the die's worst clock pin
+  at 136.6 ps.
 - The fill is floating metal. The router's fill is in the database and in
   the flow's extraction and the hand-off's models; the sign-off's own
   extraction appears not to count it. In the release 1.0 run Metal3
