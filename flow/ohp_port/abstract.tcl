@@ -61,6 +61,47 @@ if {$routed} {
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
     $view_dir/${top_module}_$corner.lib
 
+# Mode views
+# The timer times two inputs of a gate that carry one signal as switching
+# together, which shortens the early delay. With scan_en and mbist_en free,
+# some gates read two signals where a mode's tied pins leave one: in the
+# BIST mode, mbist_start and start (mbist_start and mbist_en) meet at the
+# march engines' next-state gates, 26 ps faster at the fast corner flat
+# than in the model. Each mode's scan_en and mbist_en are therefore tied as
+# its SDC ties them and a model written for it, and its arcs join the view
+# as parallel arcs where they differ. test_mode stays at 0: the shift
+# mode's bypass of the reset release would put a recovery check 4.6 ns
+# larger on rst_n in every mode.
+proc mode_pin_values {sdc} {
+    set values {}
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} $line -> value port]} {
+            dict set values $port $value
+        }
+    }
+    close $channel
+    if {[dict size $values] == 0} {
+        error "no tied pins in $sdc"
+    }
+    return $values
+}
+
+set mode_views {}
+foreach mode {func shift mbist} {
+    set values [mode_pin_values [mode_constraints $mode]]
+    foreach port {scan_en mbist_en} {
+        if {[dict exists $values $port]} {
+            set_case_analysis [dict get $values $port] [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set mode_view $run_dir/views_${corner}_$mode.lib
+    write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $mode_view
+    lappend mode_views $mode=$mode_view
+}
+
 # Guard band
 # The model's output slew leaves out the wire between the driving cell and
 # the pin, and the views read up to 2.0 ps optimistic on setup against
@@ -73,7 +114,7 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
 # 13.6 and 20.4 ps optimistic in the mbist mode on three layouts, so the
 # guard is 30 ps.
 set view_guard 0.030
-puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard]
+puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard {*}$mode_views]
 
 # The abstract closes every layer that the partition uses over its whole
 # area, so the top routes across it on TopMetal2 alone.
