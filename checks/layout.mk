@@ -258,6 +258,8 @@ VIEW_CORNERS_CHECKED ?= slow fast
 VIEW_MODES ?= func shift mbist
 VIEW_TOLERANCE_PS ?= 0
 BOUNDARY_PORT_SPEF ?=
+# Pins whose whole paths each session writes to pins.rpt
+VIEW_REPORT_PINS ?= u_port0/mbist_start u_port2/mbist_start
 
 view_corner = $(word 1,$(subst /, ,$(1)))
 view_mode = $(word 2,$(subst /, ,$(1)))
@@ -268,7 +270,7 @@ BOUNDARY_INPUTS := $(foreach corner,$(VIEW_CORNERS_CHECKED),$(CHECKS)/wires/top_
 define boundary_session
 	mkdir -p $(@D)
 	CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*) SDC=constraints/ohp_top_$(call view_mode,$*).sdc \
-	    OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) $(1) \
+	    OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) REPORT_PINS='$(VIEW_REPORT_PINS)' $(1) \
 	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
 	    TOP_SPEF=$(CHECKS)/wires/top_$(call view_corner,$*).spef \
 	    PORT_SPEF=$(or $(BOUNDARY_PORT_SPEF),$(CHECKS)/wires/port_$(call view_corner,$*).spef) \
@@ -286,7 +288,7 @@ $(VIEWS_DIR)/%/views/boundary.tsv: $(BOUNDARY_INPUTS) $(VIEW_DIR)/ohp_port.lef \
 VIEW_FOLDERS = $(foreach corner,$(VIEW_CORNERS_CHECKED),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(corner)/$(mode)))
 
 check-views-timing: $(foreach folder,$(VIEW_FOLDERS),$(folder)/views/boundary.tsv $(folder)/flat/boundary.tsv)
-	python3 checks/layout/views_report.py --tolerance-ps $(VIEW_TOLERANCE_PS) $(VIEW_FOLDERS)
+	python3 checks/layout/views_report.py --tolerance-ps $(VIEW_TOLERANCE_PS) --views $(VIEW_DIR) $(VIEW_FOLDERS)
 
 # The partition's wires at 1.5 times their slow capacitance in the flat
 # session make the views optimistic, which must fail.

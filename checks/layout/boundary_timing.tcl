@@ -128,6 +128,18 @@ proc edge_pins {pin partition direction} {
     return $found
 }
 
+# Paths through a partition pin, optionally of one edge there (rise, fall)
+proc boundary_query {through direction {edge ""}} {
+    global views top_clocks top_data
+    set prefix [expr {$edge eq "" ? "" : "${edge}_"}]
+    if {$direction eq "out"} {
+        return [list -${prefix}through $through -to $top_data]
+    } elseif {$views} {
+        return [list -from $top_clocks -${prefix}to $through]
+    }
+    return [list -from $top_clocks -${prefix}through $through]
+}
+
 proc put_row {channel args} {
     puts $channel [join $args \t]
 }
@@ -152,14 +164,8 @@ foreach partition $partitions {
             continue
         }
         foreach check {max min} {
-            if {$direction eq "out"} {
-                set query [list -through $through -to $top_data]
-            } elseif {$views} {
-                set query [list -from $top_clocks -to $through]
-            } else {
-                set query [list -from $top_clocks -through $through]
-            }
-            set found [find_timing_paths {*}$query -path_delay $check -group_path_count 1]
+            set found [find_timing_paths {*}[boundary_query $through $direction] -path_delay $check \
+                           -group_path_count 1]
             set path [worst_path $found]
             if {$path eq ""} {
                 continue
@@ -176,5 +182,27 @@ foreach partition $partitions {
 close $table
 if {$counted == 0} {
     error "no path between the partitions and the top's registers"
+}
+
+# Whole paths of the pins in REPORT_PINS, each edge at the pin, so that
+# the views and flat timing can be compared piece by piece
+set report_pins [expr {[info exists ::env(REPORT_PINS)] ? $::env(REPORT_PINS) : ""}]
+if {$report_pins ne ""} {
+    set report $out_dir/pins.rpt
+    close [open $report w]
+    foreach name $report_pins {
+        set pin [get_pins $name]
+        set direction [expr {[get_property $pin direction] eq "output" ? "out" : "in"}]
+        set through [edge_pins $pin [lindex [split $name /] 0] $direction]
+        if {[llength $through] == 0} {
+            error "no leaf pin at $name"
+        }
+        foreach check {max min} {
+            foreach edge {rise fall} {
+                report_checks {*}[boundary_query $through $direction $edge] -path_delay $check \
+                    -format full_clock_expanded -fields {slew cap input_pins} -digits 4 >> $report
+            }
+        }
+    }
 }
 puts "boundary timing $mode $corner [expr {$views ? "views" : "flat"}]: $counted paths written to $out_dir"

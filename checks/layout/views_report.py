@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -19,16 +20,32 @@ def read_table(path):
     return {tuple(row[key] for key in KEY): row for row in rows}
 
 
+def view_guard_ps(path):
+    """The guard band that guard_views.py wrote into a view's first line."""
+    if not path.is_file():
+        sys.exit(f"missing {path}")
+    with open(path) as channel:
+        first = channel.readline()
+    match = re.search(r"guard band of ([0-9.]+) ps", first)
+    if match is None:
+        sys.exit(f"{path} names no guard band in its first line")
+    return float(match.group(1))
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--tolerance-ps", type=float, default=1.0,
                     help="how far a view may be optimistic before it fails")
 parser.add_argument("--worst", type=int, default=3, help="paths listed per direction and check")
+parser.add_argument("--views", type=Path, required=True,
+                    help="folder of the views ohp_port_CORNER.lib, whose guard band the spread leaves out")
 parser.add_argument("folders", nargs="+", help="folders holding views/boundary.tsv and flat/boundary.tsv")
 args = parser.parse_args()
 
 faults = []
 summary = []
+spread = []
 worst_optimism = 0.0
+guards = {}
 print(f"{'mode':5} {'corner':6} {'dir':3} {'check':5} {'views':>8} {'flat':>8} {'diff':>7}  pin  (views, flat endpoint)")
 for folder in args.folders:
     views = read_table(Path(folder) / "views" / "boundary.tsv")
@@ -54,6 +71,13 @@ for folder in args.folders:
         summary.append((mode, corner, direction, check, len(rows), worst_view, worst_flat,
                         max(0.0, optimism[0] - optimism[1]), optimism[2][3],
                         min(row[0] - row[1] for row in rows)))
+        if corner not in guards:
+            guards[corner] = view_guard_ps(args.views / f"ohp_port_{corner}.lib")
+        # Every guard arc moves its slack by exactly the guard, so adding it
+        # back gives the views' own error.
+        errors = sorted(((view_slack - flat_slack) * 1000 + guards[corner], key[3])
+                        for view_slack, flat_slack, key, _, _ in rows)
+        spread.append((mode, corner, direction, check, len(rows), errors[-1], errors[0][0]))
         for view_slack, flat_slack, key, _, _ in rows:
             if (view_slack - flat_slack) * 1000 > args.tolerance_ps:
                 worst_optimism = max(worst_optimism, view_slack - flat_slack)
@@ -70,6 +94,17 @@ print(f"{'mode':5} {'corner':6} {'dir':3} {'check':5} {'pins':>4} {'views':>8} {
 for mode, corner, direction, check, count, view, flat, optimism, pin, least in summary:
     print(f"{mode:5} {corner:6} {direction:3} {check:5} {count:4} {view:8.3f} {flat:8.3f} "
           f"{optimism * 1000:6.1f}ps {max(0.0, -least) * 1000:7.1f}ps  {pin if optimism > 0 else '-'}")
+
+print()
+print("Spread without the guard band, view minus flat slack (positive: the view is optimistic)")
+print(f"{'mode':5} {'corner':6} {'dir':3} {'check':5} {'pins':>4} {'largest':>8} {'smallest':>8}  pin of the largest")
+for mode, corner, direction, check, count, (largest, pin), smallest in spread:
+    print(f"{mode:5} {corner:6} {direction:3} {check:5} {count:4} {largest:6.1f}ps {smallest:6.1f}ps  {pin}")
+if spread:
+    mode, corner, direction, check, _, (largest, pin), _ = max(spread, key=lambda row: row[5][0])
+    print(f"largest optimism without the guard band: {largest:.1f} ps ({mode} {corner} {direction} {check} "
+          f"at {pin}); guard band in the views: "
+          + ", ".join(f"{guard:g} ps at {corner}" for corner, guard in sorted(guards.items())))
 
 for fault in faults[:40]:
     print(f"FAIL {fault}")
