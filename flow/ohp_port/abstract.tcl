@@ -41,6 +41,15 @@ proc scale_resistance {spef factor} {
 
 if {$routed} {
     set_propagated_clock [all_clocks]
+
+    # Vias as the sign-off extracts them: the technology LEF's 20 ohm a cut
+    # on Via1 to Via4 in place of the 2 ohm that the estimate settings
+    # leave in the database. The metal fill stays in, as the database
+    # holds it.
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_via_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics
 
     # Each corner's view scales the nominal extraction's capacitance. The
