@@ -104,7 +104,8 @@ if spread:
     mode, corner, direction, check, _, (largest, pin), _ = max(spread, key=lambda row: row[5][0])
     print(f"largest optimism without the guard band: {largest:.1f} ps ({mode} {corner} {direction} {check} "
           f"at {pin}); guard band in the views: "
-          + ", ".join(f"{guard:g} ps at {corner}" for corner, guard in sorted(guards.items())))
+          + ", ".join(f"{guard:g} ps at {corner}" for corner, guard in sorted(guards.items()))
+          + f"; {min(guards.values()) - largest:.1f} ps left for the change from layout to layout")
 
 for fault in faults[:40]:
     print(f"FAIL {fault}")
