@@ -109,44 +109,82 @@ the shift mode (50 ns, test mode)    not modelled. The plain constraints
 
 The partition's own models in the hand-off (``ohp_port_slow.lib``,
 ``ohp_port_typ.lib``, ``ohp_port_fast.lib``) scale the wires' resistance
-by corner as well as their capacitance, as flat timing does, and carry a
-guard band of 30 ps: each clock-to-output arc has parallel copies 30 ps
-later and 30 ps earlier, and each setup and hold check a copy 30 ps
-larger. A
-timer takes the latest of parallel arcs for late paths and the earliest
-for early ones, so setup reads the later copy and hold the earlier one;
-the output slews are the model's own. ``make check-views-timing`` times,
-for every partition pin, the worst setup and hold path between the
-partitions and the band twice: once on the models and once flat with the
-partition's netlist and wires, with the same top wires in both, and fails
-if a model reads any pin's slack above flat timing. On the release 1.1
-layouts, in the functional mode (in the shift and BIST modes, too, every
-model is at least 29.3 ps below flat timing):
+by corner as well as their capacitance, as flat timing does, and take the
+technology LEF's via resistance, as the sign-off does. The session that
+writes them frees ``scan_en`` and ``mbist_en``, so that the models keep
+the checks of the shift and BIST modes. Flat timing counts two inputs of a
+gate that carry one signal as switching together, which makes the early
+delay shorter, and a model written with both pins free cannot see where a
+mode's tied pins leave one signal. In the BIST mode ``mbist_start`` and
+its copy gated by ``mbist_en`` meet at the march engines' next-state
+gates, which flat timing reads 26 ps faster at the fast corner than the
+model did. Each view therefore also holds, as parallel arcs, the arcs of
+one model per mode (functional, shift and BIST) written with that mode's
+``scan_en`` and ``mbist_en`` tied, wherever they differ from its own
+(``test_mode`` stays at 0 in all of them).
 
-======  ==============  ====  ========  ========  ===================
-corner  path            pins  models    flat      models below flat,
-                                                  at least
-======  ==============  ====  ========  ========  ===================
-slow    out, setup      424   3.041 ns  3.073 ns  32.8 ps
-slow    out, hold       424   0.839 ns  0.868 ns  31.2 ps
-slow    in, setup       124   4.434 ns  4.463 ns  30.0 ps
-slow    in, hold        124   0.886 ns  0.916 ns  30.2 ps
-fast    out, setup      424   5.651 ns  5.682 ns  31.8 ps
-fast    out, hold       424   0.281 ns  0.310 ns  29.3 ps
-fast    in, setup       124   6.146 ns  6.176 ns  30.1 ps
-fast    in, hold        124   0.289 ns  0.319 ns  30.1 ps
-======  ==============  ====  ========  ========  ===================
+Each model also carries a guard band of 4 ps. Every clock-to-output arc
+has parallel copies 4 ps later and 4 ps earlier, and every setup and hold
+check a copy 4 ps larger. A timer takes the latest of parallel arcs for
+late paths and the earliest for early ones, so setup reads the later copy
+and hold the earlier one, and the output slews are the model's own. The
+guard covers the wire between a model's driving cell and the pin, which
+the model's output slew leaves out.
 
-The slack columns give the worst pin. No model is optimistic at any pin,
-in any mode or corner. Without the guard, on the closure layouts of
-release 1.0, the models were up to 2.0 ps optimistic on setup out of the
-partitions at the slow corner (out of ``u_port0`` at ``pm_index[5]``),
-because a model takes its output slew from the driving cell's own table
-and leaves out the wire to the pin; before the resistance was scaled, 178
-pins were up to 4.2 ps optimistic there. Since the BIST's clock gate takes
-``mbist_start`` into its enable, the model's hold check there has read up
-to 20.4 ps optimistic without the guard. The guard costs the top 30 ps on
-each path across a partition's edge.
+``make check-views-timing`` times, for every partition pin, the worst
+setup and hold path between the partitions and the band twice: once on
+the models and once flat with the partition's netlist and wires, with the
+same top wires in both, and fails if a model reads any pin's slack above
+flat timing. It also prints the spread without the guard, which is the
+view's slack minus flat timing's with the guard added back, as its largest
+value over the pins of each mode, corner, direction and check. On the
+layouts of commit d03d3d3 (the release 1.1 partition, the top laid out
+again on these views), in the functional mode:
+
+======  ==============  ====  ========  ========  ===============  ===========
+corner  path            pins  models    flat      models below     spread
+                                                  flat, at least   without the
+                                                                   guard, at
+                                                                   most
+======  ==============  ====  ========  ========  ===============  ===========
+slow    out, setup      424   2.826 ns  2.831 ns  2.7 ps           1.3 ps
+slow    out, hold       424   0.683 ns  0.688 ns  3.7 ps           0.3 ps
+slow    in, setup       124   4.592 ns  4.596 ns  3.5 ps           0.5 ps
+slow    in, hold        124   0.943 ns  0.947 ns  4.3 ps           -0.3 ps
+fast    out, setup      424   5.598 ns  5.603 ns  3.7 ps           0.3 ps
+fast    out, hold       424   0.273 ns  0.277 ns  3.7 ps           0.3 ps
+fast    in, setup       124   6.259 ns  6.263 ns  3.7 ps           0.3 ps
+fast    in, hold        124   0.306 ns  0.310 ns  4.0 ps           0.0 ps
+======  ==============  ====  ========  ========  ===============  ===========
+
+The slack columns give the worst pin. The spread of the shift and BIST
+modes is within 0.1 ps of these, and no model is optimistic at any pin,
+in any mode or corner. The guard is derived from the spread. Its largest
+value over every pin, mode and corner, on each layout measured since the
+wires' resistance was scaled, is:
+
+======================================================  ========  ============================
+layouts                                                 largest   where
+                                                        spread
+======================================================  ========  ============================
+release 1.0 closure layouts                             2.0 ps    out of ``u_port0`` at
+                                                                  ``pm_index[5]``, slow setup
+release 1.1, models without the mode arcs (9979df5)     15.8 ps   ``u_port1/mbist_start``,
+                                                                  fast hold, BIST mode
+release 1.1, the same, other pins (9979df5)             1.5 ps    out, fast hold
+top laid out on the models with mode arcs (0493119)     1.5 ps    out, fast hold
+the same with the LEF's vias (f45036c)                  1.7 ps    out, slow hold
+the same with the 4 ps guard (d03d3d3)                  1.3 ps    out, slow setup
+======================================================  ========  ============================
+
+With the mode arcs, the spread has stayed at or below 2.0 ps on every
+layout. The guard is twice that, 4 ps, so that the next layout may move
+the spread by as much again. The check prints how much of the guard is
+left (2.7 ps on the layouts of d03d3d3). When the layouts or the flat
+wires change, the guard is derived again from the same run, and it must
+change if what is left falls below the largest spread. The guard costs the
+top 4 ps on each path across a partition's edge, where it cost 30 ps in
+release 1.1.
 
 ``test_mode`` is a static pin, and the chip must constrain it itself. The
 sign-off gives it 3.75 ns of outside delay in the functional modes and
@@ -415,9 +453,10 @@ Not checked and known limits
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
 * The block's hold at the fast corner is +0.099 ns.
-* The partition's models meet flat timing through a fixed 30 ps guard
-  band, set against up to 20.4 ps of optimism found without it; the
-  optimism grew over three layouts for a reason not found.
+* The partition's models count the metal fill at both corners, as the
+  database holds it. Flat timing's wires are to take the fill at the slow
+  corner alone, and the models' guard must then be derived again (section
+  Timing models).
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). The difference has not been traced.
@@ -425,7 +464,7 @@ Not checked and known limits
   model.
 * The sign-off's own extraction of the top scales capacitance by corner
   and not resistance. The partitions' views scale both, and with their
-  30 ps guard band read every partition pin at or below flat timing.
+  4 ps guard band read every partition pin at or below flat timing.
 * No skew bound across the block is specified.
 * The TopMetal2 straps keep exactly the 5 um of the kit's rule TM2.bR,
   with no margin.
