@@ -41,6 +41,15 @@ proc scale_resistance {spef factor} {
 
 if {$routed} {
     set_propagated_clock [all_clocks]
+
+    # Vias as the sign-off extracts them: the technology LEF's 20 ohm a cut
+    # on Via1 to Via4 in place of the 2 ohm that the estimate settings
+    # leave in the database. The metal fill stays in, as the database
+    # holds it.
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_via_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics
 
     # Each corner's view scales the nominal extraction's capacitance. The
@@ -61,19 +70,58 @@ if {$routed} {
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
     $view_dir/${top_module}_$corner.lib
 
+# Mode views
+# The timer times two inputs of a gate that carry one signal as switching
+# together, which shortens the early delay. With scan_en and mbist_en free,
+# some gates read two signals where a mode's tied pins leave one: in the
+# BIST mode, mbist_start and start (mbist_start and mbist_en) meet at the
+# march engines' next-state gates, 26 ps faster at the fast corner flat
+# than in the model. Each mode's scan_en and mbist_en are therefore tied as
+# its SDC ties them and a model written for it, and its arcs join the view
+# as parallel arcs where they differ. test_mode stays at 0: the shift
+# mode's bypass of the reset release would put a recovery check 4.6 ns
+# larger on rst_n in every mode.
+proc mode_pin_values {sdc} {
+    set values {}
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} $line -> value port]} {
+            dict set values $port $value
+        }
+    }
+    close $channel
+    if {[dict size $values] == 0} {
+        error "no tied pins in $sdc"
+    }
+    return $values
+}
+
+set mode_views {}
+foreach mode {func shift mbist} {
+    set values [mode_pin_values [mode_constraints $mode]]
+    foreach port {scan_en mbist_en} {
+        if {[dict exists $values $port]} {
+            set_case_analysis [dict get $values $port] [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set mode_view $run_dir/views_${corner}_$mode.lib
+    write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $mode_view
+    lappend mode_views $mode=$mode_view
+}
+
 # Guard band
 # The model's output slew leaves out the wire between the driving cell and
-# the pin, and the views read up to 2.0 ps optimistic on setup against
-# flat timing without a guard. Each clock-to-output arc gets parallel
-# copies later and earlier, and each setup and hold check a larger copy,
-# so that late and early paths both read the views at least as
-# pessimistic as flat timing (check-views-timing). 5 ps held until the
-# BIST's clock gate took mbist_start into its enable. The model's hold
-# check at that pin, which ends at the gate's enable, has since read 7.5,
-# 13.6 and 20.4 ps optimistic in the mbist mode on three layouts, so the
-# guard is 30 ps.
-set view_guard 0.030
-puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard]
+# the pin. Each clock-to-output arc gets parallel copies later and earlier,
+# and each setup and hold check a larger copy, so that late and early
+# paths both read the views at least as pessimistic as flat timing
+# (check-views-timing). The guard is twice the views' largest optimism
+# without it, over every pin, mode and corner of the layouts measured
+# (2.0 ps), so that the next layout may move it by as much again
+# (Integration notes, section Timing models).
+set view_guard 0.004
+puts [exec python3 $flow_dir/guard_views.py $view_dir/${top_module}_$corner.lib $view_guard {*}$mode_views]
 
 # The abstract closes every layer that the partition uses over its whole
 # area, so the top routes across it on TopMetal2 alone.
