@@ -126,11 +126,12 @@ $(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/final.def $(call stamp,flow/fill.py)
 # Views of the routed partition for the top, one corner per session
 views-port: $(PORT_LAYOUT)/routed/ohp_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_LAYOUT)/routed/ohp_port_$(corner).lib)
 
-$(PORT_LAYOUT)/routed/ohp_port_%.lib: $(call stamp,flow/ohp_port/abstract.tcl) $(PORT_LAYOUT)/final.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+$(PORT_LAYOUT)/routed/ohp_port_%.lib: $(call stamp,flow/ohp_port/abstract.tcl) $(PORT_LAYOUT)/final.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS)) \
+                                     $(call stamp,flow/extract.tcl) $(call stamp,flow/guard_views.py)
 	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),$(call unstamp,$<),views_$*,\
 	    VIEW_STAGE=12_final VIEW_DIR=$(PORT_LAYOUT)/routed)
 
-$(PORT_LAYOUT)/routed/ohp_port.lef $(PORT_LAYOUT)/routed/ohp_port_nominal.spef: $(PORT_LAYOUT)/routed/ohp_port_slow.lib ;
+$(PORT_LAYOUT)/routed/ohp_port.lef: $(PORT_LAYOUT)/routed/ohp_port_slow.lib ;
 
 $(PORT_LAYOUT)/routed/ohp_port_slow.lib: CORNER = slow
 $(PORT_LAYOUT)/routed/ohp_port_fast.lib: CORNER = fast

@@ -20,48 +20,17 @@ set ::clock_tree_built $routed
 read_constraints $::env(SDC) {set_driving_cell}
 unset_case_analysis [get_ports {scan_en mbist_en}]
 
-# Wire resistance by corner
-# Capacitance alone left the views up to 4 ps optimistic against flat
-# timing at the boundary (slow setup, fast hold), so the resistance is
-# scaled too, by the factors that flat timing takes from the kit's max and
-# min rule sets against its nominal set.
-array set corner_resistance {slow 1.17 fast 0.83 typ 1}
-
-proc scale_resistance {spef factor} {
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    if {[regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $factor OHM" text] != 1} {
-        error "no resistance unit line of 1 OHM in $spef"
-    }
-    set channel [open $spef w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
 if {$routed} {
     set_propagated_clock [all_clocks]
 
-    # Vias as the sign-off extracts them: the technology LEF's 20 ohm a cut
-    # on Via1 to Via4 in place of the 2 ohm that the estimate settings
-    # leave in the database. The metal fill stays in, as the database
-    # holds it.
-    set tech [ord::get_db_tech]
-    dict for {layer ohms} [lef_via_resistances] {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    extract_parasitics
-
-    # Each corner's view scales the nominal extraction's capacitance. The
-    # extraction differs slightly with the corner loaded, so only the slow
-    # session leaves its nominal SPEF beside the views, for flat timing.
-    set nominal $run_dir/views_$corner.nominal.spef
-    write_spef $nominal
-    write_corner_spef $nominal $corner $view_dir/${top_module}_$corner.spef
-    scale_resistance $view_dir/${top_module}_$corner.spef $corner_resistance($corner)
-    if {$corner eq $place_corner} {
-        file copy -force $nominal $view_dir/${top_module}_nominal.spef
-    }
+    # Wires as the own checks and the timing ECO read them, so that the
+    # views and flat timing see the same partition: the technology LEF's
+    # vias, capacitance and resistance scaled by corner, and the metal fill
+    # counted at the slow and typical corners and left out at the fast one
+    # (specification, section Wires of the own checks).
+    source $flow_dir/extract.tcl
+    extract_by_corner $run_dir/views_$corner [list $corner]
+    file copy -force $run_dir/views_$corner/$corner.spef $view_dir/${top_module}_$corner.spef
     read_spef $view_dir/${top_module}_$corner.spef
 } else {
     estimate_parasitics -placement
