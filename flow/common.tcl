@@ -550,15 +550,44 @@ proc ends_clock_tree {inst} {
     return 0
 }
 
-# A tree cell whose net passes the slew aim at the flow's estimate is
-# swapped for the next size of the same cell, until none passes. The tree
-# builder leaves such nets where its cells stand far apart, and in the
-# top's delay chains of size 1 and 2 cells. A net that a port, a clock gate
-# or a size 16 cell drives has no larger driver and is only reported.
-proc upsize_clock_drivers {aim} {
+# Clock wires for sizing the tree
+# The placement estimate has no via resistance, no metal fill and no corner
+# scaling, which the timing ECO's extraction all counts. With factors
+# {capacitance resistance} the slow corner's estimate is written out,
+# scaled by them and read back, so that the tree's drivers are judged on
+# about the wires that the ECO will read.
+proc estimate_clock_wires {factors} {
+    if {[llength $factors] == 0} {
+        estimate_parasitics -placement
+        return
+    }
+    lassign $factors capacitance resistance
+    set folder $::run_dir/clock_wires
+    file mkdir $folder
+    estimate_parasitics -placement -spef_file $folder/estimate.spef
+    set channel [open $folder/estimate_slow.spef]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance PF" text] != 1
+        || [regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $resistance OHM" text] != 1} {
+        error "no unit lines of 1 PF and 1 OHM in $folder/estimate_slow.spef"
+    }
+    set channel [open $folder/scaled_slow.spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner slow $folder/scaled_slow.spef
+}
+
+# A tree cell whose net passes the slew aim is swapped for the next size of
+# the same cell, until none passes. The tree builder leaves such nets where
+# its cells stand far apart, and in the top's delay chains of size 1 and 2
+# cells. A net that a port, a clock gate or a size 16 cell drives has no
+# larger driver and is only reported. The wire factors are those of
+# estimate_clock_wires, and the plain estimate is restored at the end.
+proc upsize_clock_drivers {aim {wire_factors {}}} {
     set sizes {1 2 4 8 16}
     for {set round 1} {$round <= 5} {incr round} {
-        estimate_parasitics -placement
+        estimate_clock_wires $wire_factors
         set resized 0
         set left {}
         foreach net [clock_tree_nets] {
@@ -583,6 +612,9 @@ proc upsize_clock_drivers {aim} {
         }
     }
     detailed_placement
+    if {[llength $wire_factors] > 0} {
+        estimate_parasitics -placement
+    }
     foreach net $left {
         puts "Clock: net $net stays over $aim ns"
     }
@@ -620,14 +652,14 @@ proc repair_setup_and_hold {} {
 # and hold are then repaired at both corners. The repair's legalization
 # moves tree cells too, which added up to 17 ps of slew on a top net, so
 # the tree's drivers are sized to the slew aim once more after it.
-proc repair_on_clock_tree {stage supply_nets tree_slew} {
+proc repair_on_clock_tree {stage supply_nets tree_slew {wire_factors {}}} {
     set ::clock_tree_built 1
     read_flow_constraints
     estimate_parasitics -placement
     report_stage_timing ${stage}_built
 
     repair_setup_and_hold
-    upsize_clock_drivers $tree_slew
+    upsize_clock_drivers $tree_slew $wire_factors
     check_placement
     global_connect
 
