@@ -56,10 +56,20 @@ set tree_slew 0.125
 set_max_transition -clock_path $tree_slew [all_clocks]
 source $::env(LAYOUT_HOOKS)
 build_clock_tree 8 480.0 $max_skew
-upsize_clock_drivers $tree_slew
+
+# The placement estimate misses most of what the ECO's wires add on long
+# nets, so the drivers are sized on the slow estimate with 1.31 times its
+# wire capacitance and 2.5 times its resistance, the ratios of the ECO's
+# wires to the estimate over the release 1.1 tree nets longer than 400 um.
+# Scaled so, the estimate came within 20 ps of the ECO on every net that it
+# put over 110 ps, which keeps the aim of 125 ps under the ECO's 145 ps.
+# The nets of the trunk rule below are still reported over the aim here,
+# because the estimate does not see the rule.
+set routed_clock_wires {1.31 2.5}
+upsize_clock_drivers $tree_slew $routed_clock_wires
 
 # Repair at both corners
-repair_on_clock_tree 9_cts {VDD VDD_SW VSS} $tree_slew
+repair_on_clock_tree 9_cts {VDD VDD_SW VSS} $tree_slew $routed_clock_wires
 
 # Clock arrivals at the macros
 # The top's SRAM clock pins are held to the skew bound like the
@@ -81,5 +91,27 @@ foreach corner $repair_corners {
     }
 }
 stop_on $faults "SRAM clocks"
+
+# Trunk rule
+# A size 16 driver has no larger size, so its wire is made better instead.
+# On the ECO's wires the trunk clknet_1_0_0_clk_core, a buf_16 driving two
+# inv_16 over 895 um of Metal5, read 155 ps with 1,045 ohm, of which its
+# 25 via cuts made about 585 ohm and the metal 460 ohm. Twice the width on
+# Metal4 and Metal5 halves the metal's part. Coupling makes 58% of the
+# net's capacitance, so the spacing is twice the layers' own, about that of
+# the tree builder's rule. Four times the spacing made the router jog the
+# trunk between Metal5 tracks more often, and its vias cost more than the
+# coupling saved (149 ps). The router keeps to single-cut vias on this
+# rule, even where it lists double-cut ones.
+create_ndr -name clock_trunk -spacing *2 -width {Metal4:Metal5 *2}
+set trunk_nets 0
+foreach net [clock_tree_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [regexp {^sg13g2_(buf|inv)_16$} [get_property [get_property $driver instance] ref_name]]} {
+        assign_ndr -ndr clock_trunk -net [get_full_name $net]
+        incr trunk_nets
+    }
+}
+puts "Clock: $trunk_nets nets of size 16 drivers on the trunk rule"
 
 save_stage 9_cts
