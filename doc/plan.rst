@@ -238,6 +238,24 @@ of any tree net that its slow-corner wires read over 145 ps. The worst
 clock pin of the die then reads 136.6 ps at the slow corner (run record
 Release 1.1).
 
+The 25 ps cover short nets only. The placement estimate has no via
+resistance, no metal fill and no corner scaling, and the ECO's wires add
+to a net's slew roughly in step with its length. On the release 1.1 top
+they added 3.7 ps on average to the nets whose loads lie within 100 um of
+the driver, and 33 ps to those over 400 um, with 1.31 times the
+estimate's wire capacitance and 2.5 times its resistance. The top
+therefore sizes its tree drivers on the estimate scaled by these two
+factors, still to 125 ps. Scaled so, the estimate came within 20 ps of the
+ECO on every net that it put over 110 ps. A net that a size 16 cell drives
+cannot be mended by sizing, and on the top's trunk half of the resistance
+is in the vias, at the LEF's 20 ohm per cut. The top's nets of size 16
+drivers are routed under a trunk rule of twice the width on Metal4 and
+Metal5 and twice the spacing, which halves the metal's part. The trunk
+``clknet_1_0_0_clk_core`` then reads 141.8 ps in place of 154.8 ps, and the
+ECO finds no tree net over 145 ps. The partition keeps the plain estimate,
+because its worst clock pin reads 127.2 ps on the same kind of wires (run
+record Clock trunk of the top).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -275,6 +293,9 @@ clock wire                         143.8 mm, Metal1 to Metal5,   159.2 mm, Metal
 
 No clock net uses TopMetal1 or TopMetal2, which carry the supply grid. The
 kit's largest drivers (``inv_16``, ``buf_16``) already drive the trunks.
+From release 1.2 the top routes the 60 nets of these drivers under its
+trunk rule (section Clock slew), which puts 54% of its clock wire under a
+non-default rule on the layouts of that fix.
 
 ========  ========  ================  ================  ===================
 corner    pins of   partition pins    partition's own   registers and
