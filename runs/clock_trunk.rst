@@ -132,7 +132,16 @@ setup, slow, func / shift / mbist      +0.587 / +15.601 /      +0.542 / +14.661 
                                        +0.587 ns               +0.542 ns
 hold, fast, func / shift / mbist       +0.096 / +0.096 /       +0.100 / +0.100 /
                                        +0.096 ns               +0.099 ns
+sign-off slack check, setup / hold     +0.634 / +0.099 ns      +0.571 / +0.100 ns
+workload power, top's own cells        34.75 mW                34.54 mW
+workload power, partition              10.59 mW                10.60 mW
+workload power, die                    77.13 mW                76.92 mW
 =====================================  ======================  ======================
+
+The sign-off figures come from its slack and power checks alone
+(``--only slack`` and ``--only power``, 72 of 72 slack items passed). The
+top's power check reads the partitions from their Liberty only, so the
+die's figure is the top's own cells plus four times the partition's.
 
 The skew over the top's registers at the slow corner went from 196 to
 180 ps. The worst setup path is now in the register file, from
@@ -149,7 +158,10 @@ Runs
 ----
 
 ``make THREADS=4 finish-port views-port`` and ``make THREADS=4
-finish-top`` laid out both levels. The top's tree stage was first tried on
+finish-top`` laid out both levels. The sign-off ran as ``signoff run
+signoff/ohp_top.toml -D build=build -D partition_views=build/ohp_port/layout/routed
+--only slack`` (and ``--only power``), after the partition's own
+``--only power`` run. The top's tree stage was first tried on
 its own, in a scratch folder, and then with ``make THREADS=4 eco-top``,
 which stops at the ECO.
 
@@ -179,8 +191,6 @@ Open points
 The trunk keeps 3.2 ps to the ECO's threshold and 8.2 ps to the limit.
 That margin depends on the router's jogs, which dodge the supply vias on
 Metal5, so a change elsewhere in the top can move it. The ECO would then
-report the net again but could not mend it. The workload power and the
-sign-off's slack check were not run on these layouts. The tree has the
-same number of cells as before and 16 of them are one size larger, so
-no large change of power is expected. ``make check-clock-slew`` (flat
-timing on the sign-off's wires) was not run either.
+report the net again but could not mend it. Only the sign-off's slack and
+power checks ran on these layouts, and ``make check-clock-slew`` (flat
+timing on the sign-off's wires) was not run.

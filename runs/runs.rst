@@ -44,14 +44,14 @@ ohp_top     release 1.1 layouts        GDS       +0.689    0         +0.099    0
 ohp_top     clock slew fix, record     GDS       +0.634    0         +0.099    0          --     583,796       release_1_1.rst, c1d6b4e
 ohp_port    release 1.1                GDS       +0.414    0         +0.091    0          0      548,767       release_1_1.rst, 9979df5
 ohp_top     release 1.1                GDS       +0.634    0         +0.099    0          0      583,796       release_1_1.rst, 9979df5
-ohp_top     clock trunk, flow          GDS       +0.542    0         +0.099    0          0      --            clock_trunk.rst, 84fa095
+ohp_top     clock trunk, slack check   GDS       +0.571    0         +0.100    0          0      --            clock_trunk.rst, 84fa095
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
 only its slack check there. The top's run "ECO on final wires" was a whole
 sign-off that failed its crossings check (run record Release 1.1), and
 its run "release 1.1 layouts" left DRC to the release run. The top's area is the sign-off's cell area
-plus its two SRAMs (98,977 um2). The top's run "clock trunk, flow" gives the final stage's
+plus its two SRAMs (98,977 um2). The top's run "clock trunk, slack check" gives the sign-off's
 slack and the router's DRC count, and its area was not measured. The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
 
