@@ -122,6 +122,8 @@ ECO wires
 worst top tree pin, ECO wires, func,   154.8 ps                141.8 ps
 shift and mbist                        (``clkbuf_2_0_0``)      (``clkbuf_2_0_0``)
 tree nets over 145 ps at the ECO       2                       0
+worst clock pin of the die, flat       136.6 ps                130.2 ps
+timing (``make check-clock-slew``)
 worst partition tree pin, ECO wires    127.2 ps                127.2 ps (same layout)
 top tree cells (gates)                 1,617 (317)             1,617 (317)
 top nets on a non-default rule         49% of 168.6 mm         54% of 168.6 mm
@@ -191,6 +193,7 @@ Open points
 The trunk keeps 3.2 ps to the ECO's threshold and 8.2 ps to the limit.
 That margin depends on the router's jogs, which dodge the supply vias on
 Metal5, so a change elsewhere in the top can move it. The ECO would then
-report the net again but could not mend it. Only the sign-off's slack and
-power checks ran on these layouts, and ``make check-clock-slew`` (flat
-timing on the sign-off's wires) was not run.
+report the net again but could not mend it. Of the sign-off, only the
+slack and power checks ran on these layouts. ``make check-clock-slew``
+passed, with every one of the 50,391 clock pins of the flat die within
+150 ps in all three modes at both corners.
