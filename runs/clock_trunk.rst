@@ -110,9 +110,9 @@ Results
 -------
 
 The tree figures come from the clock tree report (``checks/layout/
-clock_tree.tcl`` and ``clock_tree_report.py``) on the flat die. It uses the
-final stage's wires, without fill, so its insertion figures are the
-sign-off's kind. Slack is the final stage's, in every mode.
+clock_tree.tcl`` and ``clock_tree_report.py``) on the flat die, with the
+layout checks' extraction of the final databases, without fill. The
+setup and hold rows by mode are the final stage's.
 
 =====================================  ======================  ======================
 figure                                 release 1.1 (9979df5)   this fix (84fa095)
