@@ -60,7 +60,8 @@ build_clock_tree 8 480.0 $max_skew
 # The placement estimate misses most of what the ECO's wires add on long
 # nets, so the drivers are sized on the slow estimate with 1.31 times its
 # wire capacitance and 2.5 times its resistance, the ratios of the ECO's
-# wires to the estimate over the release 1.1 tree nets longer than 400 um.
+# wires to the estimate over the release 1.1 tree nets with loads over
+# 400 um from their driver.
 # Scaled so, the estimate came within 20 ps of the ECO on every net that it
 # put over 110 ps, which keeps the aim of 125 ps under the ECO's 145 ps.
 # The nets of the trunk rule below are still reported over the aim here,
