@@ -17,7 +17,7 @@ define layout_stage
 	RUN_DIR=$(1) NETLIST=$(2) SDC=$(3) THREADS=$(THREADS) CORNER=$(CORNER) $(6) \
 	    $(LAYOUT_RUN) $(4) > $(1)/logs/$(5).log 2>&1 \
 	    || { tail -n 40 $(1)/logs/$(5).log; exit 1; }
-	@grep -h "^Floorplan:\|^Grid:\|^Scan:\|^Utilization\|^Placement:\|: worst setup slack\|^Top:" \
+	@grep -h "^Floorplan:\|^Grid:\|^Scan:\|^Utilization\|^Placement:\|: worst setup slack\|^Top:\|^Spares:" \
 	    $(1)/logs/$(5).log || true
 endef
 
@@ -53,7 +53,7 @@ $(PORT_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_port/place.tcl) $(PORT_LAYOUT
 $(PORT_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_port/scan_stitch.tcl) $(PORT_LAYOUT)/6_global.odb $(call stamp,$(PORT_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call port_stage,$(call unstamp,$<),7_stitch)
 
-$(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+$(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS) flow/spares.tcl)
 	$(call port_stage,$(call unstamp,$<),8_placed)
 
 # Clock tree, routing and the final layout
@@ -94,7 +94,7 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
 	    --out $(BUILD)/signoff/ohp_port.eco_demo
 
-$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json)
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json flow/spares.tcl)
 	$(call port_stage,$(call unstamp,$<),12_final)
 
 $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
@@ -181,7 +181,7 @@ $(TOP_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_top/place.tcl) $(TOP_LAYOUT)/5
 $(TOP_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_top/scan_stitch.tcl) $(TOP_LAYOUT)/6_global.odb $(call stamp,$(TOP_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call top_stage,$(call unstamp,$<),7_stitch)
 
-$(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))
+$(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS) flow/spares.tcl)
 	$(call top_stage,$(call unstamp,$<),8_placed)
 
 # Top closing: clock tree, routing and the final layout on the routed
@@ -213,7 +213,7 @@ $(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_ro
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
 
-$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json flow/spares.tcl)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
 source $flow_dir/ohp_top/timing.tcl
+source $flow_dir/spares.tcl
 
 open_stage 11_eco $place_corner
 
@@ -14,6 +15,10 @@ fill_and_check 12_final {VDD VDD_SW VSS}
 # only that layer is filled over them. Activ, which the database does not
 # hold, is filled in the GDS.
 density_fill -rules $flow_dir/ohp_top/metal_fill.json
+
+# Spare cells as the placed stage left them
+stop_on [spare_faults $run_dir/spares.tsv] "spare cells"
+report_spares 12_final
 
 # Results are written ahead of the extraction, which drops the router's
 # patches from the database.
