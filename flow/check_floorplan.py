@@ -342,6 +342,11 @@ def main():
             faults.append(f"chain {chain} ends on a synchronizer's first stage {order[-1]}")
     missing = registers - reached
     expect(not missing, f"registers on the chains {len(reached)} of {len(registers)}")
+    # Spare flops come after the stitch and stay off the chains
+    plain = {name for name, c in placed.components.items()
+             if {"CLK", "D"} <= set(macros[c["master"]]["pins"]) and c["master"] not in masters_with}
+    stray = sorted(name for name in plain if not name.startswith("spare_"))
+    expect(not stray, f"flops without scan are spares ({len(plain)}) {stray[:5] or ''}")
     extra = [p for p in placed.pins if re.match(r"scan_(in|out)\[(\d+)\]", p)
              and int(re.search(r"\d+", p).group()) >= chains]
     expect(not extra, f"no scan ports beyond {chains} chains {extra or ''}")

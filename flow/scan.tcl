@@ -38,10 +38,11 @@ proc scan_enable_net {} {
     return $net
 }
 
+# Spare flops come after the stitch and stay off the chains.
 proc check_scan_registers {} {
     set remaining 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_plain_register $inst]} {
+        if {[is_plain_register $inst] && ![string match spare_* [$inst getName]]} {
             incr remaining
         }
     }

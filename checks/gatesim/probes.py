@@ -9,6 +9,8 @@ import sys
 import netlist
 import scan_chains
 
+SPARE_PREFIX = "spare_"
+
 
 def written(name):
     return name + " " if name.startswith("\\") else name
@@ -29,10 +31,13 @@ def flops(tracer, cells, prefix):
 
 
 def top_registers(module, sequential):
-    """RTL name -> instance of every flop, latch and clock gate of the top netlist."""
+    """RTL name -> instance of every flop, latch and clock gate of the top netlist.
+
+    Spare flops are left out: their clock is tied low, so they stay unknown.
+    """
     registers = {}
     for name, (cell, _) in sorted(module.instances.items()):
-        if cell in sequential:
+        if cell in sequential and not name.lstrip("\\").startswith(SPARE_PREFIX):
             # Inferred clock gates have no RTL name, only a numbered one
             rtl = name.lstrip("\\") if "lgcp" in cell else netlist.rtl_name(name)
             if rtl in registers:

@@ -10,6 +10,7 @@ import netlist
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate|inv)")
 INVERTERS = re.compile(r"sg13g2_inv")
 CHAINS = 11
+SPARE_PREFIX = "spare_"
 
 
 class ChainError(Exception):
@@ -19,6 +20,17 @@ class ChainError(Exception):
 def is_scan_flop(cells, cell):
     pins = cells.get(cell, {})
     return "SCD" in pins and "CLK" in pins
+
+
+def stray_plain_flops(module, cells):
+    """Flops without scan that are not spares, and the number of spare flops.
+
+    Spare flops are added after the stitch and stay off the chains.
+    """
+    plain = [name for name, (cell, _) in module.instances.items()
+             if {"CLK", "D"} <= set(cells.get(cell, {})) and "SCD" not in cells.get(cell, {})]
+    spares = [name for name in plain if name.lstrip("\\").startswith(SPARE_PREFIX)]
+    return sorted(set(plain) - set(spares)), len(spares)
 
 
 def is_clock_gate(cells, cell):
@@ -211,6 +223,10 @@ def main():
     stray = port_flops - on_port_chains
     if stray:
         problems.append(f"partition: {len(stray)} scan flops on no chain, e.g. {sorted(stray)[:5]}")
+    plain, spares = stray_plain_flops(port_module, cells)
+    lines.append(f"partition: {spares} spare flops off the chains")
+    if plain:
+        problems.append(f"partition: {len(plain)} flops without scan, e.g. {plain[:5]}")
 
     top = netlist.read(arguments.top)
     tracer = Tracer(top, cells, partition=port_module.name)
@@ -253,6 +269,10 @@ def main():
     stray = top_flops - on_top_chains
     if stray:
         problems.append(f"top: {len(stray)} scan flops on no chain, e.g. {sorted(stray)[:5]}")
+    plain, spares = stray_plain_flops(top, cells)
+    lines.append(f"top: {spares} spare flops off the chains")
+    if plain:
+        problems.append(f"top: {len(plain)} flops without scan, e.g. {plain[:5]}")
     partitions = sorted(name for name, (cell, _) in top.instances.items() if cell == port_module.name)
     for partition in partitions:
         if partitions_used.count(partition) != 2:
