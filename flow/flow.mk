@@ -155,6 +155,31 @@ check-floorplan: $(PORT_LAYOUT)/placed.def
 	    --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	    --settings flow/common.tcl flow/ohp_port/setup.tcl
 
+# Spare cells of both final layouts against the placed stage's record
+.PHONY: check-spares check-spares-fault
+check-spares: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),flow/spares_check.tcl,spares_check,LEVEL=ohp_port)
+	$(call top_closing_stage,flow/spares_check.tcl,spares_check,LEVEL=ohp_top)
+
+# The check must fail on a copy of the final partition with one spare
+# moved, and on one with a spare removed.
+SPARES_FAULT := $(BUILD)/ohp_port/spares_fault
+check-spares-fault: $(PORT_LAYOUT)/final.def
+	rm -rf $(SPARES_FAULT)
+	for fault in move remove; do \
+	    mkdir -p $(SPARES_FAULT)/$$fault/logs; \
+	    cp $(PORT_LAYOUT)/12_final.odb $(PORT_LAYOUT)/spares.tsv $(SPARES_FAULT)/$$fault/; \
+	    RUN_DIR=$(SPARES_FAULT)/$$fault LEVEL=ohp_port SPARE_FAULT=$$fault THREADS=$(THREADS) \
+	        $(LAYOUT_RUN) flow/spares_fault.tcl > $(SPARES_FAULT)/$$fault/logs/fault.log 2>&1 \
+	        || { tail -n 20 $(SPARES_FAULT)/$$fault/logs/fault.log; exit 1; }; \
+	    if RUN_DIR=$(SPARES_FAULT)/$$fault LEVEL=ohp_port THREADS=$(THREADS) \
+	            $(LAYOUT_RUN) flow/spares_check.tcl > $(SPARES_FAULT)/$$fault/logs/check.log 2>&1; then \
+	        echo "the spare check passed a final layout with the fault $$fault"; exit 1; \
+	    fi; \
+	    grep -h "^Spares: fault" $(SPARES_FAULT)/$$fault/logs/fault.log; \
+	    grep -m 3 "^spare cells: " $(SPARES_FAULT)/$$fault/logs/check.log || exit 1; \
+	done
+
 # Top, on the partition's abstract
 place-top: $(TOP_LAYOUT)/placed.def
 
