@@ -3,7 +3,7 @@
 
 Every instance of the sign-off's per-instance table is given a role from its
 cell and its place in the netlist (register, clock gate, clock tree cell,
-logic, SRAM, partition or physical cell) and a unit. Registers take the unit
+logic, SRAM, partition, physical or spare cell) and a unit. Registers take the unit
 of their hierarchical name, logic cells that of the registers their fan-out
 reaches first, and clock tree cells and gates that of the registers they
 clock. The script fails where the groups miss the sign-off's total by more
@@ -55,8 +55,10 @@ TO_OUTPUTS = "logic into output ports"
 UNLOADED = "unloaded logic"
 PHYSICAL = "physical cells"
 CLOCK_TO_PARTITIONS = "clock to the partitions"
+SPARES = "spare cells"
+SPARE_PREFIX = "spare_"
 
-ROLES = ("register", "gate", "tree", "logic", "sram", "partition", "physical")
+ROLES = ("register", "gate", "tree", "logic", "sram", "partition", "physical", "spare")
 
 
 def fail(message):
@@ -305,7 +307,9 @@ class Level:
         self.role = {}
         for name, (cell, pins) in self.instances.items():
             library = self.cells[cell]
-            if cell == self.partition_cell:
+            if name.startswith(SPARE_PREFIX):
+                role = "spare"
+            elif cell == self.partition_cell:
                 role = "partition"
             elif library["file"] != self.kit_file:
                 role = "sram"
@@ -477,6 +481,8 @@ class Level:
                 self.share[inst] = {self.unit_of(inst): 1.0}
             elif role == "physical":
                 self.share[inst] = {PHYSICAL: 1.0}
+            elif role == "spare":
+                self.share[inst] = {SPARES: 1.0}
             elif role == "logic":
                 units = cone(inst) or {UNLOADED}
                 self.share[inst] = {unit: 1.0 / len(units) for unit in units}
@@ -490,11 +496,14 @@ class Level:
     def groups(self):
         groups = collections.OrderedDict((name, 0.0) for name in (
             "clock network", "register internal power", "register output nets",
-            "combinational logic", "SRAMs", "nets driven by the partitions", "leakage"))
+            "combinational logic", "SRAMs", "nets driven by the partitions", "leakage", SPARES))
         counts = collections.Counter()
         for inst, role in self.role.items():
             internal, switching, leakage = self.power(inst)
             counts[role] += 1
+            if role == "spare":
+                groups[SPARES] += internal + switching + leakage
+                continue
             groups["leakage"] += leakage
             if role in ("tree", "gate"):
                 groups["clock network"] += internal + switching
@@ -515,8 +524,17 @@ class Level:
         names = {"tree": "Clock", "gate": "Clock", "register": "Sequential", "logic": "Combinational",
                  "physical": "Combinational", "sram": "Macro", "partition": "Macro"}
         for inst, role in self.role.items():
-            classes[names[role]] += sum(self.power(inst))
+            if role == "spare":
+                name = "Sequential" if self.cells[self.instances[inst][0]]["kind"] == "register" else "Combinational"
+            else:
+                name = names[role]
+            classes[name] += sum(self.power(inst))
         return classes
+
+    def spares(self):
+        """Count, leakage and total of the spare cells"""
+        names = [inst for inst, role in self.role.items() if role == "spare"]
+        return len(names), sum(self.power(i)[2] for i in names), sum(sum(self.power(i)) for i in names)
 
     def units(self):
         table = collections.OrderedDict()
@@ -528,7 +546,7 @@ class Level:
             total = sum(self.power(inst))
             for unit, share in self.share[inst].items():
                 entry = table.setdefault(unit, collections.Counter())
-                column = {"register": "registers", "logic": "logic", "physical": "logic",
+                column = {"register": "registers", "logic": "logic", "physical": "logic", "spare": "logic",
                           "tree": "clock", "gate": "clock", "sram": "sram"}[role]
                 entry[column] += share * total
                 if role == "register":
@@ -700,6 +718,19 @@ def main():
                            ["Class", "Traced here", "Sign-off figure"] + (["Flow report"] if flow else []),
                            class_rows)
         lines += [f"Instances by role: " + ", ".join(f"{r} {counts[r]}" for r in ROLES if counts[r]) + ".", ""]
+
+    # Spare cells, which serve ECOs and not the function
+    spare_rows = []
+    for key, level in levels.items():
+        count, leakage, total = level.spares()
+        groups, _ = level.groups()
+        spare_rows.append([level.name, str(count), f"{1e3 * leakage:.3f}", f"{1e3 * total:.3f}",
+                           f"{1e3 * groups['leakage']:.3f}"])
+    write_tsv(out / "power_spares.tsv", args.command,
+              ["level", "spare_cells", "leakage_uw", "total_uw", "function_leakage_uw"], spare_rows)
+    lines += ["Spare cells", "~~~~~~~~~~~", ""]
+    lines += rst_table("Spare cells of one instance of each level, typical corner (uW)",
+                       ["Level", "Spare cells", "Leakage", "Total", "Leakage of the function's cells"], spare_rows)
 
     # By unit
     for key, level in levels.items():
