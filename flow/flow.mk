@@ -9,7 +9,7 @@ TOP_CONSTRAINTS := $(wildcard constraints/ohp_top_*.sdc)
 VIEW_CORNERS := slow fast typ
 
 PORT_SCRIPTS := flow/common.tcl flow/ohp_port/setup.tcl
-TOP_SCRIPTS := flow/common.tcl flow/ohp_top/setup.tcl
+TOP_SCRIPTS := flow/common.tcl flow/ohp_top/setup.tcl flow/spares.tcl
 
 # One stage: layout folder, netlist, SDC, script, log name, partition views
 define layout_stage
@@ -156,7 +156,7 @@ check-floorplan: $(PORT_LAYOUT)/placed.def
 	    --settings flow/common.tcl flow/ohp_port/setup.tcl
 
 # Spare cells of both final layouts against the placed stage's record
-.PHONY: check-spares check-spares-fault
+.PHONY: check-spares check-spares-fault spares-table
 check-spares: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),flow/spares_check.tcl,spares_check,LEVEL=ohp_port)
 	$(call top_closing_stage,flow/spares_check.tcl,spares_check,LEVEL=ohp_top)
@@ -179,6 +179,13 @@ check-spares-fault: $(PORT_LAYOUT)/final.def
 	    grep -h "^Spares: fault" $(SPARES_FAULT)/$$fault/logs/fault.log; \
 	    grep -m 3 "^spare cells: " $(SPARES_FAULT)/$$fault/logs/check.log || exit 1; \
 	done
+
+# Spare cells of both levels for the integration notes, with their leakage
+# from the power breakdown
+SPARES_POWER ?= runs/power_spares.tsv
+spares-table: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def flow/spares_table.py
+	python3 flow/spares_table.py --port-record $(PORT_LAYOUT)/spares.tsv --top-record $(TOP_LAYOUT)/spares.tsv \
+	    --power $(SPARES_POWER) --command "make spares-table (flow/spares_table.py)" --out doc/generated/spares.rst
 
 # Top, on the partition's abstract
 place-top: $(TOP_LAYOUT)/placed.def
@@ -206,7 +213,7 @@ $(TOP_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_top/place.tcl) $(TOP_LAYOUT)/5
 $(TOP_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_top/scan_stitch.tcl) $(TOP_LAYOUT)/6_global.odb $(call stamp,$(TOP_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call top_stage,$(call unstamp,$<),7_stitch)
 
-$(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS) flow/spares.tcl)
+$(TOP_LAYOUT)/placed.def: $(call stamp,flow/ohp_top/detail.tcl) $(TOP_LAYOUT)/7_stitch.odb $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_SCRIPTS))
 	$(call top_stage,$(call unstamp,$<),8_placed)
 
 # Top closing: clock tree, routing and the final layout on the routed
@@ -238,7 +245,7 @@ $(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_ro
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
 
-$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json flow/spares.tcl)
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;

@@ -261,16 +261,38 @@ proc add_spares {focus} {
     return $spares
 }
 
-# Once legal, spares are locked in place. The record is what the final
-# stage compares against.
+# Spares are locked in place, and all but the flops are dont_touch with
+# their tie nets. A DEF keeps neither flag (it reads back as FIRM and
+# touchable), so a stage that starts from one calls this again.
+proc keep_spares {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst]} {
+            $inst setPlacementStatus LOCKED
+            if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+                $inst setDoNotTouch 1
+            }
+            incr count
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string first $::spare_prefix [$net getName]] == 0} {
+            $net setDoNotTouch 1
+        }
+    }
+    return $count
+}
+
+# Once legal, spares are locked. The record is what the final stage
+# compares against.
 proc lock_spares {record} {
+    keep_spares
     set channel [open $record w]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_spare $inst]} {
-            continue
+        if {[is_spare $inst]} {
+            puts $channel [spare_state $inst]
         }
-        $inst setPlacementStatus LOCKED
-        puts $channel [spare_state $inst]
     }
     close $channel
 }
@@ -286,8 +308,13 @@ proc spare_state {inst} {
         set net [$iterm getNet]
         lappend pins [$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
     }
+    set status [$inst getPlacementStatus]
+    if {$status in {LOCKED FIRM}} {
+        set status fixed
+    }
+    set keep [expr {[$inst isDoNotTouch] ? "dont_touch" : "free"}]
     return [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-                      [$inst getPlacementStatus] [lsort $pins]] \t]
+                      $status $keep [lsort $pins]] \t]
 }
 
 # Every spare of the record must be there with its master, place,

@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
-source $flow_dir/spares.tcl
 
 open_stage 7_stitch
 read_constraints $::env(SDC)

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/ohp_top/setup.tcl
 source $flow_dir/ohp_top/timing.tcl
-source $flow_dir/spares.tcl
 
 open_stage 11_eco $place_corner
 

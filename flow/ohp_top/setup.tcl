@@ -57,6 +57,9 @@ set south_taps {u_port0 2 u_port1 1 u_port2 2 u_port3 2}
 # Placement
 set density_margin 0.10
 
+# Spare cells
+source $flow_dir/spares.tcl
+
 # Isolation cells
 # The clamps of ports 2 and 3 are the isolation cells that the UPF names.
 # Repair must neither merge them into other gates nor buffer the wires
@@ -86,4 +89,10 @@ proc keep_isolation_cells {} {
         error "no isolation cells or switched outputs found"
     }
     puts "Top: $cells isolation cells and $wires switched outputs kept as they are"
+
+    # Spare cells lose their flags in a DEF the same way
+    set spares [keep_spares]
+    if {$spares > 0} {
+        puts "Spares: $spares spare cells locked again"
+    }
 }
