@@ -249,7 +249,7 @@ signoff-top: $(TOP_FINAL) views-port
 # target that shows it failing on a bad input
 OWN_CHECKS := gatesim gatesim-faults check-flat-timing check-clock-slew check-views-timing check-tm2-spacing check-antenna-strict \
               check-floorplan-figures layout-checks-faults check-upf check-upf-fault \
-              check-clamps check-clamps-fault handoff check-handoff-fault
+              check-clamps check-clamps-fault check-spares check-spares-fault handoff check-handoff-fault
 .PHONY: own-checks own-checks-layouts own-checks-signoff
 own-checks:
 	scripts/steps.sh $(OWN_CHECKS)

@@ -21,6 +21,12 @@ switch $::env(SPARE_FAULT) {
         $inst setPlacementStatus LOCKED
     }
     remove {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
         odb::dbInst_destroy $inst
     }
     default {

@@ -150,11 +150,12 @@ report. The sign-off runs its checks in `SIGNOFF_JOBS` jobs (12):
 | `check-antenna-strict` | the kit's antenna rules on the merged GDS, with a diode credited to a layer only once the net reaches it there, for the nets that cross a partition's edge (about 25 minutes) |
 | `check-floorplan-figures` | partition utilization, channel widths, clock insertion and skew over every register of the die |
 | `check-upf`, `check-clamps` | the UPF reads on the final netlist, and each output of ports 2 and 3 passes a clamp of its strategy |
+| `check-spares` | every spare cell of both final layouts is where the placed stage left it, with its master, ties and flags (specification, section Spare cells) |
 | `handoff` | in `build/handoff`, with a manifest: the top's GDS, LEF, Liberty and SPEF at each corner, netlist, UPF, routed DEF and database; the partition's own views and database; plain SDCs by level, mode and corner, each timed alone against the project's |
 
 The faults are `gatesim-faults`, `layout-checks-faults` (which includes
 `check-fill-fault`, the fill step's density check on a die whose
-partitions hold no fill), `check-upf-fault`, `check-clamps-fault` and
+partitions hold no fill), `check-upf-fault`, `check-clamps-fault`, `check-spares-fault` and
 `check-handoff-fault`. In the release run of release 1.1 (run record
 Release 1.1), from a clean checkout of 9979df5, both levels gave SIGNOFF
 PASS with `--release` and all 15 own-check steps passed, in 80 minutes in
