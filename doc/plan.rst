@@ -760,6 +760,64 @@ die and over every 800 um window, with the bounds that the rules set, and
 at the top it fails if a layer misses them. The run record Closure gives
 the figures.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made on the metal layers alone. The detailed placement stage adds them,
+after global placement and the scan stitch, so that no spare flop is on a
+chain and the global placer never sees them (``flow/spares.tcl``). A level
+gets about 1% of its own placed cells in clusters of 16 gates, each cluster
+enough for a small state machine or a compare:
+
+==================================  =======
+cell                                count
+==================================  =======
+``sg13g2_nand2_1``, ``nor2_1``      3 each
+``sg13g2_inv_1``, ``inv_2``         1 each
+``sg13g2_a21oi_1``, ``o21ai_1``     1 each
+``sg13g2_mux2_1``, ``xor2_1``       1 each
+``sg13g2_buf_1``, ``buf_2``         1 each
+``sg13g2_dfrbp_1``                  2
+==================================  =======
+
+Every input is tied through a cluster's own tie cells, at most 8 pins on
+each, and every output is left open. A spare flop has D and CLK low and
+RESET_B high. The tie cells are spares too, since an ECO can take a
+constant from them. The partition's 20,788 cells at the stitch give 13
+clusters, and the top's 19,487 give 12.
+
+Clusters sit where ECOs are likeliest: one on each pointer lane, on the
+overhead bytes, on the events and on the port registers in the partition,
+and on the APS controller, the register file and each BER monitor at the
+top. A cluster's centre is the module's own cell nearest to the centroid
+of its placed cells, so it follows the placement and never lands on an
+SRAM or a partition. The remaining clusters are spread over the core, each
+at the centre of a bin of placed cells, farthest first from those already
+chosen. The cells start in three rows at the centre and the legalizer
+moves them into the free sites nearby, which keeps a cluster within about
+25 x 15 um. A centre inside the partition's framer region, which admits
+only the framer's cells, leaves its cluster in a row along the region's
+edge.
+
+Once legal, the spares are locked (placement status LOCKED), so no later
+legalizer moves them, and all but the flops are dont_touch with their tie
+nets, so repair neither resizes nor removes them. A dont_touch flop would
+stop the clock tree builder, so the flops are only locked. A DEF keeps
+neither flag, so the top's clock tree stage, which starts from the placed
+DEF, sets both again. The placed stage writes each spare's master, origin,
+orientation, status, dont_touch and pin nets to ``spares.tsv`` in the
+layout folder, and the final stage stops if a spare is gone, changed or
+new, or if a spare's output drives a net. ``make check-spares`` repeats the
+comparison on both final layouts, and ``make check-spares-fault`` shows it
+failing on a moved and on a removed spare.
+
+The spares serve ECOs and not the function, so they are counted apart:
+the layout logs print them on lines of their own (``Spares:``), the scan
+checks pass exactly the spare flops as flops without scan, the unpowered
+simulation leaves them out of the top registers that must end known, and
+the power breakdown gives them a role and a table of their own.
+
 RTL freeze
 ----------
 
