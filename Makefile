@@ -212,7 +212,7 @@ early-top: $(TOP_NETLIST) abstract-port
 	signoff run signoff/ohp_top.toml -D build=$(BUILD) --early $(TOP_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/ohp_top.early
 
 # The floorplan check must fail on a placed partition with a north pin moved
-# to the south edge.
+# to the south edge, and on one with a spare flop renamed out of the spares.
 check-floorplan-fault: $(PORT_LAYOUT)/placed.def
 	mkdir -p $(BUILD)/ohp_port/fault
 	scripts/misplace_pin.py $(PORT_LAYOUT)/placed.def $(BUILD)/ohp_port/fault/placed.def 'dsc_data[0]'
@@ -221,6 +221,13 @@ check-floorplan-fault: $(PORT_LAYOUT)/placed.def
 	    echo "the floorplan check passed a misplaced pin"; exit 1; \
 	fi
 	grep -i "dsc_data\[0\]" $(BUILD)/ohp_port/fault/check.log
+	sed 's/spare_lane0_dfrbp0/lane0_dfrbp0/g' $(PORT_LAYOUT)/placed.def > $(BUILD)/ohp_port/fault/renamed.def
+	grep -q " lane0_dfrbp0 sg13g2_dfrbp_1" $(BUILD)/ohp_port/fault/renamed.def
+	if $(MAKE) --no-print-directory check-floorplan PORT_PLACED_CHECK=$(BUILD)/ohp_port/fault/renamed.def \
+	        > $(BUILD)/ohp_port/fault/renamed.log 2>&1; then \
+	    echo "the floorplan check passed a flop without scan that is no spare"; exit 1; \
+	fi
+	grep "^FAIL  flops without scan" $(BUILD)/ohp_port/fault/renamed.log
 
 # Both levels' bench, coverage and mutant runs side by side, seven
 # threads each

@@ -100,9 +100,11 @@ endef
 # Two scan inputs swapped: the trace finds flops cut off from their chain, or
 # chains that end on the wrong scan_out.
 # Port 2 reset by its software reset bit in test mode: its chains unload zeros.
+# A spare flop renamed out of the spares: a flop without scan off the chains.
 gatesim-scan-fault: gatesim-netlists
 	$(call gatesim_fault,swap-scan,gatesim-scan,TOP_FINAL_NETLIST,^FAULT )
 	$(call gatesim_fault,port-reset,gatesim-scan,TOP_FINAL_NETLIST,^chain [45] .*FAIL)
+	$(call gatesim_fault,stray-spare,gatesim-scan,TOP_FINAL_NETLIST,^FAULT top: 1 flops without scan)
 
 # sel_switch[0] from a flop without reset that never loads
 gatesim-reset-fault: gatesim-netlists

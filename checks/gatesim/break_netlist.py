@@ -154,10 +154,25 @@ def unloaded(text, arguments):
     return text
 
 
+def stray_spare(text, arguments):
+    """Rename the first spare flop out of the spares, so that it looks like a flop that missed the scan swap."""
+    module, _, cells = load(arguments.netlist, arguments.models, arguments.partition)
+    stray, _ = scan_chains.stray_plain_flops(module, cells)
+    spares = [name for name, (cell, _) in module.instances.items()
+              if name.startswith(scan_chains.SPARE_PREFIX) and {"CLK", "D"} <= set(cells.get(cell, {}))]
+    if stray or not spares:
+        sys.exit(f"{len(stray)} flops without scan outside the spares, {len(spares)} spare flops")
+    start, end = instance_span(text, spares[0])
+    renamed = spares[0][len(scan_chains.SPARE_PREFIX):]
+    text = text[:start] + text[start:end].replace(spares[0], renamed, 1) + text[end:]
+    print(f"renamed {spares[0]} to {renamed}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["swap-scan", "port-reset", "no-reset", "open-clamp", "open-clamp-no-reset",
-                                          "unloaded"])
+                                          "unloaded", "stray-spare"])
     parser.add_argument("netlist")
     parser.add_argument("output_file")
     parser.add_argument("--models", nargs="+", default=[])
@@ -178,7 +193,8 @@ def main():
 
     text = open(arguments.netlist).read()
     edit = {"swap-scan": swap_scan, "port-reset": port_reset, "no-reset": no_reset, "open-clamp": open_clamp,
-            "open-clamp-no-reset": open_clamp_no_reset, "unloaded": unloaded}[arguments.fault]
+            "open-clamp-no-reset": open_clamp_no_reset, "unloaded": unloaded,
+            "stray-spare": stray_spare}[arguments.fault]
     text = edit(text, arguments)
     with open(arguments.output_file, "w") as broken:
         broken.write(text)
