@@ -409,6 +409,39 @@ diode to a layer only where the net already reaches it on that layer. On
 the last signed-off top it found no marker in any of its 31 rules (Layout
 checks across the hierarchy, section Strict antenna rules).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made on the metal layers alone. A level holds about 1% of its own cells
+as spares, in clusters of 16 gates: three 2-input NANDs and three NORs, two
+inverters, an AOI21, an OAI21, a 2:1 mux, an XOR2, two buffers and two
+flops with reset (``sg13g2_dfrbp_1``), with four ``sg13g2_tielo`` cells and
+one ``sg13g2_tiehi`` beside them. Every input is tied, D and CLK of a
+flop low and its RESET_B high, and every output is open. The spares are
+placed and locked (FIXED in the DEF), and their names begin with
+``spare_`` and the cluster's name (``spare_aps_nand20``, ``spare_lane2_tielo1``).
+An ECO connects them by moving their pins from the tie nets to the logic.
+
+Clusters sit where fixes are likeliest, one on each module named in the
+table and the rest spread over the level's rows. Each partition holds its
+own 13 clusters, so the die has 4 x 273 spare cells in the partitions and
+252 in the top. On the layouts of the spare cells run (run record Spare
+cells):
+
+.. include:: generated/spares.rst
+
+Leakage is from the sign-off's power check on the simulated workload at
+the typical corner, for one instance of each level, beside the leakage of
+the level's own function cells (the top's without the partitions). The
+spares switch nothing on the workload, so the die's 1,344 spare cells add
+about 0.18 uW, under 0.001% of its power.
+
+The spares are on no scan chain, and the sign-off's structure check passes
+them with no entry of its own. A spare flop has no clock until an ECO
+connects one, so it is absent from the timing models, and an ECO that uses
+one must give it a clock from the tree and time it again.
+
 Not checked and known limits
 ----------------------------
 
@@ -444,6 +477,8 @@ Not checked and known limits
   order of ``VDD`` and ``VDD_SW`` at the chip's power-up is not specified.
 * Scan shift is simulated on the final netlists, but no capture patterns
   were made or simulated.
+* No metal ECO has been made with the spare cells yet, so the reach of a
+  cluster to the logic of a real fix is untried.
 
 Release notes
 -------------

@@ -181,11 +181,13 @@ check-spares-fault: $(PORT_LAYOUT)/final.def
 	done
 
 # Spare cells of both levels for the integration notes, with their leakage
-# from the power breakdown
-SPARES_POWER ?= runs/power_spares.tsv
+# on the sign-off's workload
+SPARES_PORT_SIGNOFF ?= $(BUILD)/signoff/ohp_port.full
+SPARES_TOP_SIGNOFF ?= $(BUILD)/signoff/ohp_top.full
 spares-table: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def flow/spares_table.py
 	python3 flow/spares_table.py --port-record $(PORT_LAYOUT)/spares.tsv --top-record $(TOP_LAYOUT)/spares.tsv \
-	    --power $(SPARES_POWER) --command "make spares-table (flow/spares_table.py)" --out doc/generated/spares.rst
+	    --port-power $(SPARES_PORT_SIGNOFF)/power/instances.tsv --top-power $(SPARES_TOP_SIGNOFF)/power/instances.tsv \
+	    --command "make spares-table (flow/spares_table.py)" --out doc/generated/spares.rst
 
 # Top, on the partition's abstract
 place-top: $(TOP_LAYOUT)/placed.def

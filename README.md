@@ -177,7 +177,8 @@ Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
 the APS protocol, outside CI; needs the Debian package `rumur`),
 `make finish-top`, `make picture-final`, `make picture-gds` (the merged top
 and the routed partition drawn from their GDS), `make integration-tables`
-(the generated tables of the integration notes), and `make eco-port-demo`, which
+(the generated tables of the integration notes), `make spares-table` (the
+spare cells' table of the integration notes), and `make eco-port-demo`, which
 runs the timing ECO's repair path on a copy of the routed partition with a
 hold margin that it does not meet (run record "Timing ECO, repair path").
 `make power-breakdown` writes the workload power by level, group, unit and
