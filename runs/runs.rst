@@ -44,6 +44,9 @@ ohp_top     release 1.1 layouts        GDS       +0.689    0         +0.099    0
 ohp_top     clock slew fix, record     GDS       +0.634    0         +0.099    0          --     583,796       release_1_1.rst, c1d6b4e
 ohp_port    release 1.1                GDS       +0.414    0         +0.091    0          0      548,767       release_1_1.rst, 9979df5
 ohp_top     release 1.1                GDS       +0.634    0         +0.099    0          0      583,796       release_1_1.rst, 9979df5
+ohp_port    outline only, flow         GDS       +0.219    0         +0.092    --         --     --            spares.rst, 245913a
+ohp_port    spare cells, sign-off      GDS       +0.321    0         +0.093    --         --     551,960       spares.rst, a1edd93
+ohp_top     spare cells, sign-off      GDS       +0.683    0         +0.094    --         --     585,497       spares.rst, a1edd93
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
