@@ -423,11 +423,13 @@ placed and locked (FIXED in the DEF), and their names begin with
 ``spare_`` and the cluster's name (``spare_aps_nand20``, ``spare_lane2_tielo1``).
 An ECO connects them by moving their pins from the tie nets to the logic.
 
-Clusters sit where fixes are likeliest, one on each module named in the
-table and the rest spread over the level's rows. Each partition holds its
-own 13 clusters, so the die has 4 x 273 spare cells in the partitions and
-252 in the top. On the layouts of the spare cells run (run record Spare
-cells):
+Clusters sit where fixes are likeliest. In the partition they sit on the
+pointer lanes (``lane0`` to ``lane3``), the overhead bytes, the events and
+the port registers, and at the top on the APS controller, the register
+file and the BER monitors (``ber0`` to ``ber3``). The rest (``area0`` and
+on) are spread over the level's rows. Each partition holds its own 13
+clusters, so the die has 4 x 273 spare cells in the partitions and 252 in
+the top. On the layouts of the spare cells run (run record Spare cells):
 
 .. include:: generated/spares.rst
 
