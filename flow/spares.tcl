@@ -25,7 +25,7 @@ proc is_spare {inst} {
     return [expr {[string first $::spare_prefix [$inst getName]] == 0}]
 }
 
-proc spare_name {name} {
+proc plain_name {name} {
     return [string map {\\ "" / .} $name]
 }
 
@@ -37,7 +37,7 @@ proc spare_gates_per_cluster {} {
     return $gates
 }
 
-# Standard cells of the level's function, in placement order
+# Placed standard cells of the level's own function
 proc function_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -92,7 +92,7 @@ proc spare_centres {focus cells count} {
         dict set by_module $label {}
     }
     foreach inst $cells {
-        set name [spare_name [$inst getName]]
+        set name [plain_name [$inst getName]]
         foreach {label prefix} $focus {
             if {[string first $prefix $name] == 0} {
                 dict lappend by_module $label $inst
