@@ -13,6 +13,8 @@ fixed outlines of 245913a. The layouts are those of commit a1edd93::
         --only CHECKS -j 4 --out build/signoff/spares_top
     signoff run signoff/ohp_top.toml -D build=build -D partition_views=build/ohp_port/layout/routed \
         --only power -j 4 --out build/signoff/spares_top_power
+    signoff run signoff/ohp_port.toml -D build=build --early build/ohp_port/layout/placed.def -j 4 \
+        --out build/signoff/spares_port_early
     make THREADS=3 equiv-port gatesim gatesim-faults check-floorplan check-floorplan-fault
     make THREADS=4 check-spares check-spares-fault
     make spares-table SPARES_PORT_SIGNOFF=build/signoff/spares_port SPARES_TOP_SIGNOFF=build/signoff/spares_top_power
@@ -107,6 +109,7 @@ partition sign-off, 19 checks                   18 passed, frozen N/A, SIGNOFF P
 top sign-off, 19 checks                         17 passed, power failed to run, frozen N/A
 top sign-off, power alone                       passed (see Leakage)
 structure, both levels                          passed, with no entry for the spares
+partition early run (as in CI)                  sdc, constrained, exceptions passed
 ``make equiv-port`` (placed netlist)            EQUIVALENT
 ``make check-floorplan``                        29 passed, 26 spare flops as the only flops without scan
 ``make check-floorplan-fault``                  fails on a moved pin and on a renamed spare flop
@@ -156,9 +159,9 @@ The whole die's spares, four partitions' and the top's, leak about
 Not run
 -------
 
-No metal ECO was made with the spares. The sign-off's early checks
-(``make early-port``, ``early-top``), DRC, LVS, IR drop, the top's flat
-timing and the power breakdown's tables (which need both whole sign-off
+No metal ECO was made with the spares. DRC, LVS, IR drop, the top's flat
+timing, the top's early run (on the synthesized netlist, which holds no
+spares) and the power breakdown's tables (which need both whole sign-off
 runs) were not run on these layouts. The partition's setup in the flow
 stays 13 ps under its bar, as described above, which the clock tree work
 on the ``dsc`` registers has to close.
