@@ -4,7 +4,8 @@ Spare cells
 Neither level had spare cells, so a fix after tape-out would have needed
 new base layers. This pass adds spares to both levels for metal-only ECOs
 (specification, section Spare cells) and lays both levels out again on the
-fixed outlines of 245913a. The layouts are those of commit a1edd93::
+fixed outlines of 245913a. The layouts are those of commit a1edd93, and a
+rebuild after the later commits gave the same spares and slack::
 
     make THREADS=4 finish-port views-port
     make THREADS=4 finish-top
@@ -65,7 +66,6 @@ stopped the first top run on all 252 of them::
 
     spare cells: spare_area5_tielo0 changed: sg13g2_tielo 45600 884520 MX FIRM L_LO=spare_area5_lo0,
         was sg13g2_tielo 45600 884520 MX LOCKED L_LO=spare_area5_lo0
-    Error: finish.tcl, 20 252 faults in spare cells
 
 The top's stage that restores the isolation cells' flags after that read
 now restores the spares' too, and the record counts FIRM and LOCKED alike
@@ -136,14 +136,14 @@ alone, the partition's run with power was linked under that name in the
 build folder and the link removed after it. The top's check then counted
 each partition at what its Liberty view gives, so the die's figure of
 34.888 mW leaves most of the partitions' power out, and the power
-breakdown stops on exactly that::
+breakdown stops on that::
 
     FAIL ohp_top: macro power less 4 partitions is -41.5125 mW, its SRAMs draw 0.0024 mW;
         the partition's report is not the one the top counted
 
-Its tracing of each level ran to the end with the spares in their own
-role, and the groups of each level add up to the sign-off's figure
-(10.3787 mW and 34.8879 mW). On the sign-off's workload at the typical
+Called level by level from Python, outside make, the script traced both
+levels to the end with the spares in their own role, and the groups of
+each level add up to the sign-off's figure (10.3787 mW and 34.8879 mW). On the sign-off's workload at the typical
 corner the spares draw only leakage:
 
 ==========  ===========  ==================  ===========================
