@@ -9,7 +9,7 @@ TOP_CONSTRAINTS := $(wildcard constraints/ohp_top_*.sdc)
 VIEW_CORNERS := slow fast typ
 
 PORT_SCRIPTS := flow/common.tcl flow/ohp_port/setup.tcl
-TOP_SCRIPTS := flow/common.tcl flow/ohp_top/setup.tcl
+TOP_SCRIPTS := flow/common.tcl flow/ohp_top/setup.tcl flow/spares.tcl
 
 # One stage: layout folder, netlist, SDC, script, log name, partition views
 define layout_stage
@@ -17,7 +17,7 @@ define layout_stage
 	RUN_DIR=$(1) NETLIST=$(2) SDC=$(3) THREADS=$(THREADS) CORNER=$(CORNER) $(6) \
 	    $(LAYOUT_RUN) $(4) > $(1)/logs/$(5).log 2>&1 \
 	    || { tail -n 40 $(1)/logs/$(5).log; exit 1; }
-	@grep -h "^Floorplan:\|^Grid:\|^Scan:\|^Utilization\|^Placement:\|: worst setup slack\|^Top:" \
+	@grep -h "^Floorplan:\|^Grid:\|^Scan:\|^Utilization\|^Placement:\|: worst setup slack\|^Top:\|^Spares:" \
 	    $(1)/logs/$(5).log || true
 endef
 
@@ -53,7 +53,7 @@ $(PORT_LAYOUT)/6_global.odb: $(call stamp,flow/ohp_port/place.tcl) $(PORT_LAYOUT
 $(PORT_LAYOUT)/7_stitch.odb: $(call stamp,flow/ohp_port/scan_stitch.tcl) $(PORT_LAYOUT)/6_global.odb $(call stamp,$(PORT_SCRIPTS)) $(call stamp,flow/scan.tcl)
 	$(call port_stage,$(call unstamp,$<),7_stitch)
 
-$(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS))
+$(PORT_LAYOUT)/placed.def: $(call stamp,flow/ohp_port/detail.tcl) $(PORT_LAYOUT)/7_stitch.odb $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_SCRIPTS) flow/spares.tcl)
 	$(call port_stage,$(call unstamp,$<),8_placed)
 
 # Clock tree, routing and the final layout
@@ -94,7 +94,7 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
 	    --out $(BUILD)/signoff/ohp_port.eco_demo
 
-$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json)
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json flow/spares.tcl)
 	$(call port_stage,$(call unstamp,$<),12_final)
 
 $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
@@ -155,6 +155,40 @@ check-floorplan: $(PORT_LAYOUT)/placed.def
 	python3 flow/check_floorplan.py --start $(PORT_LAYOUT)/5_scan.def --placed $(PORT_PLACED_CHECK) \
 	    --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	    --settings flow/common.tcl flow/ohp_port/setup.tcl
+
+# Spare cells of both final layouts against the placed stage's record
+.PHONY: check-spares check-spares-fault spares-table
+check-spares: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),flow/spares_check.tcl,spares_check,LEVEL=ohp_port)
+	$(call top_closing_stage,flow/spares_check.tcl,spares_check,LEVEL=ohp_top)
+
+# The check must fail on a copy of the final partition with one spare
+# moved, and on one with a spare removed.
+SPARES_FAULT := $(BUILD)/ohp_port/spares_fault
+check-spares-fault: $(PORT_LAYOUT)/final.def
+	rm -rf $(SPARES_FAULT)
+	for fault in move remove; do \
+	    mkdir -p $(SPARES_FAULT)/$$fault/logs; \
+	    cp $(PORT_LAYOUT)/12_final.odb $(PORT_LAYOUT)/spares.tsv $(SPARES_FAULT)/$$fault/; \
+	    RUN_DIR=$(SPARES_FAULT)/$$fault LEVEL=ohp_port SPARE_FAULT=$$fault THREADS=$(THREADS) \
+	        $(LAYOUT_RUN) flow/spares_fault.tcl > $(SPARES_FAULT)/$$fault/logs/fault.log 2>&1 \
+	        || { tail -n 20 $(SPARES_FAULT)/$$fault/logs/fault.log; exit 1; }; \
+	    if RUN_DIR=$(SPARES_FAULT)/$$fault LEVEL=ohp_port THREADS=$(THREADS) \
+	            $(LAYOUT_RUN) flow/spares_check.tcl > $(SPARES_FAULT)/$$fault/logs/check.log 2>&1; then \
+	        echo "the spare check passed a final layout with the fault $$fault"; exit 1; \
+	    fi; \
+	    grep -h "^Spares: fault" $(SPARES_FAULT)/$$fault/logs/fault.log; \
+	    grep -m 3 "^spare cells: " $(SPARES_FAULT)/$$fault/logs/check.log || exit 1; \
+	done
+
+# Spare cells of both levels for the integration notes, with their leakage
+# on the sign-off's workload
+SPARES_PORT_SIGNOFF ?= $(BUILD)/signoff/ohp_port.full
+SPARES_TOP_SIGNOFF ?= $(BUILD)/signoff/ohp_top.full
+spares-table: $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def flow/spares_table.py
+	python3 flow/spares_table.py --port-record $(PORT_LAYOUT)/spares.tsv --top-record $(TOP_LAYOUT)/spares.tsv \
+	    --port-power $(SPARES_PORT_SIGNOFF)/power/instances.tsv --top-power $(SPARES_TOP_SIGNOFF)/power/instances.tsv \
+	    --command "make spares-table (flow/spares_table.py)" --out doc/generated/spares.rst
 
 # Top, on the partition's abstract
 place-top: $(TOP_LAYOUT)/placed.def

@@ -15,6 +15,10 @@ fill_and_check 12_final {VDD VDD_SW VSS}
 # hold, is filled in the GDS.
 density_fill -rules $flow_dir/ohp_top/metal_fill.json
 
+# Spare cells as the placed stage left them
+stop_on [spare_faults $run_dir/spares.tsv] "spare cells"
+report_spares 12_final
+
 # Results are written ahead of the extraction, which drops the router's
 # patches from the database.
 save_result 12_final final
