@@ -1,12 +1,13 @@
 # Timing ECO on a routed database, for both levels
 #
-# The ECO runs in two sessions. The first extracts the routed wires, times
-# them at each corner and decides. With no violation it copies the routed
-# stage unchanged, because an extraction drops the router's patches from
-# the database and a session that has extracted must not save it.
-# Otherwise a second session reads the routed database again with the
+# The ECO runs in two sessions a round. The first extracts the routed
+# wires, times them at each corner and decides. With no violation it copies
+# the routed stage unchanged, because an extraction drops the router's
+# patches from the database and a session that has extracted must not save
+# it. Otherwise a second session reads the routed database again with the
 # first one's corner SPEFs, repairs, and routes only the nets whose pins
-# changed.
+# changed. The repair sees the rerouted nets only as estimates, so a second
+# round judges its result on extracted wires and repairs what is left.
 
 # Wires for the ECO
 # The ECO must leave both the sign-off and flat timing with their margins,
@@ -59,11 +60,11 @@ proc upsize_slow_clock_drivers {aim} {
 }
 
 proc eco_spef {corner} {
-    return $::run_dir/eco/$corner.spef
+    return $::eco_dir/$corner.spef
 }
 
 proc eco_verdict {} {
-    set channel [open $::run_dir/eco/verdict]
+    set channel [open $::eco_dir/verdict]
     set verdict [string trim [read $channel]]
     close $channel
     return $verdict
@@ -77,8 +78,8 @@ proc eco_margins {} {
 
 # First session: extract, time and decide
 proc judge_timing_eco {routed stage} {
-    global run_dir repair_corners
-    extract_by_corner $run_dir/eco $repair_corners
+    global run_dir repair_corners eco_dir
+    extract_by_corner $eco_dir $repair_corners
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
@@ -91,7 +92,7 @@ proc judge_timing_eco {routed stage} {
     set verdict [expr {$setup < $setup_margin || $hold < $hold_margin || $slew_over > 0 ? "repair" : "clean"}]
     puts [format "ECO: worst setup slack %.3f ns against %.3f, worst hold slack %.3f ns against %.3f, %d clock nets over %.3f ns: %s" \
               $setup $setup_margin $hold $hold_margin $slew_over $::eco_clock_slew $verdict]
-    set channel [open $run_dir/eco/verdict w]
+    set channel [open $eco_dir/verdict w]
     puts $channel $verdict
     close $channel
 
@@ -141,7 +142,7 @@ proc instance_nets {instances} {
 # Second session: repair, place the new and resized cells, and route the
 # nets on their pins
 proc run_timing_eco {stage} {
-    global run_dir repair_corners signal_layers
+    global run_dir repair_corners signal_layers eco_dir
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
@@ -202,24 +203,36 @@ proc run_timing_eco {stage} {
     }
 
     save_stage $stage
-    extract_by_corner $run_dir/eco/repaired $repair_corners
+    extract_by_corner $eco_dir/repaired $repair_corners
     foreach corner $repair_corners {
-        read_spef -corner $corner $run_dir/eco/repaired/$corner.spef
+        read_spef -corner $corner $eco_dir/repaired/$corner.spef
     }
     report_stage_timing $stage
 }
 
-# ECO_STEP names the session: judge, or repair
+# ECO_STEP names the session, judge or repair, and ECO_ROUND its round of
+# ECO_ROUNDS. Each round reads the last one's database, and the last round
+# writes the stage.
 proc run_eco_step {routed stage} {
     set step $::env(ECO_STEP)
+    set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+    set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    if {$round < 1 || $round > $rounds} {
+        error "ECO round $round of $rounds"
+    }
+    set from [expr {$round == 1 ? $routed : "${stage}_[expr {$round - 1}]"}]
+    set to [expr {$round == $rounds ? $stage : "${stage}_$round"}]
+    set ::eco_dir $::run_dir/eco/round$round
+    file mkdir $::eco_dir
+    puts "ECO: round $round of $rounds, $from to $to"
     if {$step eq "repair" && [eco_verdict] eq "clean"} {
         puts "ECO: nothing to repair"
         return
     }
-    open_clocked_stage $routed
+    open_clocked_stage $from
     if {$step eq "judge"} {
-        judge_timing_eco $routed $stage
+        judge_timing_eco $from $to
     } else {
-        run_timing_eco $stage
+        run_timing_eco $to
     }
 }

@@ -74,11 +74,13 @@ $(PORT_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_port/route.tcl) $(PORT_LAYOUT
 	$(call port_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(PORT_LAYOUT)/logs/11_route.log | tail -n 1
 
-# Timing ECO on the routed database: one session judges, a second one
-# repairs only where the first found a violation
+# Timing ECO on the routed database, in two rounds: one session judges, a
+# second one repairs only where the first found a violation
 $(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_port/metal_fill.json)
-	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge,judge)
-	$(call port_eco_stage,$(call unstamp,$<),11_eco,repair)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge,judge ECO_ROUND=1)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco_1,repair ECO_ROUND=1)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge_2,judge ECO_ROUND=2)
+	$(call port_eco_stage,$(call unstamp,$<),11_eco,repair ECO_ROUND=2)
 
 # The ECO's repair path on a copy of the routed partition, with a hold
 # margin that the routed layout does not meet
@@ -87,8 +89,8 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	rm -rf $(PORT_ECO_DEMO)
 	mkdir -p $(PORT_ECO_DEMO)
 	cp $(PORT_LAYOUT)/11_route.odb $(PORT_LAYOUT)/11_route.def $(PORT_ECO_DEMO)/
-	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco_judge,ECO_STEP=judge ECO_HOLD_MARGIN=0.15)
-	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco,ECO_STEP=repair ECO_HOLD_MARGIN=0.15)
+	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco_judge,ECO_STEP=judge ECO_ROUNDS=1 ECO_HOLD_MARGIN=0.15)
+	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/eco.tcl,11_eco,ECO_STEP=repair ECO_ROUNDS=1 ECO_HOLD_MARGIN=0.15)
 	$(call layout_stage,$(PORT_ECO_DEMO),$(PORT_NETLIST),$(PORT_SDC),flow/ohp_port/finish.tcl,12_final)
 	grep -h "^ECO\|Number of violations =\|Inserted" $(PORT_ECO_DEMO)/logs/11_eco*.log
 	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
@@ -245,8 +247,10 @@ $(TOP_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_top/route.tcl) $(TOP_LAYOUT)/1
 	@grep -h "Number of violations =" $(TOP_LAYOUT)/logs/11_route.log | tail -n 1
 
 $(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_top/metal_fill.json)
-	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge)
-	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge ECO_ROUND=1)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco_1,ECO_STEP=repair ECO_ROUND=1)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge_2,ECO_STEP=judge ECO_ROUND=2)
+	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair ECO_ROUND=2)
 
 $(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
