@@ -99,7 +99,7 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 $(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json flow/spares.tcl)
 	$(call port_stage,$(call unstamp,$<),12_final)
 
-$(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.def ;
+$(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/12_final.odb: $(PORT_LAYOUT)/final.def ;
 
 # GDS: the kit's cells and SRAMs under the routed DEF. The technology file
 # names its LEFs relative to the DEF's folder, so it is written there.
@@ -255,7 +255,7 @@ $(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_ro
 $(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
 
-$(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
+$(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/12_final.odb: $(TOP_LAYOUT)/final.def ;
 
 # GDS: the kit's cells and the SRAM under the routed DEF first, with the
 # partitions left empty, then each partition's own GDS merged in their place
