@@ -150,6 +150,8 @@ proc run_timing_eco {stage} {
     set before [instance_states]
 
     global_route -start_incremental
+    source $::env(LAYOUT_HOOKS)
+    favour_timing_over_area
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     upsize_slow_clock_drivers $::eco_clock_slew
