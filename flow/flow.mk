@@ -64,7 +64,7 @@ finish-port: $(PORT_LAYOUT)/final.gds
 
 PORT_CLOSING := $(PORT_SCRIPTS) flow/ohp_port/timing.tcl
 
-$(PORT_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_port/cts.tcl) $(PORT_LAYOUT)/placed.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_CLOSING))
+$(PORT_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_port/cts.tcl) $(PORT_LAYOUT)/placed.def $(call stamp,$(PORT_CONSTRAINTS)) $(call stamp,$(PORT_CLOSING) tools/layout_hooks.tcl)
 	$(call port_stage,$(call unstamp,$<),9_cts)
 
 $(PORT_LAYOUT)/10_global_route.odb: $(call stamp,flow/ohp_port/global_route.tcl) $(PORT_LAYOUT)/9_cts.odb $(call stamp,$(PORT_CLOSING))
@@ -76,7 +76,7 @@ $(PORT_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_port/route.tcl) $(PORT_LAYOUT
 
 # Timing ECO on the routed database, in two rounds: one session judges, a
 # second one repairs only where the first found a violation
-$(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_port/metal_fill.json)
+$(PORT_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_port/eco.tcl) $(PORT_LAYOUT)/11_route.odb $(call stamp,$(PORT_CLOSING) flow/eco.tcl flow/extract.tcl tools/layout_hooks.tcl flow/ohp_port/metal_fill.json)
 	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge,judge ECO_ROUND=1)
 	$(call port_eco_stage,$(call unstamp,$<),11_eco_1,repair ECO_ROUND=1)
 	$(call port_eco_stage,$(call unstamp,$<),11_eco_judge_2,judge ECO_ROUND=2)
@@ -96,8 +96,10 @@ eco-port-demo: $(PORT_LAYOUT)/11_route.odb
 	signoff run signoff/ohp_port.toml -D build=$(BUILD) -D layout=$(PORT_ECO_DEMO) --only slack -j $(THREADS) \
 	    --out $(BUILD)/signoff/ohp_port.eco_demo
 
-$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json flow/spares.tcl)
+$(PORT_LAYOUT)/final.def: $(call stamp,flow/ohp_port/finish.tcl) $(PORT_LAYOUT)/11_eco.odb $(call stamp,$(PORT_CLOSING) flow/ohp_port/metal_fill.json flow/spares.tcl flow/report_mode.tcl)
 	$(call port_stage,$(call unstamp,$<),12_final)
+	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),flow/report_mode.tcl,12_final_shift,LEVEL=ohp_port MODE=shift)
+	$(call layout_stage,$(PORT_LAYOUT),$(PORT_NETLIST),$(PORT_SDC),flow/report_mode.tcl,12_final_mbist,LEVEL=ohp_port MODE=mbist)
 
 $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/12_final.odb: $(PORT_LAYOUT)/final.def ;
 
@@ -236,7 +238,7 @@ route-top: $(TOP_LAYOUT)/11_route.odb
 eco-top: $(TOP_LAYOUT)/11_eco.odb
 finish-top: $(TOP_LAYOUT)/final.gds
 
-$(TOP_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_top/cts.tcl) $(TOP_LAYOUT)/placed.def $(TOP_ROUTED_VIEWS) $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_CLOSING))
+$(TOP_LAYOUT)/9_cts.odb: $(call stamp,flow/ohp_top/cts.tcl) $(TOP_LAYOUT)/placed.def $(TOP_ROUTED_VIEWS) $(call stamp,$(TOP_CONSTRAINTS)) $(call stamp,$(TOP_CLOSING) tools/layout_hooks.tcl)
 	$(call top_closing_stage,$(call unstamp,$<),9_cts)
 
 $(TOP_LAYOUT)/10_global_route.odb: $(call stamp,flow/ohp_top/global_route.tcl) $(TOP_LAYOUT)/9_cts.odb $(call stamp,$(TOP_CLOSING))
@@ -246,14 +248,16 @@ $(TOP_LAYOUT)/11_route.odb: $(call stamp,flow/ohp_top/route.tcl) $(TOP_LAYOUT)/1
 	$(call top_closing_stage,$(call unstamp,$<),11_route)
 	@grep -h "Number of violations =" $(TOP_LAYOUT)/logs/11_route.log | tail -n 1
 
-$(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl flow/extract.tcl flow/ohp_top/metal_fill.json)
+$(TOP_LAYOUT)/11_eco.odb: $(call stamp,flow/ohp_top/eco.tcl) $(TOP_LAYOUT)/11_route.odb $(call stamp,$(TOP_CLOSING) flow/eco.tcl flow/extract.tcl tools/layout_hooks.tcl flow/ohp_top/metal_fill.json)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge,ECO_STEP=judge ECO_ROUND=1)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_1,ECO_STEP=repair ECO_ROUND=1)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco_judge_2,ECO_STEP=judge ECO_ROUND=2)
 	$(call top_closing_stage,$(call unstamp,$<),11_eco,ECO_STEP=repair ECO_ROUND=2)
 
-$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json)
+$(TOP_LAYOUT)/final.def: $(call stamp,flow/ohp_top/finish.tcl) $(TOP_LAYOUT)/11_eco.odb $(call stamp,$(TOP_CLOSING) flow/ohp_top/metal_fill.json flow/spares.tcl flow/report_mode.tcl)
 	$(call top_closing_stage,$(call unstamp,$<),12_final)
+	$(call top_closing_stage,flow/report_mode.tcl,12_final_shift,LEVEL=ohp_top MODE=shift)
+	$(call top_closing_stage,flow/report_mode.tcl,12_final_mbist,LEVEL=ohp_top MODE=mbist)
 
 $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/12_final.odb: $(TOP_LAYOUT)/final.def ;
 

@@ -24,4 +24,9 @@ report_spares 12_final
 save_result 12_final final
 
 extract_as_signoff $run_dir/12_final
-report_signoff_timing 12_final $run_dir/12_final $signoff_modes
+# Each mode is timed in a session of its own (flow/report_mode.tcl for the
+# others). The sign-off's helper takes a mode's port references from the
+# registers' clock arrivals in every scene of the session, and at the top
+# it gave the BIST mode a register that this mode gates off, whose missing
+# latency read the port paths 2.7 ns short.
+report_signoff_timing 12_final $run_dir/12_final [lindex $signoff_modes 0]
