@@ -76,13 +76,16 @@ foreach inst $srams channel_index $sram_channels {
 
 # Keep-outs: the partitions' halo is over half a channel, so channels hold
 # no rows, only the TopMetal1 pairs and wires. SRAMs keep a wider halo on
-# their pin side.
+# their pin side, and their keep-out runs on to the core's top edge. Cells
+# in the north margin over an SRAM are reached only around it, since it
+# blocks Metal1 to Metal4: a clock leaf whose driver sat below an SRAM and
+# two of whose gates sat above it read 171 ps on the timing ECO's wires.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 foreach inst $srams {
     set box [$inst getBBox]
     create_blockage -inst [$inst getName] -region [list \
         [expr {[microns [$box xMin]] - $sram_halo}] [expr {[microns [$box yMin]] - $sram_pin_halo}] \
-        [expr {[microns [$box xMax]] + $sram_halo}] [microns [$box yMax]]]
+        [expr {[microns [$box xMax]] + $sram_halo}] $core_top]
 }
 
 stop_on [check_macros] "macro placement"
