@@ -586,6 +586,7 @@ proc estimate_clock_wires {factors} {
 # estimate_clock_wires, and the plain estimate is restored at the end.
 proc upsize_clock_drivers {aim {wire_factors {}}} {
     set sizes {1 2 4 8 16}
+    set moved {}
     for {set round 1} {$round <= 5} {incr round} {
         estimate_clock_wires $wire_factors
         set resized 0
@@ -598,15 +599,29 @@ proc upsize_clock_drivers {aim {wire_factors {}}} {
             if {$worst <= $aim} continue
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
             set cell [expr {[llength $driver] == 1 ? [get_property [get_property $driver instance] ref_name] : "port"}]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
             if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $cell -> family size] && $size < 16} {
                 set larger ${family}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
                 replace_cell [get_full_name [get_property $driver instance]] $larger
+                incr resized
+            } elseif {[string match *gcp* $cell] && [llength $loads] == 1 && $net ni $moved
+                      && [regexp {^sg13g2_(?:buf|inv)_} [get_property [get_property $loads instance] ref_name]]} {
+                # A clock gate has one size, so the tree cell behind it is
+                # moved beside it and the gate drives a pin, not a wire. A
+                # gate 80 um from its buf_8 read 146 ps on the timing ECO's
+                # wires.
+                set block [ord::get_db_block]
+                set gate [$block findInst [get_full_name [get_property $driver instance]]]
+                set buffer [$block findInst [get_full_name [get_property $loads instance]]]
+                lassign [$gate getLocation] x y
+                $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+                lappend moved $net
                 incr resized
             } else {
                 lappend left [format "%s (%s) at %.3f ns" [get_full_name $net] $cell $worst]
             }
         }
-        puts "Clock: round $round, $resized tree cells upsized for a slew of $aim ns"
+        puts "Clock: round $round, $resized tree cells upsized or moved for a slew of $aim ns"
         if {$resized == 0} {
             break
         }
