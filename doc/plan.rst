@@ -490,6 +490,23 @@ A west strip for the APB and test pins and an east margin for the VDD_SW
 straps bring the die to about 4.15 mm. The band is 250 to 300 um high, so
 the die is about 1.35 mm high.
 
+Fixed outline. The chip's floorplan is built on the block's outline, pins
+and supply taps, so both outlines are fixed at release 1.0's and written as
+plain figures in the floorplan scripts. The partition's core is the square
+that release 1.0's netlist filled to 52%, on whole sites of 0.48 um and rows
+of 3.78 um: 2,193 sites and 278 rows, 1,052.64 x 1,050.84 um. Margins of
+at least 10 um, also whole sites and rows (10.08 and 11.34 um), make the
+partition 1,072.80 x 1,073.52 um. Across the top, the west strip, four
+partitions, three channels and the east margin take 100 + 4 x 1,072.80 +
+3 x 20 + 70 = 4,521.20 um, which whole sites round up to 4,521.60 um. Up
+the die, the south margin, a partition, the band and the north margin take
+40 + 1,073.52 + 280 + 30 = 1,423.52 um, and 373 whole rows between margins
+of 7.56 um give 1,425.06 um. The netlist of the current RTL fills the same
+core to 52.0% at the start. The pins and taps that these outlines give are
+those of release 1.0's hand-off LEFs, and ``make check-floorplan-figures``
+holds every one of them to a table generated from those LEFs
+(``checks/layout/outline_1_0.tsv``).
+
 Pins. A partition has 33 receive pins on its south edge and about 200 others
 on its north edge between the SRAMs, where 980 um less the two SRAMs and
 their halos leaves about 300 um, a pitch of 1.5 um on two vertical layers.
