@@ -585,6 +585,27 @@ proc estimate_clock_wires {factors} {
 # larger driver and is only reported. The wire factors are those of
 # estimate_clock_wires, and the plain estimate is restored at the end.
 proc upsize_clock_drivers {aim {wire_factors {}}} {
+    set left [size_clock_drivers $aim $wire_factors]
+    if {[llength $left] > 0} {
+        set added [split_clock_nets $left]
+        puts "Clock: $added tree cells added on nets that no size mends"
+        if {$added > 0} {
+            set left [size_clock_drivers $aim $wire_factors]
+        }
+    }
+    detailed_placement
+    if {[llength $wire_factors] > 0} {
+        estimate_parasitics -placement
+    }
+    foreach entry $left {
+        lassign $entry net cell worst
+        puts [format "Clock: net %s (%s) at %.3f ns stays over %s ns" [get_full_name $net] $cell $worst $aim]
+    }
+}
+
+# Rounds of upsizing and moving; returns the nets left over the aim as
+# {net cell worst}
+proc size_clock_drivers {aim wire_factors} {
     set sizes {1 2 4 8 16}
     set moved {}
     for {set round 1} {$round <= 5} {incr round} {
@@ -618,7 +639,7 @@ proc upsize_clock_drivers {aim {wire_factors {}}} {
                 lappend moved $net
                 incr resized
             } else {
-                lappend left [format "%s (%s) at %.3f ns" [get_full_name $net] $cell $worst]
+                lappend left [list $net $cell $worst]
             }
         }
         puts "Clock: round $round, $resized tree cells upsized or moved for a slew of $aim ns"
@@ -626,13 +647,44 @@ proc upsize_clock_drivers {aim {wire_factors {}}} {
             break
         }
     }
-    detailed_placement
-    if {[llength $wire_factors] > 0} {
-        estimate_parasitics -placement
+    return $left
+}
+
+# Nets that no size mends get a stage more. A clock gate has one size and
+# drives at most about 20 fF at 150 ps, so a buf_2 goes between it and a
+# larger tree cell (an inv_8 behind a gate read 155 ps). A size 16 driver
+# gets a buf_16 halfway to each load over 250 um away, on every such load
+# of the net alike, so that its branches stay balanced (an inv_16 driving
+# two inv_16 380 and 570 um away read 166 ps).
+proc split_clock_nets {left} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach entry $left {
+        lassign $entry net cell worst
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set source [$block findInst [get_full_name [get_property $driver instance]]]
+        lassign [$source getLocation] x y
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[string match *gcp* $cell]} {
+            insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_2 \
+                -location [list [microns [expr {$x + [[$source getMaster] getWidth]}]] [microns $y]] \
+                -buffer_name clock_gate_stage -net_name clock_gate_stage
+            incr added
+        } elseif {[regexp {_16$} $cell]} {
+            foreach pin $loads {
+                set load [$block findInst [get_full_name [get_property $pin instance]]]
+                lassign [$load getLocation] load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) > [dbu 250.0]} {
+                    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
+                        -location [list [microns [expr {($x + $load_x) / 2}]] [microns [expr {($y + $load_y) / 2}]]] \
+                        -buffer_name clock_trunk_stage -net_name clock_trunk_stage
+                    incr added
+                }
+            }
+        }
     }
-    foreach net $left {
-        puts "Clock: net $net stays over $aim ns"
-    }
+    return $added
 }
 
 # Stage bodies that both levels run alike
