@@ -66,16 +66,11 @@ build_clock_tree 8 480.0 $max_skew
 # put over 110 ps, which keeps the aim of 125 ps under the ECO's 145 ps.
 # The nets of the trunk rule below are still reported over the aim here,
 # because the estimate does not see the rule.
-# On the layouts of the release 1.2 floorplan the scaled estimate still
-# read one inv_16 net of a gated tree at 125 ps that the ECO's wires read
-# at 147 ps, so the drivers are sized to 120 ps, 25 ps under the ECO's
-# 145 ps.
 set routed_clock_wires {1.31 2.5}
-set sizing_slew 0.120
-upsize_clock_drivers $sizing_slew $routed_clock_wires
+upsize_clock_drivers $tree_slew $routed_clock_wires
 
 # Repair at both corners
-repair_on_clock_tree 9_cts {VDD VDD_SW VSS} $sizing_slew $routed_clock_wires
+repair_on_clock_tree 9_cts {VDD VDD_SW VSS} $tree_slew $routed_clock_wires
 
 # Clock arrivals at the macros
 # The top's SRAM clock pins are held to the skew bound like the
