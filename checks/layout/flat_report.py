@@ -2,6 +2,7 @@
 """Judge the flat sessions' tables: slack, clock slew, clock arrival."""
 
 import argparse
+import math
 import csv
 import json
 import re
@@ -155,10 +156,19 @@ def arrival(args):
           f"{'skew':>6} {'top':>6} {'ports':>6}  earliest / latest register")
     for folder in args.folders:
         groups = {}
+        stopped = {}
         for row in read_table(Path(folder) / "arrivals.tsv"):
-            time = (float(row["early_ns"]) + float(row["late_ns"])) / 2
-            groups.setdefault((row["mode"], row["corner"], row["clock"]), []).append(
-                (time, row["level"], row["register"]))
+            key = (row["mode"], row["corner"], row["clock"])
+            early, late = float(row["early_ns"]), float(row["late_ns"])
+            # Case analysis stops the clock of gated banks in some modes
+            if not (math.isfinite(early) and math.isfinite(late)):
+                stopped[key] = stopped.get(key, 0) + 1
+                continue
+            groups.setdefault(key, []).append(((early + late) / 2, row["level"], row["register"]))
+        for key, count in sorted(stopped.items()):
+            if key not in groups:
+                sys.exit(f"{folder}: no register of {' '.join(key)} has a clock arrival")
+            print(f"{' '.join(key)}: {count} registers without a clock arrival, left out")
         for (mode, corner, clock), values in sorted(groups.items()):
             times = [value[0] for value in values]
             first, last = min(values), max(values)
