@@ -56,7 +56,8 @@ FLAT_PORT_SPEF ?=
 FLAT_TABLES := slack.tsv arrivals.tsv clock_slew.tsv
 
 $(FLAT_DIR)/%/slack.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef $(TOP_LAYOUT_DIR)/final.v \
-                         $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/flat_timing.tcl
+                         $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/flat_timing.tcl \
+                         checks/layout/annotation.tcl
 	rm -rf $(@D)
 	set -- $(FLAT_SDCS); \
 	while [ $$# -ge 2 ]; do \

@@ -133,12 +133,8 @@ read_wires
 read_sdc $::env(SDC)
 read_wires
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers} $annotation]
-    || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    puts $annotation
-    error "wires are missing on some nets"
-}
+source [file join [file dirname [info script]] annotation.tcl]
+check_annotation
 
 # Arrivals of the clk_core rising edge
 # A pin behind an odd number of inverters carries that edge as a fall.
