@@ -265,7 +265,8 @@ CLOCK_TREE_DIR ?= $(CHECKS)/clock_tree
 TREE_CORNERS := slow fast
 
 $(CLOCK_TREE_DIR)/%/tree.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef $(TOP_LAYOUT_DIR)/final.v \
-                              $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/clock_tree.tcl
+                              $(PORT_LAYOUT_DIR)/final.v $(TOP_CONSTRAINTS) checks/layout/clock_tree.tcl \
+                              checks/layout/annotation.tcl
 	mkdir -p $(@D)
 	CORNER=$* OUT_DIR=$(@D) RUN_DIR=$(@D) THREADS=$(THREADS) SDC=constraints/ohp_top_func.sdc \
 	    TOP_NETLIST=$(TOP_LAYOUT_DIR)/final.v PORT_NETLIST=$(PORT_LAYOUT_DIR)/final.v \
