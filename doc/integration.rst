@@ -109,8 +109,11 @@ the shift mode (50 ns, test mode)    not modelled. The plain constraints
 
 The partition's own models in the hand-off (``ohp_port_slow.lib``,
 ``ohp_port_typ.lib``, ``ohp_port_fast.lib``) scale the wires' resistance
-by corner as well as their capacitance, as flat timing does, and take the
-technology LEF's via resistance, as the sign-off does. The session that
+by corner as well as their capacitance, and take the technology LEF's via
+resistance, on the same wires as flat timing: the metal fill is counted at
+the slow and typical corners and left out at the fast one, the more
+pessimistic side for setup and for hold (specification, section Wires of
+the own checks). The session that
 writes them frees ``scan_en`` and ``mbist_en``, so that the models keep
 the checks of the shift and BIST modes. Flat timing counts two inputs of a
 gate that carry one signal as switching together, which makes the early
@@ -175,12 +178,15 @@ release 1.1, the same, other pins (9979df5)             1.5 ps    out, fast hold
 top laid out on the models with mode arcs (0493119)     1.5 ps    out, fast hold
 the same with the LEF's vias (f45036c)                  1.7 ps    out, slow hold
 the same with the 4 ps guard (d03d3d3)                  1.3 ps    out, slow setup
+release 1.2 layouts, views on the own checks' wires     0.9 ps    out of ``u_port1`` at
+(a19d3d3)                                                         ``st_k2[7]``, slow setup
 ======================================================  ========  ============================
 
 With the mode arcs, the spread has stayed at or below 2.0 ps on every
 layout. The guard is twice that, 4 ps, so that the next layout may move
 the spread by as much again. The check prints how much of the guard is
-left (2.7 ps on the layouts of d03d3d3). When the layouts or the flat
+left (2.7 ps on the layouts of d03d3d3, 3.1 ps on those of release 1.2).
+When the layouts or the flat
 wires change, the guard is derived again from the same run, and it must
 change if what is left falls below the largest spread. The guard costs the
 top 4 ps on each path across a partition's edge, where it cost 30 ps in
@@ -488,10 +494,10 @@ Not checked and known limits
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
 * The block's hold at the fast corner is +0.099 ns.
-* The partition's models count the metal fill at both corners, as the
-  database holds it. Flat timing's wires are to take the fill at the slow
-  corner alone, and the models' guard must then be derived again (section
-  Timing models).
+* The metal fill is floating metal. The models and flat timing count it
+  as the extractor does at the slow and typical corners, and leave it out
+  at the fast one. Its real effect lies between the two and was not
+  measured.
 * The models' clock tree path lies below the register arrivals of flat
   timing, most at the slow corner, with about the same spread (section
   Clocks). The difference has not been traced.

@@ -197,3 +197,17 @@ report the net again but could not mend it. Of the sign-off, only the
 slack and power checks ran on these layouts. ``make check-clock-slew``
 passed, with every one of the 50,391 clock pins of the flat die within
 150 ps in all three modes at both corners.
+
+On the release 1.2 floorplan
+----------------------------
+
+With the fixed outlines and the spare cells the top's tree came out
+otherwise, and four more nets read over the limit on the ECO's wires: a
+leaf with clock gates on both sides of an SRAM, two clock gates that drive
+too much, and an ``inv_16`` trunk. Their fixes are in the tree stage and
+the floorplan (run record Release 1.2, section The top's clock tree on the
+new floorplan). On the release layouts every tree pin of the die meets the
+limit, the worst at 147.4 ps (``make check-clock-slew``), but the ECO's
+first round still upsized two drivers and reported one ``inv_16`` net at
+147 ps, over its own 145 ps threshold, so the ECO was not left without
+work as planned.

@@ -199,3 +199,30 @@ integration notes, the clock tree record (``make report-clock-tree``) and
 the arrival table of ``make check-floorplan-figures`` were not run again
 on the new wires. The ECO's repair session was not run, because neither
 level's layout was laid out again.
+
+On the release 1.2 layouts
+--------------------------
+
+The views now extract with the same procedure, one corner a session (run
+record Partition views, and the specification's section Wires of the own
+checks), and the release 1.2 layouts were checked on these wires (run
+record Release 1.2, layouts of a19d3d3):
+
+==========================================  ==================================
+check                                       release 1.2 layouts
+==========================================  ==================================
+flat setup, slow (func, mbist / shift)      +0.340 / +14.604 ns
+flat hold, fast (func, shift / mbist)       +0.082 / +0.082 ns
+worst clock pin, slow, every mode           147.4 ps at ``clkbuf_4_1_0__00678_/A``
+worst clock pin, fast                       81.5 ps
+views against flat, largest spread          0.9 ps without the guard band
+                                            (func slow, ``u_port1/st_k2[7]``);
+                                            no view optimistic with it
+==========================================  ==================================
+
+Flat setup binds inside the partitions (``u_regs.request_addr[4]`` to
+``u_pointer.u_merge.sts_rd_data[6]``), flat hold at the top's bus input
+stage (``bus_in[79]``). ``make check-clock-slew``, ``make
+check-views-timing`` and ``make check-flat-timing`` pass on them, and
+``make report-clock-tree`` and the typical corner's flat timing were run
+for the integration notes' tables.

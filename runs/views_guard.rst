@@ -153,3 +153,20 @@ Unchecked and open
   sign-off was not run.
 * The typical corner's view is built the same way and is not checked
   against flat timing.
+
+On the release 1.2 layouts
+--------------------------
+
+The views now extract with the procedure of the own checks
+(``extract_by_corner``: the LEF's vias, capacitance and resistance scaled
+by corner, the metal fill at the slow and typical corners and not at the
+fast one), one corner a session, so views and flat timing read the same
+partition. On the release 1.2 layouts (run record Release 1.2) ``make
+check-views-timing`` passes::
+
+    largest optimism without the guard band: 0.9 ps (func slow out setup at u_port1/st_k2[7]); guard band in the views: 4 ps at fast, 4 ps at slow; 3.1 ps left for the change from layout to layout
+    views against flat timing: no view optimistic by over 0 ps
+
+The largest spread over every layout measured stays the 2.0 ps of the
+release 1.0 closure layouts, so the guard stays at 4 ps. ``mbist_start``
+reads -0.1 ps (slow) and -0.0 ps (fast) in the BIST mode.
