@@ -1,7 +1,7 @@
 Pielinen-OHP integration notes
 ==============================
 
-``ohp_top`` is placed on the chip as one hard block of 4,517.76 x 1,425.06 um
+``ohp_top`` is placed on the chip as one hard block of 4,521.60 x 1,425.06 um
 in IHP SG13G2. Four copies of the port partition ``ohp_port`` sit in a row
 along its south edge, with 20 um channels between them, and a band of top
 logic above them holds the APB registers, the APS controller, the BER
@@ -12,16 +12,16 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
-The figures on this page are those of release 1.1 (commit 9979df5) and its
+The figures on this page are those of release 1.2 (commit 243090f) and its
 hand-off, unless they name another run. Section Release notes lists what
-changed since release 1.0.
+changed since releases 1.1 and 1.0.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
 
    The merged, routed top. Shades of grey give the density of logic cells,
    orange the SRAMs, green the channels and red the three bus stages. The
-   pictures are drawn from the release 1.1 layouts, whose framer region
+   pictures are drawn from the release 1.2 layouts, whose framer region
    holds the framer as one unit (outlined in the partition's picture).
 
 .. figure:: ../runs/ohp_port_gds.png
@@ -226,14 +226,14 @@ the release layouts stays inside the block's 1.35%:
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.38%       1.35%   55.9 mW
-VDD_SW    0.05%       1.35%   21.2 mW
-VSS       0.74%       1.35%   77.1 mW
+VDD       0.38%       1.35%   56.1 mW
+VDD_SW    0.05%       1.35%   20.8 mW
+VSS       0.73%       1.35%   76.8 mW
 ========  ==========  ======  ===========
 
-The figures are those of the top's release run of release 1.1 (run record
-Release 1.1); the rail powers split the workload power by domain, the two
-switched partitions at 10.59 mW each. The worst VSS drop lies at a hold
+The figures are those of the top's whole run of release 1.2 (run record
+Release 1.2); the rail powers split the workload power by domain, the two
+switched partitions at 10.38 mW each. The worst VSS drop lies at a hold
 buffer at the die's east end.
 
 Power intent and the switched domain
@@ -493,7 +493,7 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* The block's hold at the fast corner is +0.099 ns.
+* The block's hold at the fast corner is +0.109 ns.
 * The metal fill is floating metal. The models and flat timing count it
   as the extractor does at the slow and typical corners, and leave it out
   at the fast one. Its real effect lies between the two and was not
@@ -529,6 +529,35 @@ Not checked and known limits
 
 Release notes
 -------------
+
+Release 1.2 is commit 243090f. Both levels' whole sign-off runs on its
+layouts, with ``--record`` and without ``--only``, gave SIGNOFF PASS, with
+DRC on the kit's extra rules too (862 rules, no marker), and all own checks
+passed (run record Release 1.2). What changed since release 1.1:
+
+* Outline, pins and taps: the outlines are release 1.0's again, 1,072.80 x
+  1,073.52 um for the partition and 4,521.60 x 1,425.06 um for the top, and
+  fixed in the floorplan scripts, so they no longer follow the cell count.
+  Every pin and supply tap of both levels is where release 1.0's hand-off
+  LEFs put it (section Supplies), and ``make check-floorplan-figures``
+  fails on any shape that moves.
+* Spare cells at both levels for metal-only ECOs (section Spare cells).
+* One extraction for the project's own checks, the timing ECO and the
+  partition's models: the technology LEF's vias, capacitance and
+  resistance scaled by corner, and the metal fill counted at the slow
+  corner and left out at the fast one. On these wires flat timing reads
+  +0.340 ns of setup and +0.082 ns of hold, and the worst clock pin of the
+  die 147.4 ps.
+* The partition's models hold, as parallel arcs, the arcs of one model per
+  mode with that mode's test pins tied, which removed the optimism at
+  ``mbist_start``. Their guard band is 4 ps, derived from the measured
+  spread, in place of 30 ps (section Timing models).
+* The top's clock tree stage sizes its drivers on wires scaled towards the
+  routed ones, gives the size 16 nets a double-width rule, and adds a
+  stage where no size mends a net. The SRAMs' keep-out runs to the core's
+  top edge.
+* The partition repairs setup with more in hand before routing, and the
+  timing ECO runs two rounds.
 
 Release 1.1 is commit 9979df5. From a clean checkout of it, ``make
 THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
@@ -568,6 +597,7 @@ changed since release 1.0:
   ``rst_core_n`` does not reach any register unsynchronized outside test
   mode.
 * The partition's models carry a guard band of 30 ps in place of 5 ps.
+  Release 1.2 replaced it with a derived 4 ps.
 
 Release 1.0 is commit f9092a0. From a clean checkout of it, ``make
 THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
@@ -606,24 +636,26 @@ went into synthesis, the constraints, the flow and the hand-off:
   the hand-off.
 
 The figures of the release runs (run records Release 1.0 and Release 1.1)
-are below.
+and of release 1.2's recorded whole runs (run record Release 1.2) are
+below.
 
-=================================  ======================  =========================
-figure                             release 1.0             release 1.1
-=================================  ======================  =========================
-top setup, slow corner             +0.428 ns               +0.634 ns
-top hold, fast corner              +0.066 ns               +0.099 ns
-partition setup / hold             +0.455 / +0.079 ns      +0.414 / +0.091 ns
-flat setup / hold                  +0.305 / +0.061 ns      +0.511 / +0.093 ns
-models against flat timing         none optimistic;        none optimistic; at
-                                   3.3 to 6.6 ps below     least 29.3 ps below
-top DRC (rules and density), LVS   clean                   clean, 590 rules and
-                                                           density
-IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.64%     0.38 / 0.05 / 0.74%
-workload power, typical corner     130.0 mW                77.13 mW
-strict antenna check               no marker in 31 rules   no marker in 31 rules
-scan shift, 11 chains              intact                  intact
-=================================  ======================  =========================
+=================================  ======================  =========================  =========================
+figure                             release 1.0             release 1.1                release 1.2
+=================================  ======================  =========================  =========================
+top setup, slow corner             +0.428 ns               +0.634 ns                  +0.821 ns
+top hold, fast corner              +0.066 ns               +0.099 ns                  +0.109 ns
+partition setup / hold             +0.455 / +0.079 ns      +0.414 / +0.091 ns         +0.411 / +0.099 ns
+flat setup / hold                  +0.305 / +0.061 ns      +0.511 / +0.093 ns         +0.340 / +0.082 ns, on the
+                                                                                      own checks' extraction
+models against flat timing         none optimistic;        none optimistic; at        none optimistic; 4 ps
+                                   3.3 to 6.6 ps below     least 29.3 ps below        guard, spread 0.9 ps
+top DRC (rules and density), LVS   clean                   clean, 590 rules and       clean, 862 rules and
+                                                           density                    density
+IR drop, VDD / VDD_SW / VSS        0.57 / 0.11 / 0.64%     0.38 / 0.05 / 0.74%        0.38 / 0.05 / 0.73%
+workload power, typical corner     130.0 mW                77.13 mW                   76.82 mW
+strict antenna check               no marker in 31 rules   no marker in 31 rules      no marker in 31 rules
+scan shift, 11 chains              intact                  intact                     intact
+=================================  ======================  =========================  =========================
 
 ``make integration-tables`` refreshes every generated table on this page
 from the hand-off views, the sign-off configuration, the scan trace of the

@@ -771,11 +771,18 @@ sign-off), or a clock tree net reads over 145 ps of slew against the
 only new and resized cells move, and routes the nets on their pins again,
 repeating antenna repair until the route is clean. Otherwise the routed
 database passes through unchanged, because a session that has extracted
-can no longer save the router's patches. ``make eco-port-demo`` runs the repair
+can no longer save the router's patches. The repair sees the nets that it
+reroutes only as estimates, so the ECO runs twice, the second round
+judging the first one's result on extracted wires. The stages before
+routing repair setup with 0.45 ns in hand in the partition, 0.30 ns for
+the bar and 0.15 ns for what the routed wires took from the worst path
+that the ECO could not mend (run record Release 1.2), and 0.05 ns at the
+top. ``make eco-port-demo`` runs the repair
 path on a copy of the partition with a hold margin that the layout does not
-meet. The final stage extracts the same way and times every mode from its
-own constraints at both corners, so its figures are the sign-off's within
-the tolerance that the run record gives.
+meet. The final stage extracts as the sign-off does and times every mode
+from its own constraints at both corners, each mode in a session of its
+own, as the sign-off does, because the port references of a session with
+several modes can come from a register that one of them gates off.
 
 The metal layers are filled by the router in the final stage of each level
 (``density_fill``), so the database and the DEF hold the fill. The final

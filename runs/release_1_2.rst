@@ -140,3 +140,47 @@ Recorded runs
 
 Both whole runs were made with ``--record`` and without ``--only`` on the
 layouts of a19d3d3 (the partition's layout is the same from 928c7ea on).
+
+=================================  ==============================  ==============================
+figure                             ``ohp_port``                    ``ohp_top``
+=================================  ==============================  ==============================
+verdict                            SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
+setup, slow / hold, fast           +0.411 / +0.099 ns              +0.821 / +0.109 ns
+DRC                                862 rules, no marker            862 rules and density, no
+                                                                   marker
+LVS                                clean                           clean
+IR drop                            VDD 0.035%, VSS 0.042%          VDD 0.38%, VDD_SW 0.05%,
+                                                                   VSS 0.73%
+workload power, typical            10.38 mW                        76.82 mW, the die
+mutants                            27 of 30, 19 of 20              26 of 30, 20 of 20
+coverage, lines / branches         98.2% / 96.9%                   96.1% / 94.4%
+DRC time                           25 min                          38 min
+=================================  ==============================  ==============================
+
+The partition's DRC left density out, as at every level below the top,
+and the top's DRC held each partition as a black box that passed in the
+partition's run. Both runs wrote their figures to runs/signoff.csv.
+
+Own checks
+----------
+
+``make own-checks-layouts`` passed 14 of its 15 steps on the layouts of
+a19d3d3. ``check-clock-slew`` failed, because flat timing stopped on the
+spare cells' open outputs (section Spare cells and flat timing). After
+the fix it passed on the same layouts, with the worst tree pin at
+147.4 ps. ``make own-checks-signoff`` then passed both of its steps, flat
+timing (+0.340 ns of setup, +0.082 ns of hold) and every layout fault
+case, the moved ``bus_in[0]`` among them::
+
+    FAIL ohp_top pin bus_in[0] (INPUT) Metal3 at (0.00, 1158.68) - (0.72, 1158.88) is now at (0.00, 1157.24, 0.72, 1157.44)
+
+``make check-floorplan-figures`` compared both levels with release 1.0's
+hand-off LEFs::
+
+    ohp_port: 317 table rows, 317 built, 232 pin shapes, 84 tap shapes
+    ohp_top: 1028 table rows, 1028 built, 1007 pin shapes, 20 tap shapes
+    Outline, pins and taps equal to the table
+
+The sign-off's feed points are release 1.0's again, and the integration
+notes' pin and tap tables, regenerated from the new hand-off, are the
+same files as release 1.0's.

@@ -48,6 +48,12 @@ ohp_top     clock trunk, slack check   GDS       +0.571    0         +0.100    0
 ohp_port    outline only, flow         GDS       +0.219    0         +0.092    --         --     --            spares.rst, 245913a
 ohp_port    spare cells, sign-off      GDS       +0.321    0         +0.093    --         --     551,960       spares.rst, a1edd93
 ohp_top     spare cells, sign-off      GDS       +0.683    0         +0.094    --         --     585,497       spares.rst, a1edd93
+ohp_port    integrated, one ECO round  ECO       +0.209    0         +0.106    --         --     --            release_1_2.rst, 552b47f
+ohp_top     integrated, one session    GDS       -2.248    --        -2.290    --         --     --            release_1_2.rst, 552b47f
+ohp_port    0.45 ns before routing     ECO       +0.330    0         +0.108    --         --     --            release_1_2.rst, 928c7ea
+ohp_top     tree stages, 120 ps        ECO       +0.350    0         +0.101    --         --     --            release_1_2.rst, beb89c6
+ohp_port    release 1.2, whole         GDS       +0.411    0         +0.099    0          0      550,175       release_1_2.rst, 243090f
+ohp_top     release 1.2, whole         GDS       +0.821    0         +0.109    0          0      591,790       release_1_2.rst, 243090f
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
@@ -57,6 +63,10 @@ its run "release 1.1 layouts" left DRC to the release run. The top's area is the
 plus its two SRAMs (98,977 um2). The top's run "clock trunk, slack check" gives the sign-off's
 slack and the router's DRC count, and its area was not measured. The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
+The ECO rows of release 1.2 give the timing ECO's own figures on its
+wires after its repair; the row "integrated, one session" gives the top's
+final stage with all modes in one session, whose BIST mode the run record
+Release 1.2 explains.
 
 The top runs "top scan stitched" and "register file fixed" used the top's
 scan scripts, which commit 8c7edbd adds after the commits named here.

@@ -12,107 +12,103 @@ SG13G2 for 133 MHz at the slow corner.
 
 ![Merged, routed top: the four port partitions along the south edge with their two SRAMs each, the band with the top's logic and its two SRAMs above them, and the three bus stages](runs/ohp_top_gds.png)
 
-The picture is the merged, routed top of the run "release 1.1 layouts" in the
-run table (`make picture-gds`, drawn from the final GDS). Grey gives the
-density of logic cells, orange the SRAMs and red the bus pipeline's three
-stages. The routed partition alone, with its framer region, is in
+The picture is the merged, routed top of the release 1.2 layouts
+(`make picture-gds`, drawn from the final GDS). Grey gives the density of
+logic cells, orange the SRAMs and red the bus pipeline's three stages. The
+routed partition alone, with its framer region, is in
 runs/ohp_port_gds.png.
 
-**Status: release 1.1, commit 9979df5.** Every figure below comes from
-that commit's files unless its row names another. From a clean checkout
-of 9979df5, `make THREADS=4 SIGNOFF_FLAGS=--release signoff` builds both
-levels from the sources to GDS, runs the sign-off's release runs of the
-port partition `ohp_port` and the top `ohp_top`, in every mode at the
-slow and fast corners, with DRC and LVS and each release run's record
-check against runs/signoff.csv, and all 15 steps of the project's own
-checks. That run ended with exit status 0 after 80 minutes: SIGNOFF PASS
-for `ohp_port` (30 checks) and `ohp_top` (31 checks), their record checks
-17 of 17 and 18 of 18 against runs/signoff.csv, and all 15 own-check
-steps passed (run record Release 1.1). The sign-off leaves the kit's extra
-DRC rules out of a release of over 10,000 cells; its 590 rules ran at
-both levels, with the density rules at the top. Nothing stands in
-signoff/pending. The open items at the end of this page list what is
-still weak. Release 1.0 is commit f9092a0.
+**Status: release 1.2, commit 243090f.** Every figure below comes from
+that commit's files unless its row names another. Both levels' whole
+sign-off runs on its layouts, made with `--record` and without `--only`,
+gave SIGNOFF PASS: `ohp_port` with 29 checks and `ohp_top` with 30, DRC
+with the kit's extra rules (862 rules, and the density rules at the top)
+and no marker (run record Release 1.2). The release run from a clean
+checkout of 243090f, `make THREADS=4 SIGNOFF_FLAGS=--release signoff`,
+is described under Release run below. Nothing stands in signoff/pending.
+The open items at the end of this page list what is still weak. Release
+1.1 is commit 9979df5 and release 1.0 commit f9092a0.
 
-**Release 1.1 against release 1.0.** Release 1.1 cuts the workload power
-of the die by 40.7%, from 130.0 to 77.13 mW at the typical corner, under
-the top's goal of 117.0 mW, with every target of the specification held.
-The run record Power breakdown of release 1.0 found most of the
-partition's 22.09 mW in registers clocked every cycle that change a few
-times a frame, the tree that clocks them, and gated banks whose D pins
-toggled every cycle. The fixes are in the RTL (specification, section RTL
-freeze) and in the clock trees, built to 125 ps in place of 100 ps, and
-each is measured in the run record Power fixes of release 1.1. The
-framer's placement region holds the framer as one unit (run record Framer
-region). The layout's final stage extracts and times as the sign-off
-does, and the timing ECO reads the wires the more pessimistic way for
-each check, so that flat timing keeps its margins too (run record Timing
-correlation). The top's reset bypass is now one kit multiplexer a reset,
-because synthesis had folded the reset pin into other logic (run record
-Release 1.1).
+**Release 1.2 against release 1.1.** Release 1.2 is a base for metal-only
+ECOs. Both levels carry spare cells, about 1% of each level's cells in
+clusters over the control logic, tied, locked and out of the scan chains
+(run record Spare cells). The outlines are release 1.0's again and fixed
+in the floorplan scripts, and every pin and supply tap of both levels is
+where release 1.0's hand-off LEFs put it, which `make
+check-floorplan-figures` holds to a generated table. The project's own
+layout checks, the timing ECO and the partition's views now read one
+extraction, with the technology LEF's vias, corner scaling and the metal
+fill on the pessimistic side of each check (run record Extraction of the
+own checks). The views' guard band is derived from their measured spread,
+4 ps in place of 30 ps, after the cause of the optimism at `mbist_start`
+was found and fixed in the views (run record Partition views). The top's
+clock tree stage now mends the nets that no size can, so every tree pin of
+the die meets 150 ps on those wires (run records Clock trunk of the top
+and Release 1.2).
 
-| figure | release 1.0 (f9092a0) | release 1.1 | run |
+| figure | release 1.1 (9979df5) | release 1.2 | run |
 |---|---|---|---|
-| workload power, die (typical corner) | 130.0 mW | 77.13 mW (goal at most 117.0 mW) | top release run |
-| workload power, each partition | 22.09 mW | 10.59 mW | partition release run |
-| workload power, top's own cells | 41.7 mW | 34.75 mW | top release run, die less four partitions |
-| partition slack, every mode and corner | setup +0.455 ns, hold +0.079 ns | setup +0.414 ns, hold +0.091 ns | partition release run |
-| top slack, every mode and corner | setup +0.428 ns, hold +0.066 ns | setup +0.634 ns, hold +0.099 ns | top release run |
-| flat timing through the partitions | setup +0.305 ns, hold +0.061 ns | setup +0.511 ns, hold +0.093 ns | `make check-flat-timing` |
-| clock-path slew (150 ps) | 112.7 ps | 136.6 ps at a flip-flop of the bus pipeline; 54.0 ps at the fast corner | `make check-clock-slew` |
-| IR drop, top / partition | VDD 0.57%, VDD_SW 0.11%, VSS 0.64% / 0.036% | VDD 0.38%, VDD_SW 0.05%, VSS 0.74% / 0.035% (limits 1.35% and 0.25%) | release runs |
-| mutants caught, partition / top | 28 of 30 and 20 of 20 / 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | release runs |
-| coverage, partition / top | 98.1% lines, 96.5% branches / 96.0%, 93.6% | 98.2%, 96.9% / 96.1%, 94.4% | release runs |
-| cells after synthesis, partition / top | 18,093 / 12,320 | 18,095 / 12,784 | release runs |
-| die outline, partition / top | 1,072.80 x 1,073.52 um / 4,521.60 x 1,425.06 um | 1,071.84 x 1,073.52 um / 4,517.76 x 1,425.06 um | final DEFs |
+| workload power, die (typical corner) | 77.13 mW | 76.82 mW (goal at most 117.0 mW) | top whole run |
+| workload power, each partition | 10.59 mW | 10.38 mW | partition whole run |
+| workload power, top's own cells | 34.75 mW | 35.30 mW | top whole run, die less four partitions |
+| partition slack, every mode and corner | setup +0.414 ns, hold +0.091 ns | setup +0.411 ns, hold +0.099 ns | partition whole run |
+| top slack, every mode and corner | setup +0.634 ns, hold +0.099 ns | setup +0.821 ns, hold +0.109 ns | top whole run |
+| flat timing through the partitions | setup +0.511 ns, hold +0.093 ns (platform's via estimate) | setup +0.340 ns, hold +0.082 ns (one extraction) | `make check-flat-timing` |
+| clock-path slew (150 ps) | 136.6 ps (platform's via estimate), 154.8 ps on the new wires | 147.4 ps at an `inv_16` of a gated tree | `make check-clock-slew` |
+| partition views against flat timing | 30 ps guard, 29.3 ps below flat at least | 4 ps guard, largest spread 0.9 ps | `make check-views-timing` |
+| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.74% / 0.035% | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% (limits 1.35% and 0.25%) | whole runs |
+| die outline, partition / top | 1,071.84 x 1,073.52 um / 4,517.76 x 1,425.06 um | 1,072.80 x 1,073.52 um / 4,521.60 x 1,425.06 um, release 1.0's, with its pins and taps | `make check-floorplan-figures` |
+| spare cells, partition / top | none | 208 gates and 65 tie cells in 13 clusters / 192 and 60 in 12 clusters | `make check-spares`, integration notes |
+| top DRC | 590 rules and density (release run) | 862 rules and density, no marker | top whole run |
+| mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | the same | whole runs |
+| coverage, partition / top | 98.2%, 96.9% / 96.1%, 94.4% | 98.2%, 96.9% / 96.1%, 94.4% | whole runs |
+| die-wide clock skew, slow corner (no bound) | 0.260 ns | 0.392 ns | `make check-floorplan-figures` |
 
-The release runs are those of the clean checkout of 9979df5 (run record
-Release 1.1), whose layouts are the same files as those of the recorded
-runs.
+The whole runs are those of the run record Release 1.2, recorded in
+runs/signoff.csv.
 
 ## Targets and results
 
-The release runs are those of the run record Release 1.1, from a clean
-checkout of 9979df5.
+The whole runs are those of the run record Release 1.2, on the layouts of
+243090f, made with `--record` and without `--only`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, release runs of both levels | 9979df5 |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, release runs | 9979df5 |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, release runs | 9979df5 |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 243090f |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 243090f |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 243090f |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | top release run | 9979df5 |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition release run | 9979df5 |
-| coverage, both levels | 90% lines and branches | 98.2% lines, 96.9% branches (partition), 96.1% lines, 94.4% branches (top) | release runs | 9979df5 |
-| partition cells | about 18,000 | 18,095 (`POINTER_LANES` = 4) | partition release run | 9979df5 |
-| top cells (own) | about 14,000 | 12,784 after synthesis | top release run | 9979df5 |
-| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 9979df5 |
-| partition utilization | 52% at the start | 52.2% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures`, release run | 9979df5 |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures`, release run | 9979df5 |
-| clock insertion, top | none set | the die's registers 2.20 to 2.46 ns after the pin at the slow corner, skew 0.260 ns | `make check-floorplan-figures`, release run | 9979df5 |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks: setup +0.414 ns, hold +0.091 ns, no DRC marker in 590 rules, LVS clean, record 17 of 17 | run record Release 1.1 | 9979df5 |
-| partition IR drop | at most 0.25% | 0.035% at 10.59 mW | partition release run | 9979df5 |
-| partition die area | at most 1,152,000 um2 | 1,150,640 um2 (1,071.84 x 1,073.52 um) | partition release run | 9979df5 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks: setup +0.634 ns, hold +0.099 ns, 77.13 mW, record 18 of 18 | run record Release 1.1 | 9979df5 |
-| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.634 ns, hold +0.099 ns, on the partitions' views | top release run | 9979df5 |
-| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.511 ns (slow), hold +0.093 ns (fast), every mode | `make check-flat-timing`, release run | 9979df5 |
-| partition views against flat timing | as pessimistic as flat timing | every pin at least 29.3 ps below flat timing, every mode, slow and fast, with a 30 ps guard band | `make check-views-timing`, release run | 9979df5 |
-| clock-path slew | 150 ps (specification, Clock slew) | 136.6 ps worst at the slow corner, 54.0 ps at the fast, every tree pin of the die, every mode | `make check-clock-slew`, release run | 9979df5 |
-| top IR drop | at most 1.35% | VDD 0.38%, VDD_SW 0.05%, VSS 0.74%, at the taps | top release run | 9979df5 |
-| workload power, typical corner | at most 117.0 mW (the top's goal) | 77.13 mW for the die, 34.75 mW of it the top's own cells and 10.59 mW each partition | release runs | 9979df5 |
-| top die area | at most 6,444,000 um2 | 6,438,079 um2 (4,517.76 x 1,425.06 um) | top release run | 9979df5 |
-| top DRC, LVS | clean | no DRC marker in 590 rules and the density rules, LVS clean; the sign-off leaves the kit's extra rules out of a release of over 10,000 cells | top release run | 9979df5 |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers; the sign-off's crossings check passes | `make gatesim-scan`, release runs | 9979df5 |
-| unpowered four-state simulation | top registers known | all 4,497 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered`, release run | 9979df5 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing`, release run | 9979df5 |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict`, release run | 9979df5 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | top whole run | 243090f |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 243090f |
+| coverage, both levels | 90% lines and branches | 98.2% lines, 96.9% branches (partition), 96.1% lines, 94.4% branches (top) | whole runs | 243090f |
+| partition cells | about 18,000 | 18,095 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 243090f |
+| top cells (own) | about 14,000 | 12,784 after synthesis, and 252 spare cells | top whole run | 243090f |
+| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 243090f |
+| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 243090f |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 243090f |
+| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 243090f |
+| clock insertion, top | none set | the die's registers 2.49 to 2.88 ns after the pin at the slow corner, skew 0.392 ns | `make check-floorplan-figures` | 243090f |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.411 ns, hold +0.099 ns, no DRC marker in 862 rules, LVS clean | run record Release 1.2 | 243090f |
+| partition IR drop | at most 0.25% | 0.042% at 10.38 mW | partition whole run | 243090f |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 243090f |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.821 ns, hold +0.109 ns, 76.82 mW | run record Release 1.2 | 243090f |
+| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.821 ns, hold +0.109 ns, on the partitions' views | top whole run | 243090f |
+| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.340 ns (slow), hold +0.082 ns (fast), every mode, on the own checks' extraction | `make check-flat-timing` | 243090f |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (0.9 ps on these layouts) | `make check-views-timing` | 243090f |
+| clock-path slew | 150 ps (specification, Clock slew) | 147.4 ps worst at the slow corner, 81.5 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 243090f |
+| top IR drop | at most 1.35% | VDD 0.38%, VDD_SW 0.05%, VSS 0.73%, at release 1.0's taps | top whole run | 243090f |
+| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.82 mW for the die, 35.30 mW of it the top's own cells and 10.38 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 243090f |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 243090f |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 243090f |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 243090f |
+| unpowered four-state simulation | top registers known | all 4,497 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 243090f |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 243090f |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 243090f |
 
-The partition's die is 1,071.84 x 1,073.52 um (1.151 mm2) and the top's
-4,517.76 x 1,425.06 um (6.438 mm2). The floorplan sizes each die from its
-cells at 52% utilization, so both are slightly narrower than release
-1.0's, whose outline the area limits record. The RTL changes since the
-freeze are listed, with their reasons, in the specification's section RTL
-freeze.
+The outlines are fixed at release 1.0's in the floorplan scripts and
+derived in the specification's section Sizes and margins. The RTL changes
+since the freeze are listed, with their reasons, in the specification's
+section RTL freeze; release 1.2 changed no RTL.
 
 ## Building and testing
 
@@ -190,8 +186,12 @@ written for the team that places the block.
 
 The layout flow ends each level with a timing ECO on the routed database
 (specification, section Layout stages). It judges the extracted wires at
-both corners and repairs only where they miss its margins. Both levels
-pass it unchanged today.
+both corners and repairs only where they miss its margins, in two rounds,
+the second judging the first one's repair on extracted wires. On the
+release 1.2 layouts the first round repaired setup and hold in the
+partition (from +0.003 to +0.330 ns of setup on its wires) and hold and
+two clock tree drivers at the top; the second found the partition clean
+and the top with one clock net over its threshold (Open items).
 
 ## Tools
 
@@ -221,55 +221,51 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- The partition's views meet flat timing through a fixed guard band of
-  30 ps. Release 1.0 needed 5 ps, against 2.0 ps of optimism on output
-  setup. Since the BIST's clock gate takes `mbist_start` into its enable,
-  the models' hold check at that pin has read 7.5, 13.6 and 20.4 ps
-  optimistic on three layouts, and the cause of the growth was not found,
-  so a later layout could need more; `make check-views-timing` would then
-  fail.
-- The own layout checks now extract both levels as the timing ECO judges
-  them, with the technology LEF's 20 ohm vias, fill at the slow corner
-  only, and capacitance and resistance scaled by corner (run record
-  Extraction of the own checks). The partition's views still extract with
-  the flow's 2 ohm vias and count the fill at both corners, and on the
-  release 1.1 layouts they read up to 26.5 ps optimistic against flat
-  timing on these wires, so `make check-views-timing` fails. The fill's
-  real effect, as floating metal, lies between the two readings and was
-  not measured.
-- The top's whole sign-off on the release 1.1 layouts is the release run
-  itself. Its first whole run, on commit 3468145, failed the crossings
-  check in the BIST mode alone, on a netlist structure that the functional
-  mode passed; why the two modes differ there was not found (run record
-  Release 1.1).
-- The floorplan sizes each die from its cells at 52% utilization, so the
-  power changes' smaller cell area made the partition 0.96 um narrower and
-  the top 3.84 um narrower than release 1.0's outline, within the area
-  limits. Release 1.1 keeps the narrower outline.
-- One trunk net of the top, driven by a `buf_16`, reads 154.8 ps at the
-  slow corner on the checks' wires, over the 150 ps limit, so
-  `make check-clock-slew` fails on the release 1.1 layouts. With the
-  platform's 2 ohm vias the same check had read the die's worst clock pin
-  at 136.6 ps.
-- The fill is floating metal. The router's fill is in the database and in
-  the flow's extraction and the hand-off's models; the sign-off's own
-  extraction appears not to count it. In the release 1.0 run Metal3
-  cleared its 35% density floor on the die by 1.95 points.
+- The release plan asked that the timing ECO's clock slew repair find
+  nothing to do on the release layouts. It did not: its first round found
+  three tree nets of the top over its 145 ps threshold, upsized two, and
+  left `clknet_3_1_0__00678_` (an `inv_16`) at 147 ps, under the 150 ps
+  limit. The tree stage's scaled estimate read that net at 125 ps or less.
+  Three fixes in the tree stage and the floorplan took four other nets
+  under the limit, and sizing the drivers to 120 ps made another tree with
+  a net at 163 ps, so it was taken back (run record Release 1.2). Every
+  tree pin of the die meets 150 ps, the worst with 2.6 ps in hand.
+- The partition's final stage reads +0.281 ns of setup on its `dsc`
+  outputs, where the timing ECO's wires read +0.330 ns and the sign-off
+  +0.411 ns; the sessions take the port budgets from different reference
+  registers near the mean clock arrival.
+- The views' guard band of 4 ps is twice the largest spread over six
+  layouts (2.0 ps). A layout whose spread grows past what is left of the
+  guard would fail `make check-views-timing`, and the guard would have to
+  be derived again.
+- The fill is floating metal. The own checks, the ECO and the partition's
+  views count it at the slow and typical corners and leave it out at the
+  fast one, the pessimistic side of each check; the sign-off's own
+  extraction appears not to count it. Its real effect lies between and was
+  not measured. In the release 1.0 run Metal3 cleared its 35% density floor
+  on the die by 1.95 points.
+- The top's first whole run on the release 1.1 layouts, on commit 3468145,
+  failed the crossings check in the BIST mode alone, on a netlist
+  structure that the functional mode passed; why the two modes differ
+  there was not found (run record Release 1.1).
 - The sign-off's own extraction of the top scales the wires' capacitance
   by corner and not their resistance. Flat timing scales both and passes,
-  0.12 ns below the sign-off's top setup figure, on a path inside the
+  0.48 ns below the sign-off's top setup figure, on a path inside the
   partitions.
-- No die-wide clock skew bound is specified; over every register of the
-  die the skew is 0.260 ns at the slow corner (`make check-floorplan-figures`,
-  release 1.1 run).
+- No die-wide clock skew bound is specified. Over every register of the
+  die the skew is 0.392 ns at the slow corner on the release 1.2 layouts,
+  against 0.260 ns in release 1.1 (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
-- The clock trees are built to 125 ps for power, leaving 25 ps of the
-  150 ps limit to the routed wires and the corner extraction. The slew
-  check's fault case is a lowered or missing limit, not a broken layout.
+- The slew check's fault case is a lowered or missing limit, not a broken
+  layout.
 - In the BIST mode case analysis stops the clocks of the top's gated
-  event-log and counter banks, so 469 tree pins and 747 endpoints have no
-  clock there; the slew check and the hand-off comparison judge them in the
-  other modes.
+  event-log and counter banks, so 983 tree pins and 598 registers have no
+  clock there; the slew check and the hand-off comparison judge them in
+  the other modes.
+- No metal ECO has been made with the spare cells yet, and a spare flop
+  has no clock until one is made. One spread cluster of the partition fell
+  inside the framer's region, which admits only framer cells, and was
+  placed along the region's north edge, about 80 um from its centre.
 - The flow's antenna check warns that its guides differ from the routes
   (GRT-1282). The strict antenna check stands in for the nets that cross a
   partition's edge; its fault cases are single inverters, not a net of the
@@ -295,7 +291,5 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   ECO that renames one of those registers needs new files. The databases
   in the hand-off are the router's own format; the DEF is the portable
   form.
-- The timing ECO repaired both levels of release 1.1: setup and hold in
-  the partition and hold at the top. Its hold repair placed a buffer at
-  the die's east end (`hold10987`), where the top's worst VSS drop now
-  lies, 0.74% against the limit of 1.35%.
+- The top's worst VSS drop, 0.73% against the limit of 1.35%, lies at a
+  hold buffer of the timing ECO at the die's east end (`hold11539`).
