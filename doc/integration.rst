@@ -532,8 +532,13 @@ Release notes
 
 Release 1.2 is commit 243090f. Both levels' whole sign-off runs on its
 layouts, with ``--record`` and without ``--only``, gave SIGNOFF PASS, with
-DRC on the kit's extra rules too (862 rules, no marker), and all own checks
-passed (run record Release 1.2). What changed since release 1.1:
+DRC on the kit's extra rules too (862 rules, no marker). From a clean
+checkout of it, ``make THREADS=4 SIGNOFF_FLAGS=--release signoff`` built
+both levels from the sources to GDS, gave SIGNOFF PASS in the release runs
+of ``ohp_port`` (29 checks) and ``ohp_top`` (30 checks), and passed all 17
+steps of the project's own checks, the hand-off among them, in 72 minutes
+(run record Release 1.2). The hand-off folder below is that run's. What
+changed since release 1.1:
 
 * Outline, pins and taps: the outlines are release 1.0's again, 1,072.80 x
   1,073.52 um for the partition and 4,521.60 x 1,425.06 um for the top, and

@@ -184,3 +184,31 @@ hand-off LEFs::
 The sign-off's feed points are release 1.0's again, and the integration
 notes' pin and tap tables, regenerated from the new hand-off, are the
 same files as release 1.0's.
+
+Release run
+-----------
+
+From a clean checkout of 243090f with an empty build folder::
+
+    make THREADS=4 SIGNOFF_FLAGS=--release signoff
+
+ended with exit status 0 after 4,308 s (72 minutes), beside a CI run for
+its first 21 minutes. Both levels were built from the sources to GDS, and
+their final DEFs and the partition's views are byte-identical to those of
+the recorded runs (the GDS files differ in their headers' dates):
+
+==========================  ================================  ================================
+                            ``ohp_port``                      ``ohp_top``
+==========================  ================================  ================================
+verdict                     SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
+record check                17 of 17                          18 of 18
+setup / hold                +0.411 / +0.099 ns                +0.821 / +0.109 ns
+DRC                         590 rules                         590 rules and density
+==========================  ================================  ================================
+
+The sign-off leaves the kit's extra DRC rules out of a release of over
+10,000 cells, so the release runs ran 590 rules; the recorded runs above
+ran all 862. The clone had no lock folder beside it, and both release runs
+read the lock check as not applicable. ``signoff run ... --only lock`` in
+the same clone, with the lock beside it, then passed at both levels. The
+own checks passed 15 of 15 beside the top's run and 2 of 2 after it.

@@ -23,9 +23,18 @@ that commit's files unless its row names another. Both levels' whole
 sign-off runs on its layouts, made with `--record` and without `--only`,
 gave SIGNOFF PASS: `ohp_port` with 29 checks and `ohp_top` with 30, DRC
 with the kit's extra rules (862 rules, and the density rules at the top)
-and no marker (run record Release 1.2). The release run from a clean
-checkout of 243090f, `make THREADS=4 SIGNOFF_FLAGS=--release signoff`,
-is described under Release run below. Nothing stands in signoff/pending.
+and no marker (run record Release 1.2). From a clean checkout of 243090f
+with an empty build folder, `make THREADS=4 SIGNOFF_FLAGS=--release
+signoff` built both levels from the sources to GDS and ended with exit
+status 0 after 72 minutes: SIGNOFF PASS in the release runs of `ohp_port`
+(29 checks) and `ohp_top` (30 checks), their record checks 17 of 17 and
+18 of 18 against runs/signoff.csv, and all 17 own-check steps passed. Its
+final DEFs and the partition's views are byte-identical to those of the
+recorded runs. The release runs leave the kit's extra DRC rules out above
+10,000 cells, so their DRC ran 590 rules; the recorded runs ran all 862.
+The clone had no lock folder beside it, so the release runs' lock check
+read not applicable; the lock check run alone in the same clone with the
+lock beside it passed at both levels. Nothing stands in signoff/pending.
 The open items at the end of this page list what is still weak. Release
 1.1 is commit 9979df5 and release 1.0 commit f9092a0.
 
@@ -152,19 +161,19 @@ report. The sign-off runs its checks in `SIGNOFF_JOBS` jobs (12):
 The faults are `gatesim-faults`, `layout-checks-faults` (which includes
 `check-fill-fault`, the fill step's density check on a die whose
 partitions hold no fill), `check-upf-fault`, `check-clamps-fault`, `check-spares-fault` and
-`check-handoff-fault`. In the release run of release 1.1 (run record
-Release 1.1), from a clean checkout of 9979df5, both levels gave SIGNOFF
-PASS with `--release` and all 15 own-check steps passed, in 80 minutes in
-all; release 1.0's run, at f9092a0, took 120 minutes with the sign-off at
-four jobs.
+`check-handoff-fault`. In the release run of release 1.2 (run record
+Release 1.2), from a clean checkout of 243090f, both levels gave SIGNOFF
+PASS with `--release` and all 17 own-check steps passed, in 72 minutes in
+all; release 1.1's took 80 minutes and release 1.0's, at f9092a0, 120
+minutes with the sign-off at four jobs.
 `make signoff SIGNOFF_FLAGS=--record` writes the runs' figures to
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes them release runs.
 make redoes a stage only when the content of one of its committed inputs
 changes (stamps under `build/stamps`), so a fresh checkout keeps the
 results in its build folder.
 
-CI (`.ci/run`) passed all 10 steps in 16 minutes on a clean checkout of
-cbfee63, on a machine that was running a sign-off beside it. The two
+CI (`.ci/run`) passed all 10 steps in 21 minutes on a clean checkout of
+243090f, on a machine that was running the release run beside it. The two
 levels' bench, coverage and mutant runs take most of that time.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
