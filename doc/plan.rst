@@ -1057,3 +1057,27 @@ fewer than 8 bits, the smallest set that synthesis gates.
 The new netlist is proved equal to the RTL by ``make equiv-top``, with the
 partitions and SRAMs compared at their pins and ``scan_en`` held at 0.
 Routed timing and power are in the run record Closure.
+
+Functional repairs
+~~~~~~~~~~~~~~~~~~
+
+Five faults found by simulation against the interface were repaired in
+the RTL, each with a test that fails on the RTL before the repair
+(testbench README, Runs and unit benches).
+
+======================  =====================================================  =====================================================
+unit                    fault                                                  repair
+======================  =====================================================  =====================================================
+port counters           counter 62 saturated at 3 bytes a frame, where two     counter 62 is 3 bits wide; every other width holds
+                        section DCC words drop four                            the most that one accumulation can collect
+B2 check                B2 of the frame after the one in which OOF clears      the sums restart at every word 0 of the framer's
+                        was never compared, because that frame's word 0        count, and a frame is complete when every word that
+                        arrived out of frame                                   B2 covers arrived in frame
+APS first stage         a hold-off time written while a fail or degrade was    a fail or degrade that is passed on stays passed on
+                        acted on dropped it until the new time ran out         until it clears
+1+1 far-end decode      WTR and EXER off channel 1 set no bit 23               both are flagged as a channel that 1+1 never sends
+APB bridge              a core reset cleared the pclk side's status            the status and the release of the core reset
+                        synchronizer between pclk edges, so one state          synchronizer reach the state machine through
+                        register could take the fall and another not, and      synchronizers reset by presetn alone; the request
+                        leave a request raised that hung every later access    is cleared in every state that has none in flight
+======================  =====================================================  =====================================================

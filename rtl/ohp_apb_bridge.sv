@@ -21,7 +21,7 @@ module ohp_apb_bridge (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic        core_pin_rst_n,
+  input  logic        core_sync_rst_n,
   output logic        reg_req,
   output logic        reg_write,
   output logic [15:0] reg_addr,
@@ -66,21 +66,23 @@ module ohp_apb_bridge (
   logic [1:0]  core_status;
   logic        acknowledge_apb;
   logic        core_ok;
-  logic        core_pin_released;
+  logic        core_released;
   logic [1:0]  wait_count;
   logic        irq_sync;
 
   // Core status seen from pclk
-  // The core reset clears both stages at once, so a request in flight that
-  // meets a core reset of any length ends with pslverr. presetn leaves them
-  // alone, which lets an access in the first cycle after presetn see the
-  // core.
+  // Both synchronizers are reset by presetn alone, so a core reset reaches
+  // the state machine only at a pclk edge. A reset that cleared them between
+  // edges could be taken by one state register and not another, and leave a
+  // request raised that nothing clears. A core reset clears the readiness,
+  // which stays low until the request falls, so a request in flight that
+  // meets a core reset of any length still ends with pslverr.
   ohp_sync #(
     .WIDTH       (2),
     .RESET_VALUE (1'b0)
   ) u_core_status_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
+    .rst_n (apb_rst_n),
     .d     ({acknowledge, core_ready}),
     .q     (core_status)
   );
@@ -88,15 +90,15 @@ module ohp_apb_bridge (
   assign acknowledge_apb = core_status[1];
   assign core_ok = core_status[0];
 
-  // rst_core_n pin seen from pclk
+  // Release of the core reset synchronizer seen from pclk
   ohp_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
-  ) u_core_pin_sync (
+  ) u_core_release_sync (
     .clk   (pclk),
-    .rst_n (core_pin_rst_n),
-    .d     (1'b1),
-    .q     (core_pin_released)
+    .rst_n (apb_rst_n),
+    .d     (core_sync_rst_n),
+    .q     (core_released)
   );
 
   // APB slave
@@ -105,9 +107,9 @@ module ohp_apb_bridge (
   assign accept = apb_psel && !(apb_penable && apb_pready) && !acknowledge_apb && (apb_state == APB_IDLE);
 
   // An access that finds the core not ready waits three cycles, long enough
-  // for the pin's synchronizer to show a release that came just before the
-  // access. It then ends with pslverr if the pin is still asserted, or
-  // waits for the core to come out of reset.
+  // for the synchronizer to show a release that came just before the access.
+  // It then ends with pslverr if the core reset is still asserted, or waits
+  // for the core to come out of reset.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
@@ -123,6 +125,7 @@ module ohp_apb_bridge (
       case (apb_state)
         APB_IDLE: begin
           wait_count <= 2'd2;
+          request <= 1'b0;
           if (accept && core_ok) begin
             request <= 1'b1;
             apb_state <= APB_REQUEST;
@@ -131,12 +134,13 @@ module ohp_apb_bridge (
           end
         end
         APB_WAIT: begin
+          request <= 1'b0;
           if (wait_count != 2'd0) begin
             wait_count <= wait_count - 2'd1;
           end else if (core_ok && !acknowledge_apb) begin
             request <= 1'b1;
             apb_state <= APB_REQUEST;
-          end else if (!core_pin_released) begin
+          end else if (!core_released) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_state <= APB_IDLE;

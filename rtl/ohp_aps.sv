@@ -31,7 +31,9 @@ module ohp_aps (
 
   // hold-off
   // A span whose K bytes are invalid counts as failed. Fail and degrade are
-  // passed on once they have lasted hold-off ticks, and dropped at once.
+  // passed on once they have lasted hold-off ticks, and dropped at once. The
+  // count stops at the hold-off in force, so a condition that is passed on
+  // holds itself until it clears, whatever hold-off is written later.
   logic [3:0]      failed;
   logic [3:0][7:0] hold_off;
   logic [3:0][7:0] fail_count;
@@ -105,8 +107,8 @@ module ohp_aps (
           fail_count[p] <= fail_count_next[p];
           degrade_count[p] <= degrade_count_next[p];
         end
-        fail[p] <= failed[p] && (fail_count_next[p] >= hold_off[p]);
-        degrade[p] <= sd[p] && (degrade_count_next[p] >= hold_off[p]);
+        fail[p] <= failed[p] && (fail[p] || (fail_count_next[p] >= hold_off[p]));
+        degrade[p] <= sd[p] && (degrade[p] || (degrade_count_next[p] >= hold_off[p]));
         if (rx_k1[8*p +: 8] != k1[p]) begin
           k1[p] <= rx_k1[8*p +: 8];
         end

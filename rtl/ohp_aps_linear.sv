@@ -135,8 +135,14 @@ module ohp_aps_linear (
         far_error = (rx_code == SD_H);
       end
       MS: far_weight = {P_MS, channel_one};
-      WTR: far_weight = {P_WTR, 1'b1};
-      EXER: far_weight = {P_EXER, 1'b1};
+      WTR: begin
+        far_weight = {P_WTR, 1'b1};
+        far_error = !channel_one;
+      end
+      EXER: begin
+        far_weight = {P_EXER, 1'b1};
+        far_error = !channel_one;
+      end
       DNR: begin
         far_weight = {P_DNR, 1'b1};
         far_error = !channel_one;

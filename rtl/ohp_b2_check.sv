@@ -1,8 +1,9 @@
 // Line BIP-8 (B2) check for the 48 STS-1s of the line. Word column c carries
 // STS-1s 4(c mod 12) to 4(c mod 12) + 3, so each word updates the four BIP-8
 // accumulators of one group, except in rows 0 to 2 of the transport overhead.
-// At word 0 the accumulators move to a second bank, which the B2 words of the
-// new frame (4320 to 4331, one group each) are compared against.
+// At word 0 of the framer's count the accumulators move to a second bank,
+// which the B2 words of the new frame (4320 to 4331, one group each) are
+// compared against if every word that they cover arrived in frame.
 module ohp_b2_check (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -11,7 +12,7 @@ module ohp_b2_check (
   input  logic [13:0] word_index,
   input  logic [3:0]  word_group,
   input  logic        word_section_overhead,
-  input  logic        word_frame_start,
+  input  logic        word_count_start,
   input  logic        in_frame,
   output logic        b2_valid,
   output logic [3:0]  b2_group,
@@ -25,7 +26,7 @@ module ohp_b2_check (
   localparam logic [13:0] LAST_B2_WORD = 14'd4331;
 
   // word position
-  // The frame start comes from a register because it loads both banks.
+  // The count's start comes from a register because it loads both banks.
   logic b2_word;
   logic last_b2_word;
 
@@ -58,7 +59,7 @@ module ohp_b2_check (
         parity[g] <= '0;
         parity_previous[g] <= '0;
       end
-    end else if (word_frame_start) begin
+    end else if (word_count_start) begin
       for (int g = 0; g < GROUPS; g++) begin
         parity[g] <= '0;
         parity_previous[g] <= parity[g];
@@ -72,15 +73,18 @@ module ohp_b2_check (
     end
   end
 
+  // The frame in which OOF clears is complete, because OOF clears in its
+  // framing pattern, which B2 does not cover. Its frame start came before,
+  // so the sums start at word 0 of the count, in frame or not.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       parity_complete <= 1'b0;
       previous_complete <= 1'b0;
-    end else if (word_frame_start) begin
+    end else if (word_count_start) begin
       parity_complete <= 1'b1;
       previous_complete <= parity_complete;
     end else if (word_valid && !in_frame) begin
-      parity_complete <= 1'b0;
+      parity_complete <= parity_complete && word_section_overhead;
       previous_complete <= 1'b0;
     end
   end

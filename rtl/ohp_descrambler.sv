@@ -15,6 +15,7 @@ module ohp_descrambler (
   output logic [3:0]  word_group,
   output logic        word_section_overhead,
   output logic        word_frame_start,
+  output logic        word_count_start,
   output logic        in_frame
 );
 
@@ -56,10 +57,12 @@ module ohp_descrambler (
       word_valid <= 1'b0;
       word_data <= '0;
       word_frame_start <= 1'b0;
+      word_count_start <= 1'b0;
     end else begin
       word_valid <= aligned_valid;
       word_data <= aligned_data ^ (keystream & {32{apply}});
       word_frame_start <= aligned_valid && aligned_in_frame && (aligned_index == 14'd0);
+      word_count_start <= aligned_valid && (aligned_index == 14'd0);
     end
   end
 

@@ -33,9 +33,12 @@ module ohp_port_counters (
   output logic [15:0] pm_delta
 );
 
-  // Widths hold one frame's worst case (REI 255, B2 384, 48 STS-1s for the pointer
-  // counts). Every per-frame result arrives once a frame and well away from the frame
-  // end, so a held transfer never adds a second frame, and saturation is only a guard.
+  // Widths hold the most that one accumulation can collect, a frame or a
+  // 32,768-cycle move while out of frame: REI 255, B2 384, 48 STS-1s for the
+  // pointer counts, 8 B1 errors, four section DCC bytes (two words complete in
+  // a frame) and twelve line DCC bytes (three words). Every per-frame result
+  // arrives once a frame and well away from the frame end, so a held transfer
+  // never adds a second frame, and saturation is only a guard.
   function automatic int counter_width(input int index);
     if (index < 49) begin
       return 4;
@@ -44,6 +47,7 @@ module ohp_port_counters (
       49: return 9;
       50: return 8;
       56, 57, 58, 59, 60: return 6;
+      62: return 3;
       63: return 4;
       default: return 2;
     endcase

@@ -131,6 +131,7 @@ module ohp_rx_path (
   logic [3:0] word_group;
   logic       word_section_overhead;
   logic       word_frame_start;
+  logic       word_count_start;
 
   ohp_descrambler u_descrambler (
     .clk_core                 (clk_core),
@@ -148,6 +149,7 @@ module ohp_rx_path (
     .word_group               (word_group),
     .word_section_overhead    (word_section_overhead),
     .word_frame_start         (word_frame_start),
+    .word_count_start         (word_count_start),
     .in_frame                 (in_frame)
   );
 
@@ -163,7 +165,7 @@ module ohp_rx_path (
     .word_index            (word_index),
     .word_group            (word_group),
     .word_section_overhead (word_section_overhead),
-    .word_frame_start      (word_frame_start),
+    .word_count_start      (word_count_start),
     .in_frame              (in_frame),
     .b2_valid              (b2_valid),
     .b2_group              (b2_group),

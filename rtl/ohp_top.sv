@@ -751,7 +751,7 @@ module ohp_top (
     .irq            (irq),
     .clk_core       (clk_core),
     .core_rst_n     (region_rst_n[REGION_REGS]),
-    .core_pin_rst_n (rst_core_n),
+    .core_sync_rst_n (core_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -138,6 +138,12 @@ reason = "core acknowledge and readiness levels into pclk, two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_reset_sync.release_q"]
+modes = ["func", "mbist"]
+reason = "release of the core reset synchronizer into pclk, two-flop synchronizer u_core_release_sync, reset by presetn alone"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.irq_core"]
 reason = "interrupt level into pclk, two-flop synchronizer u_irq_sync"
 
@@ -152,12 +158,6 @@ from = ["u_apb_bridge.answer_rdata", "u_apb_bridge.answer_slverr"]
 reason = "answer registers, loaded before the acknowledge rises and read by pclk only after the synchronized acknowledge"
 
 # Resets
-[[crossing]]
-scheme = "reset"
-from = ["region_release[0]"]
-modes = ["func", "mbist"]
-reason = "the core reset of the bridge clears the pclk-side status synchronizer at once; its release is not in step with pclk, which is safe because the acknowledge and readiness that both stages sample are held at 0 by the same reset"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
