@@ -139,7 +139,6 @@ reason = "core acknowledge and readiness levels into pclk, two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.release_q"]
-modes = ["func", "mbist"]
 reason = "release of the core reset synchronizer into pclk, two-flop synchronizer u_core_release_sync, reset by presetn alone"
 
 [[crossing]]
