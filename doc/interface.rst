@@ -171,10 +171,11 @@ write takes effect at the edge of the acknowledge.
 the port moves its 64 accumulated counts into a drain buffer, clears the
 accumulators, and sends each non-zero count in index order, one every 16
 cycles, so that 64 updates take 1,024 cycles against at least 9,720 cycles a
-frame. Counts saturate. While the line is out of frame no frame end arrives,
-so the port moves its counts every 32,768 cycles instead, and declarations
-still reach the top. ``ev_valid`` rises at most once in 16 cycles of one port; a port holds
-up to 16 events for sending and counts a lost event as event 0x0c.
+frame. A port's accumulated counts saturate. While the line is out of frame
+no frame end arrives, so the port moves its counts every 32,768 cycles
+instead, and declarations still reach the top. ``ev_valid`` rises at most
+once in 16 cycles of one port; a port holds up to 16 events for sending and
+counts a lost event as event 0x0c.
 
 =====  ==========================================================
 index  counter
@@ -186,14 +187,14 @@ index  counter
 51     OOF declarations (SEF)
 52     LOS declarations
 53     LOF declarations
-54     frames with AIS-L
-55     frames with RDI-L
+54     frames with AIS-L at their K2 byte
+55     frames with RDI-L at their K2 byte
 56     pointer increments, all STS-1s
 57     pointer decrements, all STS-1s
 58     new data flags accepted, all STS-1s
 59     STS-1 frames in AIS-P
 60     STS-1 frames in LOP-P
-61     frames received in frame
+61     frames whose word 0 arrived in frame
 62     section DCC bytes lost to overflow
 63     line DCC bytes lost to overflow
 =====  ==========================================================
