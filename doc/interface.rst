@@ -268,21 +268,29 @@ Registers
 ---------
 
 APB addresses are byte addresses, and every register is 32 bits wide. An
-access to an address that no table lists completes with ``apb_pslverr``.
+access to an address that no table lists completes with ``apb_pslverr``, and
+so does an access whose ``apb_paddr`` bits 1:0 are not 0. Neither has an
+effect.
 
-============  ===================================================
+============  ===================================================================
 address       region
-============  ===================================================
+============  ===================================================================
 0x0000-03ff   top registers
-0x0400-07ff   performance counters, word 64p + index for port p
-0x0800-0bff   event log SRAM, 256 entries, read only
+0x0400-07ff   performance counters, word 64p + index for port p, 32-bit counters
+              that wrap
+0x0800-0bff   event log SRAM, 256 entries, read only: a write completes with
+              ``apb_pslverr``
 0x4000-4fff   port 0 (0x5000 port 1, 0x6000 port 2, 0x7000 port 3)
-============  ===================================================
+============  ===================================================================
 
 Section DCC bytes (D1 to D3) are packed two to a word, the first byte in
 bits 15:8, and line DCC bytes (D4 to D12) four to a word, the first byte in
 bits 31:24. A log entry holds the timestamp in bits 31:16, the port in bits
 15:14, the event code in bits 13:8 and the event data in bits 7:0.
+
+The log holds 256 entries. With equal pointers, LOG_STATUS bit 9 tells an
+empty log from a full one. An event that finds the log full is dropped and
+sets the overflow flag.
 
 Each DCC buffer holds 255 words, because one place stays empty to tell a
 full buffer from an empty one. A word that finds its buffer full is dropped,
@@ -304,8 +312,10 @@ offset  name          type  fields (reset value)
 0x004   PORT_CTRL     RW    3:0 port software reset (0); 7:6 ``port_enable[3:2]``
                             (0), bits 5:4 read as 1
 0x008   IRQ_STATUS    W1C   3:0 port defect change; 5:4 APS group change;
-                            9:6 BER change; 10 log not empty; 11 log overflow;
-                            12 BIST finished
+                            9:6 BER change; 10 log not empty, set while the
+                            log holds an entry, so a write of 1 clears it only
+                            once the log is read out; 11 log overflow; 12 BIST
+                            finished
 0x00c   IRQ_ENABLE    RW    as IRQ_STATUS (0)
 0x010   MBIST_CTRL    WO    0 start (acts only while ``mbist_en`` is high)
 0x014   MBIST_STATUS  RO    0 done; 1 running; 11:2 tested SRAMs; 21:12 failed
@@ -329,6 +339,8 @@ offset  name          type  fields (reset value)
 0x080   LOG_READ      RW    7:0 read pointer (0)
 0x084   LOG_STATUS    RO    7:0 write pointer; 8 overflow (W1C); 9 empty
 ======  ============  ====  =====================================================
+
+Bits outside the listed fields are written as 0 and read back undefined.
 
 SRAM numbers in MBIST_STATUS are 2p for port p's section DCC SRAM, 2p+1 for
 its line DCC SRAM, 8 for the counters and 9 for the log. A port reports one
