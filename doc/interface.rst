@@ -226,7 +226,8 @@ good word   a receive word with ``rx_valid`` high and data not all zero
 LOS         declared when the pins carry no good word at edges t+1 to
             t+10,000, t being the edge that sampled the last good word;
             ``st_los`` is then high from edge t+10,002. Cleared when two
-            consecutive framing patterns are found.
+            consecutive framing patterns are found after the declaration,
+            with no 10,000-cycle stretch without a good word between them.
 framing     while out of frame, the 64-bit window of the last two valid words
             is searched at 32 offsets for F6F62828; a hit sets the offset and
             the next frame's pattern is checked there. Two consecutive good
@@ -249,12 +250,22 @@ AIS-L,      K2 bits 6 to 8 equal to 111 (AIS-L) or 110 (RDI-L) in five
 RDI-L       consecutive frames sets the defect, five frames without clears it.
 pointers    per STS-1 as GR-253 section 3.5 describes: NORM, AIS-P and LOP-P
             states, three equal new pointers, NDF, 8 invalid pointers to
-            LOP-P, 3 AIS pointers to AIS-P, and the concatenation indication.
-            An increment needs at least 3 of the 5 I bits inverted and fewer
-            than 3 D bits, a decrement the reverse. Concatenated slaves follow
-            their master, and a slave's LOP-C is reported as LOP-P of the
-            whole group. Every STS-1 starts in LOP-P after reset, and the
-            states hold while the line is out of frame.
+            LOP-P and 3 AIS pointers to AIS-P. In LOP-P, a pointer with an
+            enabled NDF and a valid offset counts among the three equal new
+            pointers. Every STS-1 starts in LOP-P after reset, and the states
+            hold while the line is out of frame.
+increments  an increment needs at least 3 of the 5 I bits inverted and fewer
+            than 3 D bits, a decrement the reverse. An increment or decrement
+            is taken only if the active pointer has not changed in the three
+            frames before, by an NDF, an adjustment, or three equal new
+            pointers (the first ones after reset too).
+slaves      three concatenation indications in a row make an STS-1 a slave,
+            which follows its master. Three equal valid pointers make a slave
+            a master in NORM. Eight pointers in a row that are neither
+            concatenation indications nor AIS pointers make a slave LOP-C,
+            and its group LOP-P. Three indications bring a LOP-C slave back.
+            A master's NDF, increment or decrement counts once for each STS-1
+            of its group.
 settling    every STS-1's pointer status is final within 200 / POINTER_LANES
             + 12 cycles after the last H2 word was sampled at the pins.
 ==========  =================================================================
