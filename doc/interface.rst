@@ -242,6 +242,9 @@ B1          BIP-8 over every byte of the previous frame after scrambling,
 B2          per STS-1, BIP-8 over the previous frame's bytes of that STS-1
             outside rows 0 to 2 of the transport overhead, after
             descrambling, against that STS-1's B2 byte.
+B1, B2      errors are counted only in a frame whose checked bytes all arrived
+            in frame: B2 from the frame after the one in which OOF clears, B1
+            from the frame after that. Earlier frames report 0.
 REI-L       the M1 byte as an unsigned count.
 K1/K2       accepted when equal in three consecutive frames. An accepted pair
             is kept through a signal fail, with ``st_k_valid`` low.

@@ -281,10 +281,9 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   real top.
 - The bench can't reach a failing SRAM, since the sign-off keeps testbenches
   out of the design's hierarchy, so a BIST mutant survives at each level,
-  with two lost resets and the APB request synchronizer's reset at the top,
-  and the B1 check's first frame in the partition, which the interface
-  leaves open (testbench notes). The line DCC buffer's capture and read
-  arbitration is raced at the exact cycle; the section buffer's is not.
+  with two lost resets and the APB request synchronizer's reset at the top
+  (testbench notes). The line DCC buffer's capture and read arbitration is
+  raced at the exact cycle; the section buffer's is not.
 - The unpowered simulation holds only the top's registers to be known: 72
   flops without a reset in ports 0 and 1 stay unknown, and the clamps'
   opening at power-up is not simulated.
