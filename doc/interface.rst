@@ -506,7 +506,8 @@ APS_STATUS0/1     3:0     own request code: in 1+1 the local request, in a ring 
                   13, 14  ring squelch on the west, east span
                   15      wait-to-restore running
                   18:16   command in effect, coded as in APS_CMD
-                  19      span of the command in effect
+                  19      ring: span of the last accepted command, 0 after that
+                          command is dropped
                   20      the last command written was rejected
                   21      1+1 mode mismatch: bidirectional here, unidirectional at
                           the far end
@@ -519,19 +520,20 @@ A tick is one period of the TICK register. A fail or degrade is acted on at
 the N-th tick after it rises, N being the hold-off time, so after between N-1
 and N tick periods, and it is dropped as soon as it clears. Wait-to-restore
 ends between T-1 and T tick periods after it starts, T being its time, plus
-two cycles. A write of bits 2:0 of APS_CFG clears the command in effect and
-any wait-to-restore. Status bits 21 to 23 follow the received bytes cycle by
-cycle, so software must see them persist before it reports a failure of the
-protocol. IRQ_STATUS bit 4+g is set whenever group g's selector outputs or
-status word change.
+two cycles. A write that changes bits 2:0 of APS_CFG clears the command in
+effect and any wait-to-restore. Status bits 21 to 23 follow the received
+bytes cycle by cycle, so software must see them persist before it reports a
+failure of the protocol. IRQ_STATUS bit 4+g is set whenever group g's
+selector outputs or status word change.
 
 A command is accepted when it is a clear, when it repeats the command in
 effect, or when it outranks every request the group serves (in a ring, every
 request the node sees). Otherwise it is rejected and status bit 20 is set,
 until the next accepted command. A forced switch and a lockout stay until
-cleared. A manual switch or exercise is dropped when a higher request is
-served (in a ring, seen), also one that was still in flight from the far end
-when it was written.
+cleared. A clear (APS_CMD 0) leaves a running wait-to-restore alone. A manual
+switch or exercise is dropped when a higher request is served (in a ring,
+seen), also one that was still in flight from the far end when it was
+written.
 
 Selector outputs
 ~~~~~~~~~~~~~~~~
@@ -592,11 +594,20 @@ no request                0x00
 The table is in order of priority. K2 carries the channel of the received K1
 in bits 1-4, 0 in bit 5 and the mode in bits 6-8 (101 bidirectional, 100
 unidirectional), so the bridge confirmation always matches the request
-received. Received SF and SD with the high-priority codes (1101, 1011) are
-served as SF and SD and flagged in status bit 23. Wait-to-restore is not
-started when the far end holds a request above signal fail of the working
-line, and it stops when the selector leaves the protection line or a higher
-local request appears.
+received. While the protection line's ``st_k_valid`` is low, or its BER
+monitor declares SF, its K1 counts as no request, and K2 returns channel 0.
+
+Received K1 that 1+1 never sends is served as follows, and flagged in status
+bit 23:
+
+- A channel above 1 or a reserved code counts as no request.
+- LP, FS, WTR, EXER, DNR and NR are served on their own channel (as in the
+  table above), whatever channel came with them.
+- SF and SD with the high-priority codes (1101, 1011) are served as SF and SD.
+
+Wait-to-restore is not started when the far end holds a request above signal
+fail of the working line, and it stops when the selector leaves the
+protection line or a higher local request appears.
 
 Two-fibre ring
 ~~~~~~~~~~~~~~
