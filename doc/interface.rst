@@ -750,7 +750,8 @@ window        a window ends with its BER_WINDOW-th frame, and the count then
               of BER_WINDOW clears the count and starts a new window. Writes
               of BER_SF and BER_SD leave the window running.
 declare       the defect is set as soon as the count reaches the set
-              threshold, at any frame of the window
+              threshold, at any frame of the window. A set threshold written
+              at or below the window's count sets the defect at the write.
 clear         at the end of a window whose count stayed below the clear
               threshold, the defect is cleared. A clear threshold of 0 stands
               for the set threshold.
