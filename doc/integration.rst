@@ -403,9 +403,10 @@ port marks both its SRAMs as failed, and the port's BIST register (APB
 address 0x4018 + 0x1000p) tells which one failed. A start while
 ``mbist_en`` is low does nothing. A two-port card, whose ports 2 and 3 stay
 clamped, reads 0x00000C3D, which is done with SRAMs 0 to 3, 8 and 9
-tested. While BIST runs, DCC capture, counter updates and log writes are
-dropped, and APB accesses to the SRAM windows end with ``apb_pslverr``. The interface gives
-no run time, so software waits for done rather than for a fixed time.
+tested. While ``mbist_en`` is high, whether or not a run is going on, DCC
+capture, counter updates and log writes are dropped, and APB accesses to the
+SRAM windows end with ``apb_pslverr``. The interface gives no run time, so
+software waits for done rather than for a fixed time.
 
 Density, fill and antennas
 --------------------------

@@ -413,8 +413,9 @@ APB during ``presetn``        no transfer; ``apb_pready`` is low. A write that t
                               and only its answer is lost
 APB to a port in software     completes at once with ``apb_pslverr`` and no effect,
 reset or clamped              decided in the top
-BIST and functional access    while BIST runs, DCC capture, counter updates and
-                              log writes are dropped, and APB accesses to SRAM
+BIST and functional access    while ``mbist_en`` is high, whether or not a run is
+                              going on, DCC capture, counter updates and log
+                              writes are dropped, and APB accesses to SRAM
                               windows complete with ``apb_pslverr``
 ============================  ===================================================
 
