@@ -278,6 +278,60 @@ The selector command (``sel_switch``, ``sel_bridge``, ``sel_pass``) reaches
 its new value at most 5 cycles later when the hold-off time is zero. With
 LOS, that is by edge t+10,007.
 
+The next table gives how soon each output follows what decides it. Unless a
+row says otherwise, t is the ``clk_core`` edge at which the pins sample the
+receive word that completes the framing pattern or the word named in the
+row. An aligned word is taken from two receive words, and the later one
+completes it. The figures hold for any pattern of ``rx_valid``.
+
+======================  ========================================================
+output                  edge
+======================  ========================================================
+``st_oof``              t+4, t completing the framing pattern that sets or
+                        clears OOF
+``st_lof``              t+4, t completing the last of the ``lof_set`` (or
+                        ``lof_clear``) frames of 9,720 valid words, counted
+                        from the receive word after the one that changed OOF
+``st_los`` clear        t+5, t completing the second framing pattern
+``st_ais_l``,           t+7, t completing the K2 word (4344) of the fifth frame
+``st_rdi_l``
+``st_k1``, ``st_k2``    t+7, t completing the K2 word of the third equal frame
+``st_s1``               t+7, t completing the S1 word (8640) of the eighth
+                        equal frame
+``st_sf``               the same edge as the ``st_los``, ``st_lof`` or
+                        ``st_ais_l`` change that sets or clears it
+``st_k_valid``          with ``st_k1`` when a pair is first accepted, and
+                        otherwise with ``st_sf``
+STATUS, OVERHEAD        one edge before the matching ``st_`` output
+``dsc_`` word           t+6, t completing that aligned word
+``st_frame``,           t+9, t completing the frame's last B2 word (4331)
+``st_b2_errors``
+``pm_``                 the counts move at the edge where ``dsc_sof`` rises,
+                        or 32,768 edges after the last move when no frame end
+                        comes first. Non-zero count n (from 0) leaves 3 + 16n
+                        edges after the move. A move that finds the previous
+                        counts still draining waits until they have left.
+``ev_``                 4 edges after the change inside the port when no other
+                        event of the port waits: 3 edges after the ``st_``
+                        output for codes 0x01 to 0x07, t + 96 / POINTER_LANES
+                        + 16 for codes 0x08 to 0x0a (t completing the last H2
+                        word, 3263), and t+12 for code 0x0b (t completing the
+                        last D byte of the dropped buffer word). Every event
+                        sent ahead of it adds up to 16 cycles.
+DCC capture             the write pointer moves at t+8, t completing the D byte
+                        that completes the buffer word, and the SRAM is written
+                        at t+9
+APB transfer            counted in ``pclk`` edges from edge S, the edge that
+                        ends the setup phase, to the edge that completes the
+                        transfer, with ``pclk`` at 20 ns and ``clk_core`` at
+                        7.5 ns: 7 for a top register and for an access
+                        refused at once with ``apb_pslverr`` (6 when a
+                        ``clk_core`` edge falls on S), 8 to 12 for the
+                        counters and the log, and 9 to 10 for a port. The
+                        bridge takes the next access from the third or fourth
+                        edge after one completes.
+======================  ========================================================
+
 Registers
 ---------
 
