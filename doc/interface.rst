@@ -321,15 +321,18 @@ STATUS, OVERHEAD        one edge before the matching ``st_`` output
 DCC capture             the write pointer moves at t+8, t completing the D byte
                         that completes the buffer word, and the SRAM is written
                         at t+9
-APB transfer            counted in ``pclk`` edges from edge S, the edge that
-                        ends the setup phase, to the edge that completes the
-                        transfer, with ``pclk`` at 20 ns and ``clk_core`` at
-                        7.5 ns: 7 for a top register and for an access
-                        refused at once with ``apb_pslverr`` (6 when a
-                        ``clk_core`` edge falls on S), 8 to 12 for the
+APB transfer            counted in ``pclk`` edges from edge S, at which the
+                        bridge takes the access (the edge that ends the setup
+                        phase when the bridge is idle), to the edge that
+                        completes the transfer, with ``pclk`` at 20 ns and
+                        ``clk_core`` at 7.5 ns: 7 for a top register and for
+                        an access refused at once with ``apb_pslverr`` (6 when
+                        a ``clk_core`` edge falls on S), 8 to 12 for the
                         counters and the log, and 9 to 10 for a port. The
                         bridge takes the next access from the third or fourth
-                        edge after one completes.
+                        edge after one completes. An access taken at the third
+                        or fourth edge after ``presetn`` rises completes three
+                        edges later than these figures.
 ======================  ========================================================
 
 Registers
