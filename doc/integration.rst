@@ -327,12 +327,13 @@ reset (PORT_CTRL                         the interface does not give
 bits 3:0)
 =================  ====================  ==========================================
 
-An APB access during a core reset is never served. If the reset lasts
-3 ``pclk`` cycles into the access, the access ends with ``apb_pslverr`` and
-no effect, and otherwise it is served after the release. Software therefore
-starts once both pins are released. The software resets are APB writes, so
-they come after both, and they reset that port alone. The interface does
-not say how soon after a core reset the bridge takes its first access.
+An APB access during a core reset is never served. It ends with
+``apb_pslverr`` and no effect, or, when the reset ends early in the access,
+it is served after the release. The interface gives the deciding edges
+(Requests that meet). Software therefore starts once both pins are
+released. The software resets are APB writes, so they come after both, and
+they reset that port alone. The interface does not say how soon after a
+core reset the bridge takes its first access.
 
 In test mode the synchronizers are bypassed. Each port's reset then
 follows the ``rst_core_n`` pin, the software reset bits and the clamp

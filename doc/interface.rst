@@ -460,11 +460,9 @@ read or write of one counter  cycles 2p and 2p+1 for port p's update (read, then
                               update.
 log write and log read        the log is written in a slot of its own; a read of
                               the entry being written returns the new entry
-APB during ``rst_core_n``     never served while the core is in reset. If the
-                              reset lasts 3 ``pclk`` cycles into the access, the
-                              access completes with ``apb_pslverr`` and no effect;
-                              after a shorter reset it is served once the reset
-                              has ended
+APB during ``rst_core_n``     never served while the core is in reset. It
+                              completes with ``apb_pslverr`` and no effect, or is
+                              served once the reset has ended, as given below
 APB during ``presetn``        no transfer; ``apb_pready`` is low. A write that the
                               core side had already taken completes in the core,
                               and only its answer is lost
@@ -476,6 +474,24 @@ BIST and functional access    while ``mbist_en`` is high, whether or not a run i
                               windows complete with ``apb_pslverr``
 ============================  ===================================================
 
+An APB access that meets a core reset is decided by its edge S, the ``pclk``
+edge at which the bridge takes it (the edge that ends the setup phase when
+the bridge is idle). The core reset counts as released at the second
+``clk_core`` edge after ``rst_core_n`` rises.
+
+- If ``rst_core_n`` fell before edge S-2, the core reset at edge S+1
+  decides. When it is still asserted there, the access completes at edge S+4
+  with ``apb_pslverr`` and no effect. When it was released before S+1, the
+  access waits and is served once the reset has ended.
+- If ``rst_core_n`` falls after edge S-2 and before the access completes,
+  the access completes with ``apb_pslverr`` at the fourth ``pclk`` edge after
+  the fall, unless the core has answered it before.
+
+A release within a ``pclk`` cycle of S+1, or a fall within a ``pclk`` cycle
+of S-2, may give either outcome. For example, with ``rst_core_n`` low from
+three ``pclk`` edges before S and released just after S+1, a write of TICK
+completes with ``apb_pslverr`` and TICK keeps 0xfffff.
+
 Resets
 ------
 
@@ -485,7 +501,8 @@ reset          minimum    effect of this reset alone
 rst_core_n     4 cycles   every ``clk_core`` register: ports, top registers (clamps
                of         close), APS, BER, counters (the SRAM is then cleared in 256
                clk_core   cycles before updates and reads are served), log pointers, bus
-                          pipeline. APB accesses complete with ``apb_pslverr``.
+                          pipeline. APB accesses are not served during it
+                          (Requests that meet).
 presetn        4 cycles   the APB slave and ``irq``. The core side drops a request that it
                of pclk    had not yet taken when the ``pclk`` side was reset, and the
                           holding registers keep their values.

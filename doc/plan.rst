@@ -363,8 +363,8 @@ cannot reset a port or close a clamp.
 
 No port accepts a transfer while the logic behind it is in reset: receive
 words are dropped, bus words are not captured (the pipeline is held at zero),
-and an APB access to ``clk_core`` logic in reset completes with
-``apb_pslverr`` and no effect.
+and an APB access to ``clk_core`` logic in reset has no effect while the
+reset lasts.
 
 ============  ========  =========================================================
 reset         minimum   why this length, and what this reset alone does
@@ -376,9 +376,10 @@ rst_core_n    4         Assertion is asynchronous, so every ``clk_core`` registe
                         pipeline are cleared, and the counter SRAM is cleared
                         in 256 cycles after release before anything is served.
                         An APB access that meets the reset is never served
-                        during it: it ends with ``apb_pslverr`` if the reset
-                        lasts 3 ``pclk`` cycles into it, else it is served
-                        after the release.
+                        during it. It ends with ``apb_pslverr``, or is served
+                        after the release when the reset ends early in the
+                        access, by the rule of the interface description
+                        (Requests that meet).
 presetn       4 pclk    The APB slave and ``irq`` clear. Four ``pclk`` cycles
               cycles    (80 ns, ten core cycles) let the core side's
                         synchronizer see the request fall, so the core side
