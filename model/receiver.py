@@ -209,7 +209,6 @@ class Receiver:
         self.in_frames = 0
         self.previous_line = None
         self.previous_clear = None
-        self.previous_tracked = False
         self.k_candidate = None
         self.k_count = 0
         self.k_accepted = (0, 0)
@@ -271,20 +270,20 @@ class Receiver:
             if self.lof and self.in_frames > self.lof_clear:
                 self.lof = False
 
-        tracked = self.framing in ("confirm", "in")
         if not self.oof:
             received = clear if descrambler else line
-            if self.previous_tracked and self.in_frames <= 2 and self.parity_injected(received):
-                # a port may not check parity until a whole frame after the one that confirmed the pattern
-                raise ValueError("parity errors within two frames of framing")
-            if self.previous_tracked:
-                b1 = sonet.bip_b1(self.previous_line)
-                counts[B1_INDEX] = sonet.popcount(b1 ^ received[sonet.position(*sonet.B1_POS)])
+            # Parity counts only in a frame whose checked bytes all arrived in
+            # frame. OOF clears in row 0, so B2 (rows 3 to 8 and the payload)
+            # starts with the next frame and B1 (every byte) a frame later.
+            if self.in_frames >= 2:
                 b2 = sonet.bip_b2(self.previous_clear)
                 for sts in range(sonet.STS):
                     errors = sonet.popcount(b2[sts] ^ received[sonet.position(4, sonet.sts_position(sts))])
                     counts[sts] = errors
                     counts[B2_ALL_INDEX] += errors
+            if self.in_frames >= 3:
+                b1 = sonet.bip_b1(self.previous_line)
+                counts[B1_INDEX] = sonet.popcount(b1 ^ received[sonet.position(*sonet.B1_POS)])
             self.overhead(received, counts)
             counts_masters = self.pointer_frame(received, counts)
             counts[REI_INDEX] = self.m1
@@ -298,18 +297,10 @@ class Receiver:
 
         self.previous_line = line
         self.previous_clear = clear
-        self.previous_tracked = tracked
         self.frame_events(before, pointers_before, counts)
         if counts_masters is None:
             counts_masters = list(counts)
         return counts, counts_masters
-
-    def parity_injected(self, received):
-        if self.previous_line is None:
-            return False
-        b2 = sonet.bip_b2(self.previous_clear)
-        return (sonet.bip_b1(self.previous_line) != received[sonet.position(*sonet.B1_POS)] or
-                any(b2[sts] != received[sonet.position(4, sonet.sts_position(sts))] for sts in range(sonet.STS)))
 
     def overhead(self, frame, counts):
         k1 = frame[sonet.position(*sonet.K1_POS)]
