@@ -231,7 +231,7 @@ check-levels:
 	$(MAKE) --no-print-directory -k -j 2 check-port check-top THREADS=7
 
 # What CI runs at every landing
-CI_STEPS := check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
+CI_STEPS := sim-aps check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
 ci:
 	scripts/steps.sh $(CI_STEPS)
 
