@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=sram",
       "+test=mbist",
-      "+test=aps"
+      "+test=aps",
+      "+test=aps_holdoff"
     ]
   },
   "spec": "doc/plan.rst",

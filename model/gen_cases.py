@@ -879,9 +879,9 @@ def sram():
     return run
 
 
-def aps_run(name, offsets, far, seed):
+def aps_run(name, offsets, far, seed, frames=12):
     """Far-end K1/K2 of a 1+1 group and a ring node, frame by frame."""
-    run = Run(name, 12, seed=seed)
+    run = Run(name, frames, seed=seed)
     run.offsets = offsets
     plain(run)
     for port, plan in far.items():
@@ -925,6 +925,22 @@ def aps_swapped():
     return aps_run("aps_swapped", [19, 29, 10, 5], far, 93)
 
 
+def aps_holdoff():
+    """Both groups as unidirectional 1+1, revertive and not, for the hold-off;
+    then group 0 bidirectional with exercise and wait-to-restore on channel 0
+    from the far end."""
+    idle = [(0x00, 0x04)] * 16
+    far = {0: idle, 1: [(0x00, 0x04)] * 6 + [(0x40, 0x05)] * 5 + [(0x60, 0x05)] * 5, 2: idle, 3: idle}
+    run = aps_run("aps_holdoff", [7, 22, 13, 31], far, 95, frames=16)
+
+    def accepted(run, f):
+        run.check_overhead(f, 1, word=8000)
+
+    run.hook(10, accepted)
+    run.hook(15, accepted)
+    return run
+
+
 def mbist():
     """Plain traffic beside the memory self-test."""
     run = Run("mbist", 3, seed=81)
@@ -941,7 +957,7 @@ def main():
         out.write(HEADER)
         for w in range(sonet.FRAME_WORDS):
             out.write("%08x\n" % sonet.scramble_word(w))
-    for make in (workload, framing, overhead, pointers, clamp, resets, sram, mbist, aps, aps_swapped):
+    for make in (workload, framing, overhead, pointers, clamp, resets, sram, mbist, aps, aps_swapped, aps_holdoff):
         run = make()
         run.write()
         if hasattr(run, "dcc"):
