@@ -141,7 +141,6 @@ module ohp_apb_bridge_tb;
   bit          apb_error;
   logic [31:0] apb_rdata;
   int          apb_cycles;
-  realtime     accept_time;
 
   task automatic apb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
     int waits;
@@ -153,7 +152,6 @@ module ohp_apb_bridge_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     @(posedge pclk);
-    accept_time = $realtime;
     #1;
     apb_penable = 1'b1;
     waits = 0;
@@ -191,8 +189,6 @@ module ohp_apb_bridge_tb;
 
   // Core reset: pin and core fall together at 'fall', the pin is held ten
   // pclk cycles, and the core follows it three clk_core edges later
-  realtime release_time;
-
   task automatic core_reset_at(input realtime fall);
     #(fall - $realtime);
     core_pin_rst_n = 1'b0;
@@ -202,7 +198,6 @@ module ohp_apb_bridge_tb;
     repeat (3) @(posedge clk_core);
     #0.1;
     core_rst_n = 1'b1;
-    release_time = $realtime;
   endtask
 
   // The split that two registers can take from one edge in hardware: the
@@ -264,7 +259,7 @@ module ohp_apb_bridge_tb;
       apb_transfer(1'b1, 16'h0004, 32'h0000_1234);
       core_reset_at(setup_edge + edge_number * PCLK_NS + offset);
     join
-    after_reset($sformatf("write met by the reset, %s", outcome()));
+    after_reset($sformatf("write around the reset, %s", outcome()));
   endtask
 
   // The core reset falls 0.1 ns before the edge that follows the (skip+1)-th
