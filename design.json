@@ -84,7 +84,8 @@
       "+test=sram",
       "+test=mbist",
       "+test=aps",
-      "+test=aps_holdoff"
+      "+test=aps_holdoff",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -941,6 +941,93 @@ def aps_holdoff():
     return run
 
 
+def counts():
+    """B1 and B2 in the first frames after framing and after a reframe. The
+    testbench also fills the DCC buffers of ports 0 and 1 in this run."""
+    run = Run("counts", 14, seed=101)
+    run.offsets = [9, 18, 25, 3]
+    plain(run)
+
+    # Counters followed frame by frame: B1, B2 and every STS-1 given errors
+    watched = [{rxm.B1_INDEX, rxm.B2_ALL_INDEX} for _ in range(PORTS)]
+
+    def error(port, frame, b1=0, b2=None):
+        spec = run.specs[port][frame]
+        spec.b1_error = b1
+        for sts, bits in (b2 or {}).items():
+            spec.b2_error[sts] = bits
+            watched[port].add(sts)
+
+    # Frame 1 carries the first framing pattern and OOF clears in frame 2, so
+    # B2 counts from frame 3 and B1 from frame 4. Errors in earlier frames
+    # count nothing.
+    error(0, 3, b1=0x01, b2={5: 0x10})
+    error(1, 2, b1=0x81, b2={5: 0x01, 30: 0x03})
+    error(1, 3, b2={47: 0x07})
+    error(1, 4, b1=0x01)
+    error(2, 1, b1=0x11, b2={0: 0xff, 5: 0x01, 40: 0x01})
+    error(2, 2, b2={0: 0x80})
+    error(2, 3, b2={0: 0x81})
+    error(3, 3, b1=0x0f)
+    error(3, 4, b1=0x03, b2={16: 0x01})
+
+    # Ports 2 and 3 lose the frame to four errored patterns (OOF in frame 8)
+    # and frame again: first pattern in frame 9, OOF clears in frame 10
+    for port in (2, 3):
+        for f in range(5, 9):
+            run.specs[port][f].pattern_error = 0x00100000 if f % 2 else 0x00000001
+    error(2, 10, b2={5: 0x01, 40: 0x01})
+    error(2, 11, b2={5: 0x03})
+    error(3, 10, b1=0x01, b2={20: 0x01})
+    error(3, 11, b1=0x07)
+    error(3, 12, b1=0x03, b2={20: 0x01})
+
+    start(run)
+    for port in (2, 3):
+        run.knob(4, 9000, KNOB_DSC_CHECK, port, 0)
+        run.knob(11, 0, KNOB_DSC_CHECK, port, 1)
+
+    # Each frame's rise of the counters and of the BER window count, read
+    # in the next frame once the frame's counts have drained. Each delta
+    # read is the baseline of the next.
+    def ident(port, index=None):
+        return 10000 + 100 * port + (99 if index is None else index)
+
+    def baselines(run, f):
+        for port in range(PORTS):
+            for index in sorted(watched[port]):
+                run.add(OP_BASE, f, 1200, counter(port, index), ident=ident(port, index))
+            run.add(OP_BASE, f, 1200, ber_register(port, 0xc), ident=ident(port))
+
+    def frame_counts(run, f):
+        if f + 1 >= run.frames:
+            return
+        for port in range(PORTS):
+            for index in sorted(watched[port]):
+                run.add(OP_DELTA, f + 1, 1200, counter(port, index), run.counts[port][f][index],
+                        ident=ident(port, index))
+            ber_errors = 0 if run.rx[port].oof else run.counts[port][f][rxm.B2_ALL_INDEX]
+            run.add(OP_DELTA, f + 1, 1200, ber_register(port, 0xc), ber_errors << 2, mask=0x3FFFFC,
+                    ident=ident(port))
+
+    def final(run, f):
+        for port in range(PORTS):
+            run.check_status(f, port)
+            for index in PARITY:
+                run.add(OP_READ, f + 1, 3000, counter(port, index), run.total(port, index, 0, f),
+                        deadline=(f + 2, 5))
+        for port in (2, 3):
+            for index in (62, 63):
+                run.add(OP_READ, f + 1, 3000, counter(port, index), 0, deadline=(f + 2, 5))
+
+    run.hook(1, baselines)
+    for f in range(1, run.frames):
+        run.hook(f, frame_counts)
+    run.hook(12, final)
+    run.build()
+    return run
+
+
 def mbist():
     """Plain traffic beside the memory self-test."""
     run = Run("mbist", 3, seed=81)
@@ -957,7 +1044,8 @@ def main():
         out.write(HEADER)
         for w in range(sonet.FRAME_WORDS):
             out.write("%08x\n" % sonet.scramble_word(w))
-    for make in (workload, framing, overhead, pointers, clamp, resets, sram, mbist, aps, aps_swapped, aps_holdoff):
+    for make in (workload, framing, overhead, pointers, clamp, resets, sram, mbist, aps, aps_swapped, aps_holdoff,
+                 counts):
         run = make()
         run.write()
         if hasattr(run, "dcc"):
