@@ -18,8 +18,10 @@ module ohp_apb_bridge_tb;
   always #3.75 clk_core = ~clk_core;
 
   logic        presetn = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        core_pin_rst_n = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        core_meta;
+  logic        core_sync_rst_n;
+  logic        core_rst_n;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -50,8 +52,8 @@ module ohp_apb_bridge_tb;
     .apb_pslverr    (apb_pslverr),
     .irq            (irq),
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
-    .core_pin_rst_n (core_pin_rst_n),
+    .core_rst_n      (core_rst_n),
+    .core_sync_rst_n (core_sync_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -61,6 +63,20 @@ module ohp_apb_bridge_tb;
     .reg_slverr     (reg_slverr),
     .irq_core       (1'b0)
   );
+
+  // The top's core reset synchronizer and the release register of the
+  // register file's region, from the rst_core_n pin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_meta <= 1'b0;
+      core_sync_rst_n <= 1'b0;
+      core_rst_n <= 1'b0;
+    end else begin
+      core_meta <= 1'b1;
+      core_sync_rst_n <= core_meta;
+      core_rst_n <= core_sync_rst_n;
+    end
+  end
 
   // Register file on clk_core: sixteen words, answered three cycles after
   // the request, slave error above them
@@ -169,35 +185,25 @@ module ohp_apb_bridge_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Both resets, then the core released three clk_core edges after its pin,
-  // as the top's reset synchronizer does
+  // Both resets
   task automatic restart();
     presetn = 1'b0;
-    core_pin_rst_n = 1'b0;
-    core_rst_n = 1'b0;
+    rst_core_n = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     repeat (4) @(posedge pclk);
     #2;
     presetn = 1'b1;
-    core_pin_rst_n = 1'b1;
-    repeat (3) @(posedge clk_core);
-    #0.1;
-    core_rst_n = 1'b1;
-    repeat (6) @(posedge pclk);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge pclk);
   endtask
 
-  // Core reset: pin and core fall together at 'fall', the pin is held ten
-  // pclk cycles, and the core follows it three clk_core edges later
+  // rst_core_n falls at 'fall' and is held ten pclk cycles
   task automatic core_reset_at(input realtime fall);
     #(fall - $realtime);
-    core_pin_rst_n = 1'b0;
-    core_rst_n = 1'b0;
+    rst_core_n = 1'b0;
     #(10 * PCLK_NS);
-    core_pin_rst_n = 1'b1;
-    repeat (3) @(posedge clk_core);
-    #0.1;
-    core_rst_n = 1'b1;
+    rst_core_n = 1'b1;
   endtask
 
   // The split that two registers can take from one edge in hardware: the
@@ -272,18 +278,10 @@ module ohp_apb_bridge_tb;
     realtime edge_time;
     restart();
     if (core_waking) begin
-      core_pin_rst_n = 1'b0;
-      core_rst_n = 1'b0;
+      rst_core_n = 1'b0;
       repeat (2) @(posedge pclk);
       #2;
-      core_pin_rst_n = 1'b1;
-      fork
-        begin
-          repeat (3) @(posedge clk_core);
-          #0.1;
-          core_rst_n = 1'b1;
-        end
-      join_none
+      rst_core_n = 1'b1;
     end
     reached = 1'b0;
     finished = 1'b0;
