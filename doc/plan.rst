@@ -727,7 +727,7 @@ Other decisions
 Unit bench
 ~~~~~~~~~~
 
-The unit testbench has 20 tests and 340 checks, and passes in Verilator and
+The unit testbench has 23 tests and 433 checks, and passes in Verilator and
 in the simulator, in four states and from a random two-state start. It covers a fail on each port in unidirectional and
 bidirectional 1+1 and in a ring, the counterexamples above, commands,
 degrade and wait-to-restore. From a change of ``sf`` at the controller's
