@@ -61,7 +61,7 @@ PORT_PLACED_NETLIST := $(PORT_LAYOUT)/placed.v
 PORT_FINAL ?= $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds
 TOP_FINAL ?= $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
-.PHONY: all cases model sim sim-aps sim-bridge picture picture-final check-floorplan-fault synth-port synth-top lanes early-port early-top \
+.PHONY: all cases model sim sim-aps sim-aps-direct sim-bridge picture picture-final check-floorplan-fault synth-port synth-top lanes early-port early-top \
         equiv-port equiv-top check-port check-top check-levels ci signoff-port signoff-top signoff
 
 all: synth-port synth-top
@@ -73,23 +73,29 @@ cases:
 model:
 	$(MAKE) -C model/aps
 
-# Unit testbench of the APS controller, with the protocol models' counterexamples
+# Unit testbenches: each passes when every one of its tests passes
+define unit_bench
+	mkdir -p $(BUILD)/$@
+	$(SIMULATE_UNIT) $(1) $(2) > $(BUILD)/$@/run.log 2>&1 || { tail -n 20 $(BUILD)/$@/run.log; exit 1; }
+	grep -qE '^[1-9][0-9]* passed, 0 failed' $(BUILD)/$@/run.log
+	tail -n 2 $(BUILD)/$@/run.log
+endef
+
+# The APS controller, with the protocol models' counterexamples, and one
+# controller driven directly for the hold-off and the 1+1 far-end decode
 APS_RTL := rtl/ohp_aps.sv rtl/ohp_aps_group.sv rtl/ohp_aps_linear.sv rtl/ohp_aps_ring.sv
 
 sim-aps:
-	mkdir -p $(BUILD)/sim-aps
-	$(SIMULATE_UNIT) ohp_aps_tb $(APS_RTL) tb/ohp_aps_tb.sv > $(BUILD)/sim-aps/run.log 2>&1 || { tail -n 20 $(BUILD)/sim-aps/run.log; exit 1; }
-	grep -qE '^[1-9][0-9]* passed, 0 failed' $(BUILD)/sim-aps/run.log
-	tail -n 2 $(BUILD)/sim-aps/run.log
+	$(call unit_bench,ohp_aps_tb,$(APS_RTL) tb/ohp_aps_tb.sv)
 
-# Unit testbench of the APB bridge, with core resets at every phase of an access
+sim-aps-direct:
+	$(call unit_bench,ohp_aps_direct_tb,$(APS_RTL) tb/ohp_aps_direct_tb.sv)
+
+# The APB bridge, with core resets at every phase of an access
 BRIDGE_RTL := rtl/ohp_sync.sv rtl/ohp_apb_bridge.sv
 
 sim-bridge:
-	mkdir -p $(BUILD)/sim-bridge
-	$(SIMULATE_UNIT) ohp_apb_bridge_tb $(BRIDGE_RTL) tb/ohp_apb_bridge_tb.sv > $(BUILD)/sim-bridge/run.log 2>&1 || { tail -n 20 $(BUILD)/sim-bridge/run.log; exit 1; }
-	grep -qE '^[1-9][0-9]* passed, 0 failed' $(BUILD)/sim-bridge/run.log
-	tail -n 2 $(BUILD)/sim-bridge/run.log
+	$(call unit_bench,ohp_apb_bridge_tb,$(BRIDGE_RTL) tb/ohp_apb_bridge_tb.sv)
 
 # Picture of the placed top for the README, drawn by KLayout
 picture: $(TOP_LAYOUT)/placed.def $(PORT_LAYOUT)/ohp_port.lef flow/picture.py
@@ -240,7 +246,7 @@ check-levels:
 	$(MAKE) --no-print-directory -k -j 2 check-port check-top THREADS=7
 
 # What CI runs at every landing
-CI_STEPS := sim-aps sim-bridge check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
+CI_STEPS := sim-aps sim-aps-direct sim-bridge check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
 ci:
 	scripts/steps.sh $(CI_STEPS)
 

@@ -727,12 +727,16 @@ Other decisions
 Unit bench
 ~~~~~~~~~~
 
-The unit testbench has 23 tests and 433 checks, and passes in Verilator and
+The unit testbench has 20 tests and 340 checks, and passes in Verilator and
 in the simulator, in four states and from a random two-state start. It covers a fail on each port in unidirectional and
 bidirectional 1+1 and in a ring, the counterexamples above, commands,
 degrade and wait-to-restore. From a change of ``sf`` at the controller's
 input the selector outputs change at the second edge (the limit is three),
-and a command at the fourth edge after ``cmd_write`` rises. A first
+and a command at the fourth edge after ``cmd_write`` rises. A second unit
+testbench (tb/ohp_aps_direct_tb.sv, ``make sim-aps-direct``) drives one
+controller's port inputs directly and checks a hold-off written while a
+fail or degrade is acted on, and the far-end codes of 1+1 against status
+bit 23 (3 tests, 93 checks). A first
 synthesis of ``ohp_aps`` alone at the slow corner gives 2,604 cells, 420 of
 them registers, and meets 7.5 ns. Built for speed it would leave about
 3.3 ns, by an estimate without loads.

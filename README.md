@@ -125,7 +125,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs each step and fails if any fails:
 
 - the unit testbenches of the APS controller and of the APB bridge in the
-  simulator (`make sim-aps`, `make sim-bridge`);
+  simulator (`make sim-aps`, `make sim-aps-direct`, `make sim-bridge`);
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels,
   side by side with seven threads each (the bench in Verilator, 90% line
   and branch coverage, the mutant bars);
@@ -179,8 +179,9 @@ CI (`.ci/run`) passed all 10 steps in 21 minutes on a clean checkout of
 levels' bench, coverage and mutant runs take most of that time.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
-(the APS controller's unit testbench), `make sim-bridge` (the APB bridge's
-unit testbench, with core resets at every phase of an access), `make cases` (regenerates
+and `make sim-aps-direct` (the APS controller's unit testbenches), `make
+sim-bridge` (the APB bridge's unit testbench, with core resets at every
+phase of an access), `make cases` (regenerates
 `tests/cases/` from the reference model), `make model` (the Murphi models of
 the APS protocol, outside CI; needs the Debian package `rumur`),
 `make finish-top`, `make picture-final`, `make picture-gds` (the merged top
