@@ -928,9 +928,11 @@ def aps_swapped():
 def aps_holdoff():
     """Both groups as unidirectional 1+1, revertive and not, for the hold-off;
     then group 0 bidirectional with exercise and wait-to-restore on channel 0
-    from the far end."""
+    from the far end, and group 1 with do-not-revert on channel 1 and
+    exercise on channel 0."""
     idle = [(0x00, 0x04)] * 16
-    far = {0: idle, 1: [(0x00, 0x04)] * 6 + [(0x40, 0x05)] * 5 + [(0x60, 0x05)] * 5, 2: idle, 3: idle}
+    far = {0: idle, 1: [(0x00, 0x04)] * 6 + [(0x40, 0x05)] * 5 + [(0x60, 0x05)] * 5, 2: idle,
+           3: [(0x00, 0x04)] * 6 + [(0x11, 0x04)] * 5 + [(0x40, 0x04)] * 5}
     run = aps_run("aps_holdoff", [7, 22, 13, 31], far, 95, frames=16)
 
     def accepted(run, f):
