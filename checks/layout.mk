@@ -77,8 +77,10 @@ $(FLAT_DIR)/%/slack.tsv: $(CHECKS)/wires/top_%.spef $(CHECKS)/wires/port_%.spef 
 
 FLAT_RESULTS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/slack.tsv)
 
+# The specification's bars for flat timing, as for each level's sign-off
 check-flat-timing: $(FLAT_RESULTS)
-	python3 checks/layout/flat_report.py timing --signoff $(SIGNOFF_REPORT) $(dir $(FLAT_RESULTS))
+	python3 checks/layout/flat_report.py timing --signoff $(SIGNOFF_REPORT) --setup-bar 0.30 --hold-bar 0.05 \
+	    $(dir $(FLAT_RESULTS))
 
 # The partition's wires at three times their capacitance must cost setup.
 check-flat-timing-fault: $(CHECKS)/wires/port_slow.spef

@@ -42,15 +42,16 @@ def timing(args):
                 signoff[side] = figures[key]
             print(f"{mode:6} {corner:6} {setup:8.3f} {signoff['setup']:8.3f} {hold:8.3f} "
                   f"{signoff['hold']:8.3f}  {row['reference_pin']}")
-            for side, value in (("setup", setup), ("hold", hold)):
-                if value < 0:
-                    faults.append(f"{side} slack {mode} {corner}: {value:.3f} ns, "
-                                  f"{-value:.3f} ns short of 0")
+            for side, value, bar in (("setup", setup, args.setup_bar), ("hold", hold, args.hold_bar)):
+                if value < bar:
+                    faults.append(f"{side} slack {mode} {corner}: {value:+.3f} ns, "
+                                  f"{bar - value:.3f} ns short of {bar:+.2f} ns")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("flat timing: no negative slack")
+    print(f"flat timing: setup at least {args.setup_bar:+.2f} ns and hold at least {args.hold_bar:+.2f} ns "
+          f"in every mode")
 
 
 def parse_limits(path):
@@ -186,6 +187,8 @@ parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("timing")
 command.add_argument("--signoff", required=True)
+command.add_argument("--setup-bar", type=float, required=True)
+command.add_argument("--hold-bar", type=float, required=True)
 command.add_argument("folders", nargs="+")
 command = commands.add_parser("slew")
 command.add_argument("--name", default="ohp_top")
