@@ -2,31 +2,31 @@ name,figure,value
 ohp_port,bench_bus_latency_cycles,3
 ohp_port,bench_line_rate_mbps,9953
 ohp_port,bench_sf_to_select_cycles,3
-ohp_port,cell_area_um2,550175
+ohp_port,cell_area_um2,548622
 ohp_port,core_area_um2,1.10616e+06
 ohp_port,die_area_um2,1.15167e+06
 ohp_port,excepted_endpoints,0
 ohp_port,exceptions,8
-ohp_port,hold_slack_ns,0.099332
+ohp_port,hold_slack_ns,0.08494
 ohp_port,period_ns,7.5
-ohp_port,power_mw,10.3831
-ohp_port,setup_slack_ns,0.410514
-ohp_port,synth_cells,18095
-ohp_port,timed_endpoints,58300
-ohp_port,wire_length_um,1.32321e+06
+ohp_port,power_mw,10.2737
+ohp_port,setup_slack_ns,0.573433
+ohp_port,synth_cells,18134
+ohp_port,timed_endpoints,58326
+ohp_port,wire_length_um,1.34747e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,492813
+ohp_top,cell_area_um2,502093
 ohp_top,core_area_um2,6.3603e+06
 ohp_top,die_area_um2,6.44355e+06
-ohp_top,excepted_endpoints,828
+ohp_top,excepted_endpoints,788
 ohp_top,exceptions,16
-ohp_top,hold_slack_ns,0.10936
+ohp_top,hold_slack_ns,0.118924
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
-ohp_top,power_mw,76.8188
-ohp_top,setup_slack_ns,0.821376
-ohp_top,synth_cells,12784
-ohp_top,timed_endpoints,44166
-ohp_top,wire_length_um,4.33638e+06
+ohp_top,power_mw,76.6522
+ohp_top,setup_slack_ns,0.462044
+ohp_top,synth_cells,12767
+ohp_top,timed_endpoints,44133
+ohp_top,wire_length_um,4.43039e+06
