@@ -12,16 +12,19 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
-The figures on this page are those of release 1.2 (commit 243090f) and its
-hand-off, unless they name another run. Section Release notes lists what
-changed since releases 1.1 and 1.0.
+The figures on this page are those of the layouts of the functional
+repairs (RTL and layouts of 37fe5d1, whole sign-off runs on a4ab74f) and
+their hand-off, unless they name another run. These layouts are not a
+release, because flat timing misses its setup bar (section Not checked and
+known limits). Section Release notes lists what changed since release 1.2
+and the releases before it.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
 
    The merged, routed top. Shades of grey give the density of logic cells,
    orange the SRAMs, green the channels and red the three bus stages. The
-   pictures are drawn from the release 1.2 layouts, whose framer region
+   pictures are drawn from the current layouts, whose framer region
    holds the framer as one unit (outlined in the partition's picture).
 
 .. figure:: ../runs/ohp_port_gds.png
@@ -180,12 +183,15 @@ the same with the LEF's vias (f45036c)                  1.7 ps    out, slow hold
 the same with the 4 ps guard (d03d3d3)                  1.3 ps    out, slow setup
 release 1.2 layouts, views on the own checks' wires     0.9 ps    out of ``u_port1`` at
 (a19d3d3)                                                         ``st_k2[7]``, slow setup
+layouts of the functional repairs (37fe5d1)             1.4 ps    out of ``u_port0`` at
+                                                                  ``pm_delta[3]``, slow setup
 ======================================================  ========  ============================
 
 With the mode arcs, the spread has stayed at or below 2.0 ps on every
 layout. The guard is twice that, 4 ps, so that the next layout may move
 the spread by as much again. The check prints how much of the guard is
-left (2.7 ps on the layouts of d03d3d3, 3.1 ps on those of release 1.2).
+left (2.7 ps on the layouts of d03d3d3, 3.1 ps on those of release 1.2,
+2.6 ps on the current ones).
 When the layouts or the flat
 wires change, the guard is derived again from the same run, and it must
 change if what is left falls below the largest spread. The guard costs the
@@ -221,19 +227,19 @@ the die, which feeds the always-on rows of the south margin.
 
 The sign-off's static IR analysis feeds each tap at three points across its
 pin, 4 um apart, so the chip must connect every tap. With that, the drop of
-the release layouts stays inside the block's 1.35%:
+the current layouts stays inside the block's 1.35%:
 
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.38%       1.35%   56.1 mW
-VDD_SW    0.05%       1.35%   20.8 mW
-VSS       0.73%       1.35%   76.8 mW
+VDD       0.39%       1.35%   56.1 mW
+VDD_SW    0.05%       1.35%   20.5 mW
+VSS       0.68%       1.35%   76.7 mW
 ========  ==========  ======  ===========
 
-The figures are those of the top's whole run of release 1.2 (run record
-Release 1.2); the rail powers split the workload power by domain, the two
-switched partitions at 10.38 mW each. The worst VSS drop lies at a hold
+The figures are those of the top's whole run on these layouts (run record
+Functional repairs); the rail powers split the workload power by domain,
+the two switched partitions at 10.27 mW each. The worst VSS drop lies at a hold
 buffer at the die's east end.
 
 Power intent and the switched domain
@@ -495,7 +501,14 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* The block's hold at the fast corner is +0.109 ns.
+* Flat timing through the partitions reads +0.011 ns of setup at the slow
+  corner, under the specification's bar of +0.30 ns, on paths from the
+  clamp enables of ports 2 and 3 to their ``dsc`` outputs. The top's own
+  sign-off reads +0.462 ns, because it takes the output budgets from a
+  register near the mean arrival of the top's registers, which on these
+  layouts are clocked 0.17 ns after the partitions'. A chip that times the
+  block flat against the die's mean arrival sees the smaller figure.
+* The block's hold at the fast corner is +0.119 ns.
 * The metal fill is floating metal. The models and flat timing count it
   as the extractor does at the slow and typical corners, and leave it out
   at the fast one. Its real effect lies between the two and was not
@@ -532,6 +545,42 @@ Not checked and known limits
 Release notes
 -------------
 
+The layouts of the functional repairs (RTL and layouts of 37fe5d1) follow
+release 1.2. Both levels' whole sign-off runs on them, with ``--record``
+and without ``--only``, gave SIGNOFF PASS, with DRC on the kit's extra
+rules (862 rules, no marker), and all 15 steps of ``make
+own-checks-layouts`` passed; flat timing missed its setup bar, so they are
+not a release (run record Functional repairs). What changed since release
+1.2:
+
+* The RTL repairs five functional faults (specification, section RTL
+  freeze): counter 62 counts every byte of a dropped section DCC word; B2
+  is checked from the frame after the one in which OOF clears; a hold-off
+  time written while a fail or degrade is acted on leaves it acted on;
+  APS_STATUS bit 23 flags WTR and EXER off channel 1 in 1+1; and the APB
+  bridge reads the core's status and the core reset synchronizer's release
+  through synchronizers reset by ``presetn`` alone, so a core reset that
+  meets an access can no longer hang the bus. An access right after
+  ``presetn`` now completes three ``pclk`` edges later than others (the
+  interface, Defects and timing).
+* The interface description states the edge at which a core reset decides
+  an APB access, and twenty rules that it had left open.
+* Both levels were laid out again with release 1.2's flow and settings.
+  Pins, taps and outlines are unchanged. The hand-off folder below is
+  built from these layouts.
+
+=================================  =========================  =========================
+figure                             release 1.2                functional repairs
+=================================  =========================  =========================
+top setup / hold                   +0.821 / +0.109 ns         +0.462 / +0.119 ns
+partition setup / hold             +0.411 / +0.099 ns         +0.573 / +0.085 ns
+flat setup / hold                  +0.340 / +0.082 ns         +0.011 / +0.067 ns, setup
+                                                              under the +0.30 ns bar
+worst clock-tree pin               147.4 ps                   131.0 ps
+IR drop, VDD / VDD_SW / VSS        0.38 / 0.05 / 0.73%        0.39 / 0.05 / 0.68%
+workload power, typical corner     76.82 mW                   76.65 mW
+=================================  =========================  =========================
+
 Release 1.2 is commit 243090f. Both levels' whole sign-off runs on its
 layouts, with ``--record`` and without ``--only``, gave SIGNOFF PASS, with
 DRC on the kit's extra rules too (862 rules, no marker). From a clean
@@ -539,7 +588,7 @@ checkout of it, ``make THREADS=4 SIGNOFF_FLAGS=--release signoff`` built
 both levels from the sources to GDS, gave SIGNOFF PASS in the release runs
 of ``ohp_port`` (29 checks) and ``ohp_top`` (30 checks), and passed all 17
 steps of the project's own checks, the hand-off among them, in 72 minutes
-(run record Release 1.2). The hand-off folder below is that run's. What
+(run record Release 1.2). What
 changed since release 1.1:
 
 * Outline, pins and taps: the outlines are release 1.0's again, 1,072.80 x
@@ -571,7 +620,7 @@ THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
 sources to GDS, gave SIGNOFF PASS in the sign-off's release runs of
 ``ohp_port`` (30 checks) and ``ohp_top`` (31 checks), and passed all 15
 steps of the project's own checks, the hand-off among them, in 80 minutes
-(run record Release 1.1). The hand-off folder below is that run's. What
+(run record Release 1.1). What
 changed since release 1.0:
 
 * Power: the workload power of the die went from 130.0 mW to 77.13 mW at
@@ -612,7 +661,7 @@ sources to GDS, gave SIGNOFF PASS in the sign-off's release runs of
 ``ohp_port`` and ``ohp_top``, and passed all 15 steps of the project's own
 checks, the hand-off among them (run record Release 1.0).
 
-The release is the hand-off folder that ``make handoff`` builds from the
+The hand-off is the folder that ``make handoff`` builds from the
 final layout, with a manifest of the commit, the layouts and every file's
 SHA-256:
 

@@ -54,6 +54,9 @@ ohp_port    0.45 ns before routing     ECO       +0.330    0         +0.108    -
 ohp_top     tree stages, 120 ps        ECO       +0.350    0         +0.101    --         --     --            release_1_2.rst, beb89c6
 ohp_port    release 1.2, whole         GDS       +0.411    0         +0.099    0          0      550,175       release_1_2.rst, 243090f
 ohp_top     release 1.2, whole         GDS       +0.821    0         +0.109    0          0      591,790       release_1_2.rst, 243090f
+ohp_port    functional repairs, whole  GDS       +0.573    0         +0.085    0          0      548,622       repairs.rst, a4ab74f
+ohp_top     functional repairs, whole  GDS       +0.462    0         +0.119    0          0      601,070       repairs.rst, a4ab74f
+ohp_top     clamp enables fenced       GDS       +0.416    0         +0.097    --         --     --            repairs.rst, trial
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
@@ -63,6 +66,8 @@ its run "release 1.1 layouts" left DRC to the release run. The top's area is the
 plus its two SRAMs (98,977 um2). The top's run "clock trunk, slack check" gives the sign-off's
 slack and the router's DRC count, and its area was not measured. The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
+The row "clamp enables fenced" gives the top's final stage on a trial
+layout that was taken back; its commit was not made.
 The ECO rows of release 1.2 give the timing ECO's own figures on its
 wires after its repair; the row "integrated, one session" gives the top's
 final stage with all modes in one session, whose BIST mode the run record

@@ -12,112 +12,98 @@ SG13G2 for 133 MHz at the slow corner.
 
 ![Merged, routed top: the four port partitions along the south edge with their two SRAMs each, the band with the top's logic and its two SRAMs above them, and the three bus stages](runs/ohp_top_gds.png)
 
-The picture is the merged, routed top of the release 1.2 layouts
+The picture is the merged, routed top of the current layouts
 (`make picture-gds`, drawn from the final GDS). Grey gives the density of
 logic cells, orange the SRAMs and red the bus pipeline's three stages. The
 routed partition alone, with its framer region, is in
 runs/ohp_port_gds.png.
 
-**Status: release 1.2, commit 243090f.** Every figure below comes from
-that commit's files unless its row names another. Both levels' whole
-sign-off runs on its layouts, made with `--record` and without `--only`,
-gave SIGNOFF PASS: `ohp_port` with 29 checks and `ohp_top` with 30, DRC
-with the kit's extra rules (862 rules, and the density rules at the top)
-and no marker (run record Release 1.2). From a clean checkout of 243090f
-with an empty build folder, `make THREADS=4 SIGNOFF_FLAGS=--release
-signoff` built both levels from the sources to GDS and ended with exit
-status 0 after 72 minutes: SIGNOFF PASS in the release runs of `ohp_port`
-(29 checks) and `ohp_top` (30 checks), their record checks 17 of 17 and
-18 of 18 against runs/signoff.csv, and all 17 own-check steps passed. Its
-final DEFs and the partition's views are byte-identical to those of the
-recorded runs. The release runs leave the kit's extra DRC rules out above
-10,000 cells, so their DRC ran 590 rules; the recorded runs ran all 862.
-The clone had no lock folder beside it, so the release runs' lock check
-read not applicable; the lock check run alone in the same clone with the
-lock beside it passed at both levels. Nothing stands in signoff/pending.
-The open items at the end of this page list what is still weak. Release
-1.1 is commit 9979df5 and release 1.0 commit f9092a0.
+**Status: release 1.2 with five functional repairs, layouts of 37fe5d1,
+recorded on a4ab74f. Not a release: flat timing misses its setup bar.**
+Five functional faults of release 1.2 are repaired in the RTL, each with a
+test that fails on the RTL of release 1.2 (run record Functional repairs,
+specification section RTL freeze). Both levels were laid out again from
+synthesis with release 1.2's flow, and both whole sign-off runs on those
+layouts, made with `--record` and without `--only`, gave SIGNOFF PASS:
+`ohp_port` with 29 checks and `ohp_top` with 30, DRC with the kit's extra
+rules (862 rules, and the density rules at the top) and no marker. All 15
+steps of `make own-checks-layouts` pass. Flat timing through the
+partitions reads +0.011 ns of setup against the bar of +0.30 ns, so
+`make check-flat-timing` fails and `make signoff` ends with that failure;
+the open items give the cause. No ECO or metal change was made, so no ECO
+script or patch is left over. Release 1.2 is commit 243090f, release 1.1
+9979df5 and release 1.0 f9092a0. Nothing stands in signoff/pending.
 
-**Release 1.2 against release 1.1.** Release 1.2 is a base for metal-only
-ECOs. Both levels carry spare cells, about 1% of each level's cells in
-clusters over the control logic, tied, locked and out of the scan chains
-(run record Spare cells). The outlines are release 1.0's again and fixed
-in the floorplan scripts, and every pin and supply tap of both levels is
-where release 1.0's hand-off LEFs put it, which `make
-check-floorplan-figures` holds to a generated table. The project's own
-layout checks, the timing ECO and the partition's views now read one
-extraction, with the technology LEF's vias, corner scaling and the metal
-fill on the pessimistic side of each check (run record Extraction of the
-own checks). The views' guard band is derived from their measured spread,
-4 ps in place of 30 ps, after the cause of the optimism at `mbist_start`
-was found and fixed in the views (run record Partition views). The top's
-clock tree stage now mends the nets that no size can, so every tree pin of
-the die meets 150 ps on those wires (run records Clock trunk of the top
-and Release 1.2).
+**Against release 1.2.** The repairs: counter 62 counts every byte of a
+dropped section DCC word; B2 is checked from the frame after the one in
+which OOF clears; a hold-off time written while a fail or degrade is acted
+on no longer drops it; APS_STATUS bit 23 flags WTR and EXER off channel 1
+in 1+1; and a core reset that meets an APB access can no longer hang the
+bus. The interface description states twenty more rules that it had left
+to the reader, and corrects the edge at which a core reset decides an APB
+access.
 
-| figure | release 1.1 (9979df5) | release 1.2 | run |
+| figure | release 1.2 (243090f) | these layouts | run |
 |---|---|---|---|
-| workload power, die (typical corner) | 77.13 mW | 76.82 mW (goal at most 117.0 mW) | top whole run |
-| workload power, each partition | 10.59 mW | 10.38 mW | partition whole run |
-| workload power, top's own cells | 34.75 mW | 35.30 mW | top whole run, die less four partitions |
-| partition slack, every mode and corner | setup +0.414 ns, hold +0.091 ns | setup +0.411 ns, hold +0.099 ns | partition whole run |
-| top slack, every mode and corner | setup +0.634 ns, hold +0.099 ns | setup +0.821 ns, hold +0.109 ns | top whole run |
-| flat timing through the partitions | setup +0.511 ns, hold +0.093 ns (platform's via estimate) | setup +0.340 ns, hold +0.082 ns (one extraction) | `make check-flat-timing` |
-| clock-path slew (150 ps) | 136.6 ps (platform's via estimate), 154.8 ps on the new wires | 147.4 ps at an `inv_16` of a gated tree | `make check-clock-slew` |
-| partition views against flat timing | 30 ps guard, 29.3 ps below flat at least | 4 ps guard, largest spread 0.9 ps | `make check-views-timing` |
-| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.74% / 0.035% | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% (limits 1.35% and 0.25%) | whole runs |
-| die outline, partition / top | 1,071.84 x 1,073.52 um / 4,517.76 x 1,425.06 um | 1,072.80 x 1,073.52 um / 4,521.60 x 1,425.06 um, release 1.0's, with its pins and taps | `make check-floorplan-figures` |
-| spare cells, partition / top | none | 208 gates and 65 tie cells in 13 clusters / 192 and 60 in 12 clusters | `make check-spares`, integration notes |
-| top DRC | 590 rules and density (release run) | 862 rules and density, no marker | top whole run |
-| mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | the same | whole runs |
-| coverage, partition / top | 98.2%, 96.9% / 96.1%, 94.4% | 98.2%, 96.9% / 96.1%, 94.4% | whole runs |
-| die-wide clock skew, slow corner (no bound) | 0.260 ns | 0.392 ns | `make check-floorplan-figures` |
+| workload power, die (typical corner) | 76.82 mW | 76.65 mW (goal at most 117.0 mW) | top whole run |
+| workload power, each partition | 10.38 mW | 10.27 mW | partition whole run |
+| workload power, top's own cells | 35.30 mW | 35.56 mW | top whole run, die less four partitions |
+| partition slack, every mode and corner | setup +0.411 ns, hold +0.099 ns | setup +0.573 ns, hold +0.085 ns | partition whole run |
+| top slack, every mode and corner | setup +0.821 ns, hold +0.109 ns | setup +0.462 ns, hold +0.119 ns | top whole run |
+| flat timing through the partitions | setup +0.340 ns, hold +0.082 ns | setup +0.011 ns (bar +0.30 ns, missed), hold +0.067 ns | `make check-flat-timing` |
+| clock-path slew (150 ps) | 147.4 ps | 131.0 ps | `make check-clock-slew` |
+| partition views against flat timing | 4 ps guard, largest spread 0.9 ps | 4 ps guard, largest spread 1.4 ps | `make check-views-timing` |
+| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% | VDD 0.39%, VDD_SW 0.05%, VSS 0.68% / 0.041% (limits 1.35% and 0.25%) | whole runs |
+| mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 19 of 20 | whole runs |
+| coverage, partition / top | 98.2%, 96.9% / 96.1%, 94.4% | 98.8%, 97.6% / 96.6%, 94.9% | whole runs |
+| die-wide clock skew, slow corner (no bound) | 0.392 ns | 0.572 ns | `make check-floorplan-figures` |
 
-The whole runs are those of the run record Release 1.2, recorded in
+The whole runs are those of the run record Functional repairs, recorded in
 runs/signoff.csv.
 
 ## Targets and results
 
-The whole runs are those of the run record Release 1.2, on the layouts of
-243090f, made with `--record` and without `--only`.
+The whole runs are those of the run record Functional repairs, on the
+layouts of 37fe5d1, made with `--record` and without `--only` on the files
+of a4ab74f.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 243090f |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 243090f |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 243090f |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | a4ab74f |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | a4ab74f |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | a4ab74f |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | top whole run | 243090f |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 243090f |
-| coverage, both levels | 90% lines and branches | 98.2% lines, 96.9% branches (partition), 96.1% lines, 94.4% branches (top) | whole runs | 243090f |
-| partition cells | about 18,000 | 18,095 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 243090f |
-| top cells (own) | about 14,000 | 12,784 after synthesis, and 252 spare cells | top whole run | 243090f |
-| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 243090f |
-| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 243090f |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 243090f |
-| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 243090f |
-| clock insertion, top | none set | the die's registers 2.49 to 2.88 ns after the pin at the slow corner, skew 0.392 ns | `make check-floorplan-figures` | 243090f |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.411 ns, hold +0.099 ns, no DRC marker in 862 rules, LVS clean | run record Release 1.2 | 243090f |
-| partition IR drop | at most 0.25% | 0.042% at 10.38 mW | partition whole run | 243090f |
-| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 243090f |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.821 ns, hold +0.109 ns, 76.82 mW | run record Release 1.2 | 243090f |
-| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.821 ns, hold +0.109 ns, on the partitions' views | top whole run | 243090f |
-| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.340 ns (slow), hold +0.082 ns (fast), every mode, on the own checks' extraction | `make check-flat-timing` | 243090f |
-| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (0.9 ps on these layouts) | `make check-views-timing` | 243090f |
-| clock-path slew | 150 ps (specification, Clock slew) | 147.4 ps worst at the slow corner, 81.5 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 243090f |
-| top IR drop | at most 1.35% | VDD 0.38%, VDD_SW 0.05%, VSS 0.73%, at release 1.0's taps | top whole run | 243090f |
-| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.82 mW for the die, 35.30 mW of it the top's own cells and 10.38 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 243090f |
-| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 243090f |
-| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 243090f |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 243090f |
-| unpowered four-state simulation | top registers known | all 4,497 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 243090f |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 243090f |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 243090f |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | a4ab74f |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | a4ab74f |
+| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | a4ab74f |
+| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | a4ab74f |
+| top cells (own) | about 14,000 | 12,767 after synthesis, and 252 spare cells | top whole run | a4ab74f |
+| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | a4ab74f |
+| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | a4ab74f |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | a4ab74f |
+| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | a4ab74f |
+| clock insertion, top | none set | the die's registers 2.99 to 3.57 ns after the pin at the slow corner, skew 0.572 ns | `make check-floorplan-figures` | a4ab74f |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record Functional repairs | a4ab74f |
+| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | a4ab74f |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | a4ab74f |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.462 ns, hold +0.119 ns, 76.65 mW | run record Functional repairs | a4ab74f |
+| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.462 ns, hold +0.119 ns, on the partitions' views | top whole run | a4ab74f |
+| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | **missed:** setup +0.011 ns (slow, +0.010 ns in the BIST mode), hold +0.067 ns (fast), on the own checks' extraction; the check fails (open items) | `make check-flat-timing` | a4ab74f |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.4 ps on these layouts) | `make check-views-timing` | a4ab74f |
+| clock-path slew | 150 ps (specification, Clock slew) | 131.0 ps worst at the slow corner, 58.0 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | a4ab74f |
+| top IR drop | at most 1.35% | VDD 0.39%, VDD_SW 0.05%, VSS 0.68%, at release 1.0's taps | top whole run | a4ab74f |
+| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.65 mW for the die, 35.56 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | a4ab74f |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | a4ab74f |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | a4ab74f |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | a4ab74f |
+| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | a4ab74f |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | a4ab74f |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | a4ab74f |
 
 The outlines are fixed at release 1.0's in the floorplan scripts and
 derived in the specification's section Sizes and margins. The RTL changes
 since the freeze are listed, with their reasons, in the specification's
-section RTL freeze; release 1.2 changed no RTL.
+section RTL freeze, the functional repairs among them.
 
 ## Building and testing
 
@@ -150,7 +136,7 @@ report. The sign-off runs its checks in `SIGNOFF_JOBS` jobs (12):
 | `gatesim-scan` | scan shift through all 11 chains of the final netlists, with 1s in the reset and clamp registers (design review DR-01) |
 | `gatesim-reset` | no control output unknown after the reset sequence, four-state from X |
 | `gatesim-unpowered` | ports 2 and 3 at X from time 0, then powered and clamped: every top register and output known at the end in both runs, the same registers known, ports 0 and 1 and the bus pass data, BIST ends (DR-02) |
-| `check-flat-timing` | setup and hold through the partitions, both netlists with corner extractions, every mode |
+| `check-flat-timing` | setup and hold through the partitions, both netlists with corner extractions, every mode, against the bars of +0.30 and +0.05 ns |
 | `check-clock-slew` | slew at every clock-tree pin of the die, in every mode and corner, against each mode's clock-path limit |
 | `check-views-timing` | each partition pin's worst setup and hold path on the partition's views against flat timing, every mode at both corners |
 | `check-tm2-spacing` | the kit's TopMetal2 wide-line spacing (TM2.bR) on the merged GDS |
@@ -234,19 +220,25 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- The release plan asked that the timing ECO's clock slew repair find
-  nothing to do on the release layouts. It did not: its first round found
-  three tree nets of the top over its 145 ps threshold, upsized two, and
-  left `clknet_3_1_0__00678_` (an `inv_16`) at 147 ps, under the 150 ps
-  limit. The tree stage's scaled estimate read that net at 125 ps or less.
-  Three fixes in the tree stage and the floorplan took four other nets
-  under the limit, and sizing the drivers to 120 ps made another tree with
-  a net at 163 ps, so it was taken back (run record Release 1.2). Every
-  tree pin of the die meets 150 ps, the worst with 2.6 ps in hand.
-- The partition's final stage reads +0.281 ns of setup on its `dsc`
-  outputs, where the timing ECO's wires read +0.330 ns and the sign-off
-  +0.411 ns; the sessions take the port budgets from different reference
-  registers near the mean clock arrival.
+- Flat timing through the partitions misses the specification's setup bar:
+  +0.011 ns against +0.30 ns (+0.010 ns in the BIST mode), so `make
+  check-flat-timing` and with it `make signoff` fail. Every path under the
+  bar runs from a clamp enable of the register file (`u_regs.enable_high`)
+  through the clamps of port 2 or 3 to a `dsc` output. Flat timing takes
+  the output budget from a register near the die's mean clock arrival, the
+  top's sign-off from one near the top's own (+0.464 ns on the same path),
+  and on these layouts the top's registers are clocked 0.17 ns after the
+  partitions', against 0.11 ns in release 1.2, with the whole die about
+  0.5 ns later. Why the tree came out later was not traced. A trial that
+  held each enable register above its port's clamps reached +0.268 ns of
+  setup but took hold to +0.028 ns and the tree's root net to 165.5 ps, and
+  was taken back (run record Functional repairs). The timing ECO judges
+  port paths on the top's own references, so it does not see the miss.
+  Release 1.2 met the bars (+0.340 and +0.082 ns).
+- The partition's final stage reads +0.454 ns of setup, where the timing
+  ECO's wires read +0.429 ns and the sign-off +0.573 ns; the sessions take
+  the port budgets from different reference registers near the mean clock
+  arrival.
 - The views' guard band of 4 ps is twice the largest spread over six
   layouts (2.0 ps). A layout whose spread grows past what is left of the
   guard would fail `make check-views-timing`, and the guard would have to
@@ -266,8 +258,8 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   0.48 ns below the sign-off's top setup figure, on a path inside the
   partitions.
 - No die-wide clock skew bound is specified. Over every register of the
-  die the skew is 0.392 ns at the slow corner on the release 1.2 layouts,
-  against 0.260 ns in release 1.1 (`make check-floorplan-figures`).
+  die the skew is 0.572 ns at the slow corner on these layouts, against
+  0.392 ns in release 1.2 (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
 - The slew check's fault case is a lowered or missing limit, not a broken
   layout.
@@ -284,10 +276,18 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   partition's edge; its fault cases are single inverters, not a net of the
   real top.
 - The bench can't reach a failing SRAM, since the sign-off keeps testbenches
-  out of the design's hierarchy, so a BIST mutant survives at each level,
-  with two lost resets and the APB request synchronizer's reset at the top
-  (testbench notes). The line DCC buffer's capture and read arbitration is
-  raced at the exact cycle; the section buffer's is not.
+  out of the design's hierarchy, so a BIST mutant survives at each level.
+  At the top two lost synchronizer resets, `defects_previous`'s reset and
+  `b2_valid`'s reset survive as well, and in the partition the B1 check's
+  `previous_complete` stuck at 1, which no run tells apart (not traced
+  further), `good_frame`'s reset and the pointer merge gate's
+  reset term (testbench notes). The line DCC buffer's capture and read
+  arbitration is raced at the exact cycle; the section buffer's is not.
+- The APB bridge's testbench forces the split of its state register and
+  request by their names, because RTL simulation gives every register the
+  same edge. The top bench reads B1 and B2 through the counters and the
+  BER count, not `st_b2_errors`, and a degrade with a hold-off is tested
+  in the APS unit testbench only.
 - The unpowered simulation holds only the top's registers to be known: 72
   flops without a reset in ports 0 and 1 stay unknown, and the clamps'
   opening at power-up is not simulated.
@@ -303,5 +303,5 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   ECO that renames one of those registers needs new files. The databases
   in the hand-off are the router's own format; the DEF is the portable
   form.
-- The top's worst VSS drop, 0.73% against the limit of 1.35%, lies at a
-  hold buffer of the timing ECO at the die's east end (`hold11539`).
+- The top's worst VSS drop, 0.68% against the limit of 1.35%, lies at a
+  hold buffer of the timing ECO at the die's east end (`hold11278`).
