@@ -57,48 +57,6 @@ set_max_transition -clock_path $tree_slew [all_clocks]
 source $::env(LAYOUT_HOOKS)
 build_clock_tree 8 480.0 $max_skew
 
-# Partition pins
-# The tree builder balances each partition's pin by the view's longest
-# clock tree path, so the partition's registers, which lie between its
-# shortest and longest paths, came out 0.17 ns ahead of the top's registers
-# on the routed wires. Flat timing takes its port budgets from the die's
-# mean arrival, which then fell early, and the top's output paths missed
-# their bar by 0.29 ns. Each partition pin is delayed by buffers beside it
-# until it lies no more than the view's middle path ahead of the top's
-# registers' mean at the slow corner.
-proc view_clock_tree_path {library kind} {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\)\s*.\s*values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> value]} {
-        error "no $kind clock tree path in $library"
-    }
-    return $value
-}
-set view_middle [expr {([view_clock_tree_path $::env(PARTITION_LIB) min] \
-                        + [view_clock_tree_path $::env(PARTITION_LIB) max]) / 2}]
-set delay_limit 4
-set ::clock_tree_built 1
-read_flow_constraints
-foreach partition $partitions {
-    set pin [get_pins $partition/clk_core]
-    set box [[[$block findInst $partition] findITerm clk_core] getBBox]
-    set location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [dbu 8.0]}]]]
-    for {set added 0} {$added <= $delay_limit} {incr added} {
-        estimate_parasitics -placement
-        set ahead [expr {[mean_clock_arrival clk_core slow] - [rising_arrival $pin slow]}]
-        puts [format "Clock: %s %.3f ns ahead of the top's registers, view's middle path %.3f ns, %d buffers" \
-                  $partition $ahead $view_middle $added]
-        if {$ahead <= $view_middle || $added == $delay_limit} {
-            break
-        }
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_8 -location $location \
-            -buffer_name partition_clock_delay -net_name partition_clock_delay
-    }
-}
-detailed_placement
-
 # The placement estimate misses most of what the ECO's wires add on long
 # nets, so the drivers are sized on the slow estimate with 1.31 times its
 # wire capacitance and 2.5 times its resistance, the ratios of the ECO's
