@@ -135,10 +135,11 @@ timing (next section).
 Flat timing
 -----------
 
-Flat timing reads +0.011 ns of setup (+0.010 ns in the BIST mode) at the
-slow corner, against the specification's bar of +0.30 ns, and +0.067 ns of
-hold at the fast corner. The check held only 0 until now and passed it; it
-now holds the bars and fails (6a88dfd)::
+On the first layouts of the repairs (37fe5d1) flat timing read +0.011 ns
+of setup (+0.010 ns in the BIST mode) at the slow corner, against the
+specification's bar of +0.30 ns, and +0.067 ns of hold at the fast
+corner. The check held only 0 until then and passed it; it now holds the
+bars (6a88dfd)::
 
     func   slow      0.011    0.464    0.261    0.350  u_port1/u_rx_path.u_b2_check.parity_previous[6][11]$_DFFE_PP0P_/CLK
     FAIL setup slack func slow: +0.011 ns, 0.289 ns short of +0.30 ns
@@ -150,32 +151,58 @@ sits beside the register file, 1,200 to 2,200 um west of the clamps, with
 clock arrives at 3.421 ns. Flat timing takes the output budget from a
 register near the mean arrival of the whole die (2.974 ns here), and the
 top's sign-off from one near the mean of the top's own registers, so the
-same path reads +0.464 ns there. On these layouts the top's registers are
-clocked 0.17 ns after the partitions' on average (3.274 against
-3.106 ns), against 0.11 ns in release 1.2 (2.702 against 2.588 ns), and
-the die is clocked about 0.5 ns later in all:
+same path reads +0.464 ns there. The tree builder balances each partition
+pin by its view's longest clock tree path, which left the partitions'
+registers 0.17 ns ahead of the top's on the routed wires (3.106 against
+3.274 ns), against 0.11 ns in release 1.2 (2.588 against 2.702 ns), and
+the die about 0.5 ns later in all:
 
-==============================================  ====================  ====================
-clock tree, slow corner                         release 1.2           these layouts
-==============================================  ====================  ====================
-partition tree at its own tree stage            1.54-1.68 ns          1.71-1.85 ns
-top tree at its tree stage (estimate)           0.69-2.51 ns          1.14-3.16 ns
-top tree cells                                  1,149                 876
-registers of the die after the pin (routed)     2.49-2.88 ns          2.99-3.57 ns
-skew over the die's registers                   0.392 ns              0.572 ns
-flat timing, setup / hold                       +0.340 / +0.082 ns    +0.011 / +0.067 ns
-==============================================  ====================  ====================
+======================================  ====================  ====================  ========================
+clock tree, slow corner                 release 1.2           first layouts         partition pins delayed
+======================================  ====================  ====================  ========================
+partition tree at its own tree stage    1.54-1.68 ns          1.71-1.85 ns          1.71-1.85 ns
+top tree at its tree stage (estimate)   0.69-2.51 ns          1.14-3.16 ns          1.14-3.16 ns
+top tree cells                          1,149                 876                   876, and 4 delay buffers
+registers of the die after the pin      2.49-2.88 ns          2.99-3.57 ns          3.09-3.55 ns
+mean, partitions / top                  2.588 / 2.702 ns      3.106 / 3.274 ns      3.192 / 3.266 ns
+skew over the die's registers           0.392 ns              0.572 ns              0.455 ns
+flat timing, setup / hold               +0.340 / +0.082 ns    +0.011 / +0.067 ns    +0.164 / +0.087 ns
+======================================  ====================  ====================  ========================
 
 The release 1.2 figures are from its layouts built again from 243090f in
-this session, which reproduced its skew exactly. One trial held each clamp
-enable register in a 40 um box above the middle of its port's clamp rows.
-The path shortened to 9 cells and flat setup rose to +0.268 ns (+0.207 ns
-in the BIST mode), still under the bar, while flat hold fell to
-+0.028 ns on the bus inputs and the tree's root net, from the ``clk_core``
-pin to ``clkbuf_0_clk_core``, read 165.5 ps, over the 150 ps limit. The
-trial was taken back. The cause of the later tree was not traced, and the
-ECO judges port paths on the top's own references, so it does not see this
-miss.
+this session, which reproduced its skew exactly. The last column is the
+trial of the partition pins below.
+
+A trial of the tree stage delayed each partition's clock pin with buffers
+beside it until the pin lay no more than the view's middle clock path
+(1.831 ns) ahead of the top's registers' mean on the stage's estimate
+(e1bad9a). One ``buf_8`` at each pin took them from 1.87-1.94 to
+1.77-1.83 ns ahead. The trials, each a full top layout:
+
+==================================  ============  ============  ================  ==========
+top layout                          flat setup    flat hold     worst clock pin   die skew
+==================================  ============  ============  ================  ==========
+first layouts (37fe5d1)             +0.011 ns     +0.067 ns     131.0 ps          0.572 ns
+clamp enables fenced                +0.207 ns     +0.028 ns     165.5 ps, root    0.508 ns
+partition pins delayed (e1bad9a)    +0.164 ns     +0.087 ns     136.3 ps          0.455 ns
+both                                +0.248 ns     +0.070 ns     164.8 ps, root    0.359 ns
+==================================  ============  ============  ================  ==========
+
+Flat setup is the worse of the functional and BIST modes. Holding each
+clamp enable register in a 40 um box above the middle of its port's clamp
+rows shortened the path to 9 cells, but both times it moved
+the tree's root so far from the ``clk_core`` pin that the port's net read
+165 ps, over the 150 ps limit, and the ECO cannot size a port. It was not
+kept. With the partition pins delayed alone, flat setup still missed the
+bar by 0.136 ns on the same paths, and the top's whole sign-off run on
+that layout failed its electrical check on one net, which the layout's
+repair had left::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_event_log.u_sram.u_macro/A_DIN[23] 0.9176 ns (at most 0.5952)
+
+That net was not traced, so the trial was taken back (3da76de), and the
+layouts stay those of 37fe5d1, with flat setup at +0.011 ns. The ECO
+judges port paths on the top's own references and does not see the miss.
 
 Against release 1.2
 -------------------

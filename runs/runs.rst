@@ -57,6 +57,8 @@ ohp_top     release 1.2, whole         GDS       +0.821    0         +0.109    0
 ohp_port    functional repairs, whole  GDS       +0.573    0         +0.085    0          0      548,622       repairs.rst, a4ab74f
 ohp_top     functional repairs, whole  GDS       +0.462    0         +0.119    0          0      601,070       repairs.rst, a4ab74f
 ohp_top     clamp enables fenced       GDS       +0.416    0         +0.097    --         --     --            repairs.rst, trial
+ohp_top     partition pins delayed     GDS       +0.299    0         +0.086    --         --     --            repairs.rst, e1bad9a
+ohp_top     fenced and pins delayed    GDS       +0.211    0         +0.104    --         --     --            repairs.rst, trial
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
@@ -66,8 +68,10 @@ its run "release 1.1 layouts" left DRC to the release run. The top's area is the
 plus its two SRAMs (98,977 um2). The top's run "clock trunk, slack check" gives the sign-off's
 slack and the router's DRC count, and its area was not measured. The top's earlier runs kept no
 area figure, and their layouts were not kept, so those cells stay empty.
-The row "clamp enables fenced" gives the top's final stage on a trial
-layout that was taken back; its commit was not made.
+The rows "clamp enables fenced", "partition pins delayed" and "fenced and
+pins delayed" give the top's final stage (the last the ECO's second
+round) on trial layouts that were taken back; only the second was
+committed.
 The ECO rows of release 1.2 give the timing ECO's own figures on its
 wires after its repair; the row "integrated, one session" gives the top's
 final stage with all modes in one session, whose BIST mode the run record

@@ -229,10 +229,12 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   top's sign-off from one near the top's own (+0.464 ns on the same path),
   and on these layouts the top's registers are clocked 0.17 ns after the
   partitions', against 0.11 ns in release 1.2, with the whole die about
-  0.5 ns later. Why the tree came out later was not traced. A trial that
-  held each enable register above its port's clamps reached +0.268 ns of
-  setup but took hold to +0.028 ns and the tree's root net to 165.5 ps, and
-  was taken back (run record Functional repairs). The timing ECO judges
+  0.5 ns later. Why the tree came out later was not traced. Two trials were
+  taken back (run record Functional repairs): holding each enable register
+  above its port's clamps reached +0.268 ns of setup but put the tree's
+  root net at 165.5 ps, over its limit; delaying each partition's clock
+  pin with a buffer reached +0.164 ns, and the top's whole run on that
+  layout failed its electrical check on one SRAM input's slew. The timing ECO judges
   port paths on the top's own references, so it does not see the miss.
   Release 1.2 met the bars (+0.340 and +0.082 ns).
 - The partition's final stage reads +0.454 ns of setup, where the timing
