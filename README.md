@@ -187,10 +187,10 @@ The layout flow ends each level with a timing ECO on the routed database
 (specification, section Layout stages). It judges the extracted wires at
 both corners and repairs only where they miss its margins, in two rounds,
 the second judging the first one's repair on extracted wires. On the
-release 1.2 layouts the first round repaired setup and hold in the
-partition (from +0.003 to +0.330 ns of setup on its wires) and hold and
-two clock tree drivers at the top; the second found the partition clean
-and the top with one clock net over its threshold (Open items).
+current layouts both rounds found the partition clean (+0.429 ns of setup,
++0.085 ns of hold on its wires); at the top the first round repaired setup
+and hold (from +0.126 and +0.057 ns) and upsized no clock tree driver, and
+the second found it clean (+0.338 and +0.117 ns).
 
 ## Tools
 
