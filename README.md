@@ -160,9 +160,9 @@ make redoes a stage only when the content of one of its committed inputs
 changes (stamps under `build/stamps`), so a fresh checkout keeps the
 results in its build folder.
 
-CI (`.ci/run`) passed all 10 steps in 21 minutes on a clean checkout of
-243090f, on a machine that was running the release run beside it. The two
-levels' bench, coverage and mutant runs take most of that time.
+CI (`.ci/run`) passed all 13 steps in 17 minutes on a clean checkout of
+2ab9a95, with an empty home folder. The two levels' bench, coverage and
+mutant runs take most of that time.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
 and `make sim-aps-direct` (the APS controller's unit testbenches), `make
