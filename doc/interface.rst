@@ -582,13 +582,15 @@ APS_STATUS0/1     3:0     own request code: in 1+1 the local request, in a ring 
                   15      wait-to-restore running
                   18:16   command in effect, coded as in APS_CMD
                   19      ring: span of the last accepted command, 0 after that
-                          command is dropped
-                  20      the last command written was rejected
+                          command is dropped or the mode changes; 0 in 1+1
+                  20      the last command written was rejected, until the next
+                          accepted command or a write that changes APS_CFG bits 2:0
                   21      1+1 mode mismatch: bidirectional here, unidirectional at
                           the far end
                   22      1+1 channel mismatch: received K2 bits 1-4 differ from the
                           channel sent in K1
-                  23      K-byte error: a code or channel that this mode never sends
+                  23      K-byte error: a K1 code or channel that this mode never
+                          sends, or in 1+1 a received K2 with bit 5 set
 ================  ======  ===========================================================
 
 A tick is one period of the TICK register. A fail or degrade is acted on at
@@ -604,11 +606,11 @@ selector outputs or status word change.
 A command is accepted when it is a clear, when it repeats the command in
 effect, or when it outranks every request the group serves (in a ring, every
 request the node sees). Otherwise it is rejected and status bit 20 is set,
-until the next accepted command. A forced switch and a lockout stay until
-cleared. A clear (APS_CMD 0) leaves a running wait-to-restore alone. A manual
-switch or exercise is dropped when a higher request is served (in a ring,
-seen), also one that was still in flight from the far end when it was
-written.
+until the next accepted command or a write that changes APS_CFG bits 2:0. A
+forced switch and a lockout stay until cleared. A clear (APS_CMD 0) leaves a
+running wait-to-restore alone. A manual switch or exercise is dropped when a
+higher request is served (in a ring, seen), also one that was still in
+flight from the far end when it was written.
 
 Selector outputs
 ~~~~~~~~~~~~~~~~
