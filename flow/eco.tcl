@@ -59,6 +59,14 @@ proc upsize_slow_clock_drivers {aim} {
     }
 }
 
+# A level whose port budgets depend on the clock arrivals sets them again
+# on the extracted wires.
+proc budgets_on_wires {} {
+    if {[llength [info procs ::add_die_port_budgets]] > 0} {
+        add_die_port_budgets
+    }
+}
+
 proc eco_spef {corner} {
     return $::eco_dir/$corner.spef
 }
@@ -83,6 +91,7 @@ proc judge_timing_eco {routed stage} {
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
+    budgets_on_wires
     report_stage_timing ${stage}_before
 
     lassign [eco_margins] setup_margin hold_margin
@@ -146,6 +155,7 @@ proc run_timing_eco {stage} {
     foreach corner $repair_corners {
         read_spef -corner $corner [eco_spef $corner]
     }
+    budgets_on_wires
     lassign [eco_margins] setup_margin hold_margin
     set before [instance_states]
 
@@ -209,6 +219,7 @@ proc run_timing_eco {stage} {
     foreach corner $repair_corners {
         read_spef -corner $corner $eco_dir/repaired/$corner.spef
     }
+    budgets_on_wires
     report_stage_timing $stage
 }
 
