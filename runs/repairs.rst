@@ -202,7 +202,10 @@ repair had left::
 
 That net was not traced, so the trial was taken back (3da76de), and the
 layouts stay those of 37fe5d1, with flat setup at +0.011 ns. The ECO
-judges port paths on the top's own references and does not see the miss.
+judges port paths on the top's own references and does not see the miss. The
+top's flow was then changed to judge its port budgets as the die reads
+them, and the top laid out again (run record Port budgets of the top's
+flow).
 
 Against release 1.2
 -------------------

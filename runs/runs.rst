@@ -58,6 +58,9 @@ ohp_port    functional repairs, whole  GDS       +0.573    0         +0.085    0
 ohp_top     functional repairs, whole  GDS       +0.462    0         +0.119    0          0      601,070       repairs.rst, a4ab74f
 ohp_top     clamp enables fenced       GDS       +0.416    0         +0.097    --         --     --            repairs.rst, trial
 ohp_top     partition pins delayed     GDS       +0.299    0         +0.086    --         --     --            repairs.rst, e1bad9a
+ohp_top     output budgets only        GDS       +0.331    0         +0.045    --         --     --            port_budgets.rst, trial
+ohp_port    port budgets, whole        GDS       +0.573    0         +0.085    0          0      548,622       port_budgets.rst, 834e034
+ohp_top     port budgets, whole        GDS       +0.474    0         +0.120    0          0      602,390       port_budgets.rst, 834e034
 ohp_top     fenced and pins delayed    GDS       +0.211    0         +0.104    --         --     --            repairs.rst, trial
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
