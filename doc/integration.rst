@@ -13,11 +13,11 @@ two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
 The figures on this page are those of the layouts of the functional
-repairs (RTL and layouts of 37fe5d1, whole sign-off runs on a4ab74f) and
-their hand-off, unless they name another run. These layouts are not a
-release, because flat timing misses its setup bar (section Not checked and
-known limits). Section Release notes lists what changed since release 1.2
-and the releases before it.
+repairs (whole sign-off runs on the files of 834e034) and their hand-off,
+unless they name another run. Every bar of the specification holds on
+them, flat timing included, but they have not yet been made a release.
+Section Release notes lists what changed since release 1.2 and the
+releases before it.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
@@ -185,6 +185,8 @@ release 1.2 layouts, views on the own checks' wires     0.9 ps    out of ``u_por
 (a19d3d3)                                                         ``st_k2[7]``, slow setup
 layouts of the functional repairs (37fe5d1)             1.4 ps    out of ``u_port0`` at
                                                                   ``pm_delta[3]``, slow setup
+top laid out with its second port budgets (834e034)     1.4 ps    out of ``u_port0`` at
+                                                                  ``pm_delta[3]``, slow setup
 ======================================================  ========  ============================
 
 With the mode arcs, the spread has stayed at or below 2.0 ps on every
@@ -232,15 +234,15 @@ the current layouts stays inside the block's 1.35%:
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.39%       1.35%   56.1 mW
+VDD       0.45%       1.35%   56.3 mW
 VDD_SW    0.05%       1.35%   20.5 mW
-VSS       0.68%       1.35%   76.7 mW
+VSS       0.80%       1.35%   76.9 mW
 ========  ==========  ======  ===========
 
 The figures are those of the top's whole run on these layouts (run record
-Functional repairs); the rail powers split the workload power by domain,
-the two switched partitions at 10.27 mW each. The worst VSS drop lies at a hold
-buffer at the die's east end.
+Port budgets of the top's flow); the rail powers split the workload
+power by domain, the two switched partitions at 10.27 mW each. The worst
+VSS drop lies at a hold buffer at the die's east end.
 
 Power intent and the switched domain
 ------------------------------------
@@ -501,14 +503,13 @@ Not checked and known limits
 
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
-* Flat timing through the partitions reads +0.011 ns of setup at the slow
-  corner, under the specification's bar of +0.30 ns, on paths from the
-  clamp enables of ports 2 and 3 to their ``dsc`` outputs. The top's own
-  sign-off reads +0.462 ns, because it takes the output budgets from a
-  register near the mean arrival of the top's registers, which on these
-  layouts are clocked 0.17 ns after the partitions'. A chip that times the
-  block flat against the die's mean arrival sees the smaller figure.
-* The block's hold at the fast corner is +0.119 ns.
+* The top's own sign-off takes the port budgets from a register near the
+  mean arrival of the top's registers, which are clocked 0.17 ns after the
+  partitions' on these layouts. A chip that times the block flat against
+  the die's mean arrival reads less setup on the outputs and less hold on
+  the inputs: flat timing reads +0.322 ns of setup and +0.092 ns of hold,
+  the top's sign-off +0.474 and +0.120 ns. The top's flow repairs to both.
+* The block's hold at the fast corner is +0.120 ns.
 * The metal fill is floating metal. The models and flat timing count it
   as the extractor does at the slow and typical corners, and leave it out
   at the fast one. Its real effect lies between the two and was not
@@ -545,12 +546,12 @@ Not checked and known limits
 Release notes
 -------------
 
-The layouts of the functional repairs (RTL and layouts of 37fe5d1) follow
-release 1.2. Both levels' whole sign-off runs on them, with ``--record``
-and without ``--only``, gave SIGNOFF PASS, with DRC on the kit's extra
-rules (862 rules, no marker), and all 15 steps of ``make
-own-checks-layouts`` passed; flat timing missed its setup bar, so they are
-not a release (run record Functional repairs). What changed since release
+The layouts of the functional repairs follow release 1.2. Both levels'
+whole sign-off runs on them, with ``--record`` and without ``--only`` on
+the files of 834e034, gave SIGNOFF PASS, with DRC on the kit's extra rules
+(862 rules, no marker), and ``make signoff`` passed all 17 steps of the
+own checks, flat timing among them (run record Port budgets of the top's
+flow). They have not yet been made a release. What changed since release
 1.2:
 
 * The RTL repairs five functional faults (specification, section RTL
@@ -565,20 +566,22 @@ not a release (run record Functional repairs). What changed since release
   interface, Defects and timing).
 * The interface description states the edge at which a core reset decides
   an APB access, and twenty rules that it had left open.
-* Both levels were laid out again with release 1.2's flow and settings.
-  Pins, taps and outlines are unchanged. The hand-off folder below is
-  built from these layouts.
+* Both levels were laid out again, the partition with release 1.2's flow
+  and settings. From the clock tree on, the top's flow also times its
+  ``clk_core`` ports against the partitions' clock pins as the die does
+  (specification, Layout stages), which mended flat setup on the clamp
+  enables' paths to the ``dsc`` outputs. Pins, taps and outlines are
+  unchanged. The hand-off folder below is built from these layouts.
 
 =================================  =========================  =========================
 figure                             release 1.2                functional repairs
 =================================  =========================  =========================
-top setup / hold                   +0.821 / +0.109 ns         +0.462 / +0.119 ns
+top setup / hold                   +0.821 / +0.109 ns         +0.474 / +0.120 ns
 partition setup / hold             +0.411 / +0.099 ns         +0.573 / +0.085 ns
-flat setup / hold                  +0.340 / +0.082 ns         +0.011 / +0.067 ns, setup
-                                                              under the +0.30 ns bar
-worst clock-tree pin               147.4 ps                   131.0 ps
-IR drop, VDD / VDD_SW / VSS        0.38 / 0.05 / 0.73%        0.39 / 0.05 / 0.68%
-workload power, typical corner     76.82 mW                   76.65 mW
+flat setup / hold                  +0.340 / +0.082 ns         +0.322 / +0.092 ns
+worst clock-tree pin               147.4 ps                   126.3 ps
+IR drop, VDD / VDD_SW / VSS        0.38 / 0.05 / 0.73%        0.45 / 0.05 / 0.80%
+workload power, typical corner     76.82 mW                   76.87 mW
 =================================  =========================  =========================
 
 Release 1.2 is commit 243090f. Both levels' whole sign-off runs on its

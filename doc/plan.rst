@@ -782,7 +782,23 @@ judging the first one's result on extracted wires. The stages before
 routing repair setup with 0.45 ns in hand in the partition, 0.30 ns for
 the bar and 0.15 ns for what the routed wires took from the worst path
 that the ECO could not mend (run record Release 1.2), and 0.05 ns at the
-top. ``make eco-port-demo`` runs the repair
+top.
+
+From the tree on, the top's stages also time its ``clk_core`` ports as
+the die will. Flat timing takes the port budgets from the die's register
+nearest the mean arrival, and that register lies in a partition. It is
+clocked earlier than the top's own reference, and its clock path leaves
+the top's registers near the root, so a top path to an output gets less
+reconvergence credit there. On the first layouts of the functional
+repairs this hid 0.35 ns from the top's repair on the clamp enables'
+paths to the ``dsc`` outputs (run record Port budgets of the top's flow).
+Each ``clk_core`` output therefore gets a second setup budget, counted
+from each partition's clock pin plus the view's shortest clock tree path
+at that pin, and each ``clk_core`` input's hold budget moves earlier by as
+much as the earliest partition lies ahead of the SDC's reference at the
+fast corner. The SDC's own budgets stay, so every repair meets both. The
+timing ECO sets the second budgets again once it has read its extraction.
+``make eco-port-demo`` runs the repair
 path on a copy of the partition with a hold margin that the layout does not
 meet. The final stage extracts as the sign-off does and times every mode
 from its own constraints at both corners, each mode in a session of its

@@ -18,21 +18,23 @@ logic cells, orange the SRAMs and red the bus pipeline's three stages. The
 routed partition alone, with its framer region, is in
 runs/ohp_port_gds.png.
 
-**Status: release 1.2 with five functional repairs, layouts of 37fe5d1,
-recorded on a4ab74f. Not a release: flat timing misses its setup bar.**
-Five functional faults of release 1.2 are repaired in the RTL, each with a
-test that fails on the RTL of release 1.2 (run record Functional repairs,
-specification section RTL freeze). Both levels were laid out again from
-synthesis with release 1.2's flow, and both whole sign-off runs on those
-layouts, made with `--record` and without `--only`, gave SIGNOFF PASS:
-`ohp_port` with 29 checks and `ohp_top` with 30, DRC with the kit's extra
-rules (862 rules, and the density rules at the top) and no marker. All 15
-steps of `make own-checks-layouts` pass. Flat timing through the
-partitions reads +0.011 ns of setup against the bar of +0.30 ns, so
-`make check-flat-timing` fails and `make signoff` ends with that failure;
-the open items give the cause. No ECO or metal change was made, so no ECO
-script or patch is left over. Release 1.2 is commit 243090f, release 1.1
-9979df5 and release 1.0 f9092a0. Nothing stands in signoff/pending.
+**Status: release 1.2 with five functional repairs, layouts of 834e034.
+Every bar of the specification holds; not yet made a release.** Five
+functional faults of release 1.2 are repaired in the RTL, each with a test
+that fails on the RTL of release 1.2 (run record Functional repairs,
+specification section RTL freeze). The partition was laid out again from
+synthesis with release 1.2's flow, and the top with the port budgets that
+its flow now also takes as the die reads them (specification, Layout
+stages; run record Port budgets of the top's flow). Both whole sign-off
+runs on these layouts, made with `--record` and without `--only` on the
+files of 834e034, gave SIGNOFF PASS: `ohp_port` with 29 checks and
+`ohp_top` with 30, DRC with the kit's extra rules (862 rules, and the
+density rules at the top) and no marker. `make signoff` passed, with all
+15 steps of the own checks beside the top's run and both after it, flat
+timing through the partitions at +0.322 ns of setup and +0.092 ns of
+hold. No ECO or metal change by hand was made, so no ECO script or patch
+is left over. Release 1.2 is commit 243090f, release 1.1 9979df5 and
+release 1.0 f9092a0. Nothing stands in signoff/pending.
 
 **Against release 1.2.** The repairs: counter 62 counts every byte of a
 dropped section DCC word; B2 is checked from the frame after the one in
@@ -45,60 +47,59 @@ access.
 
 | figure | release 1.2 (243090f) | these layouts | run |
 |---|---|---|---|
-| workload power, die (typical corner) | 76.82 mW | 76.65 mW (goal at most 117.0 mW) | top whole run |
+| workload power, die (typical corner) | 76.82 mW | 76.87 mW (goal at most 117.0 mW) | top whole run |
 | workload power, each partition | 10.38 mW | 10.27 mW | partition whole run |
-| workload power, top's own cells | 35.30 mW | 35.56 mW | top whole run, die less four partitions |
+| workload power, top's own cells | 35.30 mW | 35.78 mW | top whole run, die less four partitions |
 | partition slack, every mode and corner | setup +0.411 ns, hold +0.099 ns | setup +0.573 ns, hold +0.085 ns | partition whole run |
-| top slack, every mode and corner | setup +0.821 ns, hold +0.109 ns | setup +0.462 ns, hold +0.119 ns | top whole run |
-| flat timing through the partitions | setup +0.340 ns, hold +0.082 ns | setup +0.011 ns (bar +0.30 ns, missed), hold +0.067 ns | `make check-flat-timing` |
-| clock-path slew (150 ps) | 147.4 ps | 131.0 ps | `make check-clock-slew` |
+| top slack, every mode and corner | setup +0.821 ns, hold +0.109 ns | setup +0.474 ns, hold +0.120 ns | top whole run |
+| flat timing through the partitions | setup +0.340 ns, hold +0.082 ns | setup +0.322 ns, hold +0.092 ns (bars +0.30 and +0.05 ns) | `make check-flat-timing` |
+| clock-path slew (150 ps) | 147.4 ps | 126.3 ps | `make check-clock-slew` |
 | partition views against flat timing | 4 ps guard, largest spread 0.9 ps | 4 ps guard, largest spread 1.4 ps | `make check-views-timing` |
-| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% | VDD 0.39%, VDD_SW 0.05%, VSS 0.68% / 0.041% (limits 1.35% and 0.25%) | whole runs |
+| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% | VDD 0.45%, VDD_SW 0.05%, VSS 0.80% / 0.041% (limits 1.35% and 0.25%) | whole runs |
 | mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 19 of 20 | whole runs |
 | coverage, partition / top | 98.2%, 96.9% / 96.1%, 94.4% | 98.8%, 97.6% / 96.6%, 94.9% | whole runs |
-| die-wide clock skew, slow corner (no bound) | 0.392 ns | 0.572 ns | `make check-floorplan-figures` |
+| die-wide clock skew, slow corner (no bound) | 0.392 ns | 0.553 ns | `make check-floorplan-figures` |
 
-The whole runs are those of the run record Functional repairs, recorded in
-runs/signoff.csv.
+The whole runs are those of the run record Port budgets of the top's
+flow, recorded in runs/signoff.csv.
 
 ## Targets and results
 
-The whole runs are those of the run record Functional repairs, on the
-layouts of 37fe5d1, made with `--record` and without `--only` on the files
-of a4ab74f.
+The whole runs are those of the run record Port budgets of the top's flow,
+made with `--record` and without `--only` on the files of 834e034.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | a4ab74f |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | a4ab74f |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | a4ab74f |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 834e034 |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 834e034 |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 834e034 |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | a4ab74f |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | a4ab74f |
-| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | a4ab74f |
-| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | a4ab74f |
-| top cells (own) | about 14,000 | 12,767 after synthesis, and 252 spare cells | top whole run | a4ab74f |
-| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | a4ab74f |
-| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | a4ab74f |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | a4ab74f |
-| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | a4ab74f |
-| clock insertion, top | none set | the die's registers 2.99 to 3.57 ns after the pin at the slow corner, skew 0.572 ns | `make check-floorplan-figures` | a4ab74f |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record Functional repairs | a4ab74f |
-| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | a4ab74f |
-| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | a4ab74f |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.462 ns, hold +0.119 ns, 76.65 mW | run record Functional repairs | a4ab74f |
-| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.462 ns, hold +0.119 ns, on the partitions' views | top whole run | a4ab74f |
-| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | **missed:** setup +0.011 ns (slow, +0.010 ns in the BIST mode), hold +0.067 ns (fast), on the own checks' extraction; the check fails (open items) | `make check-flat-timing` | a4ab74f |
-| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.4 ps on these layouts) | `make check-views-timing` | a4ab74f |
-| clock-path slew | 150 ps (specification, Clock slew) | 131.0 ps worst at the slow corner, 58.0 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | a4ab74f |
-| top IR drop | at most 1.35% | VDD 0.39%, VDD_SW 0.05%, VSS 0.68%, at release 1.0's taps | top whole run | a4ab74f |
-| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.65 mW for the die, 35.56 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | a4ab74f |
-| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | a4ab74f |
-| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | a4ab74f |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | a4ab74f |
-| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | a4ab74f |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | a4ab74f |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | a4ab74f |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | 834e034 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 834e034 |
+| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | 834e034 |
+| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 834e034 |
+| top cells (own) | about 14,000 | 12,767 after synthesis, and 252 spare cells | top whole run | 834e034 |
+| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 834e034 |
+| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 834e034 |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 834e034 |
+| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 834e034 |
+| clock insertion, top | none set | the die's registers 3.02 to 3.57 ns after the pin at the slow corner, skew 0.553 ns | `make check-floorplan-figures` | 834e034 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record Port budgets of the top's flow | 834e034 |
+| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | 834e034 |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 834e034 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.474 ns, hold +0.120 ns, 76.87 mW | run record Port budgets of the top's flow | 834e034 |
+| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.474 ns, hold +0.120 ns, on the partitions' views | top whole run | 834e034 |
+| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.322 ns (slow, every mode), hold +0.092 ns (fast), on the own checks' extraction | `make check-flat-timing` | 834e034 |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.4 ps on these layouts) | `make check-views-timing` | 834e034 |
+| clock-path slew | 150 ps (specification, Clock slew) | 126.3 ps worst at the slow corner, 58.7 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 834e034 |
+| top IR drop | at most 1.35% | VDD 0.45%, VDD_SW 0.05%, VSS 0.80%, at release 1.0's taps | top whole run | 834e034 |
+| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.87 mW for the die, 35.78 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 834e034 |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 834e034 |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 834e034 |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 834e034 |
+| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 834e034 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 834e034 |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 834e034 |
 
 The outlines are fixed at release 1.0's in the floorplan scripts and
 derived in the specification's section Sizes and margins. The RTL changes
@@ -188,9 +189,10 @@ The layout flow ends each level with a timing ECO on the routed database
 both corners and repairs only where they miss its margins, in two rounds,
 the second judging the first one's repair on extracted wires. On the
 current layouts both rounds found the partition clean (+0.429 ns of setup,
-+0.085 ns of hold on its wires); at the top the first round repaired setup
-and hold (from +0.126 and +0.057 ns) and upsized no clock tree driver, and
-the second found it clean (+0.338 and +0.117 ns).
++0.085 ns of hold on its wires). At the top, with its second port budgets,
+the first round repaired setup and hold from +0.068 and +0.038 ns, the
+second setup from +0.254 ns, to +0.322 and +0.116 ns, and neither upsized
+a clock tree driver.
 
 ## Tools
 
@@ -220,23 +222,16 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
 
 ## Open items
 
-- Flat timing through the partitions misses the specification's setup bar:
-  +0.011 ns against +0.30 ns (+0.010 ns in the BIST mode), so `make
-  check-flat-timing` and with it `make signoff` fail. Every path under the
-  bar runs from a clamp enable of the register file (`u_regs.enable_high`)
-  through the clamps of port 2 or 3 to a `dsc` output. Flat timing takes
-  the output budget from a register near the die's mean clock arrival, the
-  top's sign-off from one near the top's own (+0.464 ns on the same path),
-  and on these layouts the top's registers are clocked 0.17 ns after the
-  partitions', against 0.11 ns in release 1.2, with the whole die about
-  0.5 ns later. Why the tree came out later was not traced. Two trials were
-  taken back (run record Functional repairs): holding each enable register
-  above its port's clamps reached +0.268 ns of setup but put the tree's
-  root net at 165.5 ps, over its limit; delaying each partition's clock
-  pin with a buffer reached +0.164 ns, and the top's whole run on that
-  layout failed its electrical check on one SRAM input's slew. The timing ECO judges
-  port paths on the top's own references, so it does not see the miss.
-  Release 1.2 met the bars (+0.340 and +0.082 ns).
+- The top's flow takes its second port budgets from the partitions' views,
+  not from the partitions' registers: the earliest partition binds, up to
+  50 ps ahead of the die's mean, the slow corner's clock tree path serves
+  the output budgets at the fast corner too and the fast corner's lead
+  the input hold budgets at the slow corner too. Output hold and input
+  setup keep the SDC's budgets alone, which are the tighter ones while the
+  partitions' registers run ahead of the top's (0.17 ns on these layouts).
+  The clamp enable registers still sit over 1,150 um west of their clamps;
+  their paths were mended by sizing and buffering (run record Port
+  budgets of the top's flow).
 - The partition's final stage reads +0.454 ns of setup, where the timing
   ECO's wires read +0.429 ns and the sign-off +0.573 ns; the sessions take
   the port budgets from different reference registers near the mean clock
@@ -260,7 +255,7 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   0.48 ns below the sign-off's top setup figure, on a path inside the
   partitions.
 - No die-wide clock skew bound is specified. Over every register of the
-  die the skew is 0.572 ns at the slow corner on these layouts, against
+  die the skew is 0.553 ns at the slow corner on these layouts, against
   0.392 ns in release 1.2 (`make check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
 - The slew check's fault case is a lowered or missing limit, not a broken
@@ -305,5 +300,5 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   ECO that renames one of those registers needs new files. The databases
   in the hand-off are the router's own format; the DEF is the portable
   form.
-- The top's worst VSS drop, 0.68% against the limit of 1.35%, lies at a
-  hold buffer of the timing ECO at the die's east end (`hold11278`).
+- The top's worst VSS drop, 0.80% against the limit of 1.35%, lies at a
+  hold buffer of the timing ECO at the die's east end (`hold13368`).
