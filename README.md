@@ -30,9 +30,9 @@ runs on these layouts, made with `--record` and without `--only` on the
 files of 834e034, gave SIGNOFF PASS: `ohp_port` with 29 checks and
 `ohp_top` with 30, DRC with the kit's extra rules (862 rules, and the
 density rules at the top) and no marker. `make signoff` passed, with all
-15 steps of the own checks beside the top's run and both after it, flat
-timing through the partitions at +0.322 ns of setup and +0.092 ns of
-hold. No ECO or metal change by hand was made, so no ECO script or patch
+15 own-check steps beside the top's run, and flat timing and the layout
+fault cases after it; flat timing through the partitions reads +0.322 ns
+of setup and +0.092 ns of hold. No ECO or metal change by hand was made, so no ECO script or patch
 is left over. Release 1.2 is commit 243090f, release 1.1 9979df5 and
 release 1.0 f9092a0. Nothing stands in signoff/pending.
 
