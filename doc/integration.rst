@@ -12,12 +12,10 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
-The figures on this page are those of the layouts of the functional
-repairs (whole sign-off runs on the files of 834e034) and their hand-off,
-unless they name another run. Every bar of the specification holds on
-them, flat timing included, but they have not yet been made a release.
-Section Release notes lists what changed since release 1.2 and the
-releases before it.
+The figures on this page are those of release 1.3 (commit 684cbc2, whole
+sign-off runs on the files of 834e034) and its hand-off, unless they name
+another run. Section Release notes lists what changed since release 1.2
+and the releases before it.
 
 .. figure:: ../runs/ohp_top_gds.png
    :width: 100%
@@ -546,13 +544,15 @@ Not checked and known limits
 Release notes
 -------------
 
-The layouts of the functional repairs follow release 1.2. Both levels'
-whole sign-off runs on them, with ``--record`` and without ``--only`` on
-the files of 834e034, gave SIGNOFF PASS, with DRC on the kit's extra rules
-(862 rules, no marker), and ``make signoff`` passed all 17 steps of the
-own checks, flat timing among them (run record Port budgets of the top's
-flow). They have not yet been made a release. What changed since release
-1.2:
+Release 1.3 is commit 684cbc2. From a clean checkout of it, ``make
+THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the
+sources to GDS, gave SIGNOFF PASS in the release runs of ``ohp_port`` (30
+checks) and ``ohp_top`` (31 checks), and passed all 17 steps of the
+project's own checks, flat timing and the hand-off among them, in 83
+minutes. Both levels' whole sign-off runs on the same layouts, with
+``--record`` and without ``--only``, gave SIGNOFF PASS with DRC on the
+kit's extra rules too (862 rules, no marker) (run record Port budgets of
+the top's flow). What changed since release 1.2:
 
 * The RTL repairs five functional faults (specification, section RTL
   freeze): counter 62 counts every byte of a dropped section DCC word; B2
@@ -574,7 +574,7 @@ flow). They have not yet been made a release. What changed since release
   unchanged. The hand-off folder below is built from these layouts.
 
 =================================  =========================  =========================
-figure                             release 1.2                functional repairs
+figure                             release 1.2                release 1.3
 =================================  =========================  =========================
 top setup / hold                   +0.821 / +0.109 ns         +0.474 / +0.120 ns
 partition setup / hold             +0.411 / +0.099 ns         +0.573 / +0.085 ns

@@ -148,6 +148,25 @@ guard band is 1.4 ps, and the top's worst VSS drop, 0.80%, lies at an ECO
 hold buffer at the die's east end (``hold13368``), where the first layouts
 had 0.68%.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 684cbc2, whose files differ from 834e034 only in
+the documents and records. From a clean clone of it with an empty build
+folder and home::
+
+    make THREADS=4 SIGNOFF_FLAGS=--release signoff
+
+ended with exit status 0 after 83 minutes: ``ohp_port`` SIGNOFF PASS, 30
+checks, record 17 of 17; ``ohp_top`` SIGNOFF PASS, 31 checks, record 18 of
+18; the 15 own-check steps beside the top's run and flat timing and the
+layout fault cases after it. The release runs' DRC ran 590 rules, since
+the sign-off leaves the kit's extra rules out of a release over 10,000
+cells; the whole runs above ran them. The final DEFs and the hand-off's
+DEF, LEF and Liberty views came out byte-identical to those of the whole
+runs. CI (``.ci/run``) passed 13 of 13 steps in 20 minutes on a clean
+clone of d38442a, with an empty home folder.
+
 Not checked
 -----------
 

@@ -61,6 +61,8 @@ ohp_top     partition pins delayed     GDS       +0.299    0         +0.086    -
 ohp_top     output budgets only        GDS       +0.331    0         +0.045    --         --     --            port_budgets.rst, trial
 ohp_port    port budgets, whole        GDS       +0.573    0         +0.085    0          0      548,622       port_budgets.rst, 834e034
 ohp_top     port budgets, whole        GDS       +0.474    0         +0.120    0          0      602,390       port_budgets.rst, 834e034
+ohp_port    release 1.3                GDS       +0.573    0         +0.085    0          0      548,622       port_budgets.rst, 684cbc2
+ohp_top     release 1.3                GDS       +0.474    0         +0.120    0          0      602,390       port_budgets.rst, 684cbc2
 ohp_top     fenced and pins delayed    GDS       +0.211    0         +0.104    --         --     --            repairs.rst, trial
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 

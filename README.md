@@ -18,23 +18,26 @@ logic cells, orange the SRAMs and red the bus pipeline's three stages. The
 routed partition alone, with its framer region, is in
 runs/ohp_port_gds.png.
 
-**Status: release 1.2 with five functional repairs, layouts of 834e034.
-Every bar of the specification holds; not yet made a release.** Five
-functional faults of release 1.2 are repaired in the RTL, each with a test
-that fails on the RTL of release 1.2 (run record Functional repairs,
-specification section RTL freeze). The partition was laid out again from
-synthesis with release 1.2's flow, and the top with the port budgets that
-its flow now also takes as the die reads them (specification, Layout
-stages; run record Port budgets of the top's flow). Both whole sign-off
-runs on these layouts, made with `--record` and without `--only` on the
-files of 834e034, gave SIGNOFF PASS: `ohp_port` with 29 checks and
-`ohp_top` with 30, DRC with the kit's extra rules (862 rules, and the
-density rules at the top) and no marker. `make signoff` passed, with all
-15 own-check steps beside the top's run, and flat timing and the layout
-fault cases after it; flat timing through the partitions reads +0.322 ns
-of setup and +0.092 ns of hold. No ECO or metal change by hand was made, so no ECO script or patch
-is left over. Release 1.2 is commit 243090f, release 1.1 9979df5 and
-release 1.0 f9092a0. Nothing stands in signoff/pending.
+**Status: release 1.3, commit 684cbc2.** Release 1.3 is release 1.2 with
+five functional faults repaired in the RTL, each with a test that fails on
+the RTL of release 1.2 (run record Functional repairs, specification
+section RTL freeze). The partition was laid out again from synthesis with
+release 1.2's flow, and the top with the port budgets that its flow now
+also takes as the die reads them (specification, Layout stages; run
+record Port budgets of the top's flow). Every bar of the specification
+holds, flat timing through the partitions included (+0.322 ns of setup,
++0.092 ns of hold). From a clean checkout of 684cbc2 with an empty build
+folder, `make THREADS=4 SIGNOFF_FLAGS=--release signoff` ended with exit
+status 0 in 83 minutes: SIGNOFF PASS in the release runs of `ohp_port`
+(30 checks, record 17 of 17) and `ohp_top` (31 checks, record 18 of 18),
+and all 17 own-check steps. Its final DEFs and hand-off views are
+byte-identical to those of the whole runs made with `--record` and without
+`--only` on the same files, which also ran DRC with the kit's extra rules
+(862 rules, and the density rules at the top) and found no marker; the
+release runs leave those rules out of a release over 10,000 cells (590
+rules). No ECO or metal change by hand was made, so no ECO script or patch
+is left over. Releases 1.2 (243090f), 1.1 (9979df5) and 1.0 (f9092a0)
+stay reachable. Nothing stands in signoff/pending.
 
 **Against release 1.2.** The repairs: counter 62 counts every byte of a
 dropped section DCC word; B2 is checked from the frame after the one in
@@ -45,7 +48,7 @@ bus. The interface description states twenty more rules that it had left
 to the reader, and corrects the edge at which a core reset decides an APB
 access.
 
-| figure | release 1.2 (243090f) | these layouts | run |
+| figure | release 1.2 (243090f) | release 1.3 (684cbc2) | run |
 |---|---|---|---|
 | workload power, die (typical corner) | 76.82 mW | 76.87 mW (goal at most 117.0 mW) | top whole run |
 | workload power, each partition | 10.38 mW | 10.27 mW | partition whole run |
@@ -150,19 +153,19 @@ report. The sign-off runs its checks in `SIGNOFF_JOBS` jobs (12):
 The faults are `gatesim-faults`, `layout-checks-faults` (which includes
 `check-fill-fault`, the fill step's density check on a die whose
 partitions hold no fill), `check-upf-fault`, `check-clamps-fault`, `check-spares-fault` and
-`check-handoff-fault`. In the release run of release 1.2 (run record
-Release 1.2), from a clean checkout of 243090f, both levels gave SIGNOFF
-PASS with `--release` and all 17 own-check steps passed, in 72 minutes in
-all; release 1.1's took 80 minutes and release 1.0's, at f9092a0, 120
-minutes with the sign-off at four jobs.
+`check-handoff-fault`. In the release run of release 1.3 (run record Port
+budgets of the top's flow), from a clean checkout of 684cbc2, both levels
+gave SIGNOFF PASS with `--release` and all 17 own-check steps passed, in
+83 minutes in all; release 1.2's took 72 minutes, release 1.1's 80 and
+release 1.0's, at f9092a0, 120 minutes with the sign-off at four jobs.
 `make signoff SIGNOFF_FLAGS=--record` writes the runs' figures to
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes them release runs.
 make redoes a stage only when the content of one of its committed inputs
 changes (stamps under `build/stamps`), so a fresh checkout keeps the
 results in its build folder.
 
-CI (`.ci/run`) passed all 13 steps in 17 minutes on a clean checkout of
-2ab9a95, with an empty home folder. The two levels' bench, coverage and
+CI (`.ci/run`) passed all 13 steps in 20 minutes on a clean checkout of
+d38442a, with an empty home folder. The two levels' bench, coverage and
 mutant runs take most of that time.
 
 Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
