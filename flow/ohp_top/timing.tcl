@@ -22,22 +22,18 @@ proc read_flow_constraints {} {
 }
 
 # Port budgets as the die reads them
-# The SDC counts the port budgets from the top's register nearest the mean
-# arrival. On the flat die that register lies in a partition, and the
-# partitions' registers ran up to 0.17 ns ahead of the top's. Its clock
-# path also leaves the top's registers near the root, so a top path to an
-# output gets about 0.25 ns less reconvergence credit. The top's own timing
-# read +0.36 ns on the clamp paths to the dsc outputs where flat timing
-# read +0.01 ns, and +0.10 ns of hold on bus_in where flat read +0.045 ns.
-# Each clk_core output therefore also gets its budget from each partition's
-# clock pin, plus the view's shortest clock tree path at the pin's slew,
-# which comes within 10 ps of the partition's mean early register arrival.
-# The earliest partition binds, up to 50 ps ahead of the die's mean. The
-# slow corner's path is taken at the fast corner too, where it only
-# tightens setup. Each clk_core input's hold budget moves as much earlier
-# as that partition lies ahead of the SDC's reference at the fast corner,
-# which only tightens hold at the slow corner. The budgets follow the wires,
-# so the timing ECO sets them again once it has read its extraction.
+# The SDC counts port budgets from the top's register nearest the mean
+# arrival, and flat timing from the die's, which lies in a partition. That
+# register is clocked earlier than the top's, and its clock path leaves
+# theirs near the root, so a top path to an output gets less reconvergence
+# credit. Each clk_core output therefore also gets its setup budget from
+# each partition's clock pin plus the view's shortest clock tree path at
+# the pin's slew, which lies close to the partition's mean early register
+# arrival, and the earliest partition binds. Each clk_core input's hold
+# budget moves as much earlier as that partition lies ahead of the SDC's
+# reference at the fast corner. One figure serves both corners, and at the
+# corner that does not bind it only tightens. The budgets follow the
+# wires, so the timing ECO sets them again once it has read its extraction.
 proc view_clock_tree_path {library kind slew} {
     set channel [open $library]
     set text [read $channel]
