@@ -1,5 +1,5 @@
 // Unit testbench of ohp_aps: one controller with its port inputs driven directly,
-// for the hold-off and the 1+1 far-end decode.
+// for the hold-off, the 1+1 far-end decode and changes of mode.
 `timescale 1ns/1ps
 module ohp_aps_direct_tb;
 
@@ -26,6 +26,9 @@ module ohp_aps_direct_tb;
   logic [31:0] rx_k2;
   logic [31:0] cfg0;
   logic [31:0] cfg1;
+  logic [31:0] cmd0;
+  logic [31:0] cmd1;
+  logic [1:0]  cmd_write;
   logic [31:0] timer0;
   logic [31:0] timer1;
   logic [3:0]  sel_switch;
@@ -48,9 +51,9 @@ module ohp_aps_direct_tb;
     .rx_k2        (rx_k2),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
-    .cmd0         (32'd0),
-    .cmd1         (32'd0),
-    .cmd_write    (2'b00),
+    .cmd0         (cmd0),
+    .cmd1         (cmd1),
+    .cmd_write    (cmd_write),
     .timer0       (timer0),
     .timer1       (timer1),
     .sel_switch   (sel_switch),
@@ -111,6 +114,9 @@ module ohp_aps_direct_tb;
     rst_n = 1'b0;
     cfg0 = '0;
     cfg1 = '0;
+    cmd0 = '0;
+    cmd1 = '0;
+    cmd_write = 2'b00;
     timer0 = 32'd10;
     timer1 = 32'd10;
     sf = {4{failed}};
@@ -155,6 +161,146 @@ module ohp_aps_direct_tb;
   localparam logic [7:0] K1_ANSWER [K1_CASES] = '{
     8'h00, 8'h00, 8'h00, 8'h21, 8'h21, 8'h00, 8'h00, 8'h00, 8'h21, 8'h21, 8'h00, 8'h21, 8'h21, 8'h00,
     8'h00, 8'h20, 8'h21, 8'h00, 8'h20, 8'h21, 8'h21, 8'h20, 8'h21, 8'h21, 8'h21, 8'h21, 8'h20, 8'h20};
+
+  // One group's selector outputs, K bytes sent and status word
+  typedef struct packed {
+    logic [1:0]  switch_bits;
+    logic [1:0]  bridge_bits;
+    logic        pass;
+    logic [15:0] k1;
+    logic [15:0] k2;
+    logic [23:0] status;
+  } group_view_t;
+
+  function automatic group_view_t group_view(input int g);
+    group_view_t view;
+    view.switch_bits = sel_switch[2 * g +: 2];
+    view.bridge_bits = sel_bridge[2 * g +: 2];
+    view.pass = sel_pass[g];
+    view.k1 = sel_k1[16 * g +: 16];
+    view.k2 = sel_k2[16 * g +: 16];
+    view.status = (g == 0) ? status0[23:0] : status1[23:0];
+    return view;
+  endfunction
+
+  // K bytes are given as {odd port, even port}
+  function automatic group_view_t make_view(input logic [1:0] switch_bits, input logic [1:0] bridge_bits,
+                                            input logic [15:0] k1, input logic [15:0] k2, input logic [23:0] status);
+    group_view_t view;
+    view.switch_bits = switch_bits;
+    view.bridge_bits = bridge_bits;
+    view.pass = 1'b0;
+    view.k1 = k1;
+    view.k2 = k2;
+    view.status = status;
+    return view;
+  endfunction
+
+  function automatic string show(input group_view_t view);
+    return $sformatf("switch %b bridge %b pass %b k1 %h k2 %h status %h", view.switch_bits, view.bridge_bits,
+                     view.pass, view.k1, view.k2, view.status);
+  endfunction
+
+  task automatic expect_view(input int g, input group_view_t want, input string what);
+    group_view_t got;
+    got = group_view(g);
+    checks++;
+    if (got !== want) fail_check($sformatf("group %0d %s: %s, expected %s", g, what, show(got), show(want)));
+  endtask
+
+  // Ring node 1 of a group, west neighbour 0 and east neighbour 2, both idle
+  localparam logic [31:0] RING_NODE1 = 32'h0000_2011;
+
+  // The states that the mode changes start from and end in. The ring bytes
+  // stay on the protection line in 1+1, where K1 0x01 is a code that 1+1
+  // never sends (status bit 23) and K2 0x20 confirms channel 2 (bit 22).
+  function automatic group_view_t ring_idle();
+    return make_view(2'b00, 2'b00, 16'h0200, 16'h1010, 24'h000000);
+  endfunction
+
+  function automatic group_view_t linear_clear(input logic [31:0] mode);
+    return make_view(2'b00, 2'b01, 16'h0000, {2{8'h14 | 8'(mode[1])}}, 24'hc00400);
+  endfunction
+
+  function automatic group_view_t ring_forced_east();
+    return make_view(2'b00, 2'b10, 16'hd2d2, 16'h1119, 24'h0a080d);
+  endfunction
+
+  task automatic set_config(input int g, input logic [31:0] value);
+    if (g == 0) cfg0 = value;
+    else cfg1 = value;
+  endtask
+
+  task automatic set_timer(input int g, input logic [31:0] value);
+    if (g == 0) timer0 = value;
+    else timer1 = value;
+  endtask
+
+  task automatic receive(input int g, input logic [7:0] k1_even, input logic [7:0] k2_even,
+                         input logic [7:0] k1_odd, input logic [7:0] k2_odd);
+    rx_k1[16 * g +: 16] = {k1_odd, k1_even};
+    rx_k2[16 * g +: 16] = {k2_odd, k2_even};
+  endtask
+
+  task automatic fail_port(input int p, input logic value);
+    sf[p] = value;
+    k_valid[p] = !value;
+  endtask
+
+  // A command word and a write pulse of one cycle, as the register file
+  // gives them, and time for the command to act
+  task automatic write_command(input int g, input logic [31:0] value);
+    @(negedge clk);
+    if (g == 0) cmd0 = value;
+    else cmd1 = value;
+    cmd_write[g] = 1'b1;
+    @(negedge clk);
+    cmd_write[g] = 1'b0;
+    wait_cycles(6);
+  endtask
+
+  task automatic start_ring(input int g);
+    reset_all(1'b0);
+    receive(g, 8'h01, 8'h00, 8'h01, 8'h20);
+    set_config(g, RING_NODE1);
+    wait_cycles(8);
+    expect_view(g, ring_idle(), "idle ring node 1");
+  endtask
+
+  // A new mode written to APS_CFG. The controller copies it at the next
+  // edge, so that edge must still show the old state, and every edge from
+  // the one after it, the first that acts on the new mode, must show
+  // 'want'. No command, rejection or wait-to-restore may show in the
+  // status either.
+  task automatic change_mode(input int g, input logic [31:0] value, input group_view_t want, input int edges);
+    group_view_t previous;
+    group_view_t got;
+    int wrong;
+    int stale;
+    @(negedge clk);
+    previous = group_view(g);
+    set_config(g, value);
+    @(posedge clk);
+    #1;
+    expect_view(g, previous, $sformatf("at the edge that copies APS_CFG = %h", value));
+    wrong = 0;
+    stale = 0;
+    for (int e = 1; e <= edges; e++) begin
+      @(posedge clk);
+      #1;
+      got = group_view(g);
+      if (got.status[20:15] != 6'd0) stale++;
+      if (got !== want) begin
+        wrong++;
+        if (wrong <= 3)
+          fail_check($sformatf("group %0d edge %0d of mode %h: %s, expected %s", g, e, value, show(got), show(want)));
+      end
+    end
+    checks += 2;
+    if (wrong > 3) fail_check($sformatf("group %0d wrong at %0d of %0d edges of mode %h", g, wrong, edges, value));
+    if (stale != 0)
+      fail_check($sformatf("group %0d status bits 20:15 set at %0d of %0d edges of mode %h", g, stale, edges, value));
+  endtask
 
   initial begin
     // A fail on group 0's working line and a degrade on group 1's, both
@@ -246,6 +392,106 @@ module ohp_aps_direct_tb;
                   $sformatf("received request code for a received K1 of %02h", K1_RECEIVED[i]));
       expect_byte(sel_k1[15:8], K1_ANSWER[i], $sformatf("K1 sent for a received K1 of %02h", K1_RECEIVED[i]));
     end
+    end_test();
+
+    // Mode changes with a command in effect
+    begin_test("ring FS-R east to non-revertive unidirectional 1+1");
+    start_ring(0);
+    write_command(0, 32'h102);
+    expect_view(0, ring_forced_east(), "FS-R east accepted");
+    change_mode(0, 32'h0, linear_clear(32'h0), 300);
+    end_test();
+
+    // MS-R west in group 0 and MS-R east in group 1
+    begin_test("ring MS-R on either span to non-revertive unidirectional 1+1");
+    for (int g = 0; g < 2; g++) begin
+      start_ring(g);
+      write_command(g, {23'd0, g[0], 8'h03});
+      expect_view(g, g ? make_view(2'b00, 2'b10, 16'h6262, 16'h1119, 24'h0b0806)
+                       : make_view(2'b00, 2'b01, 16'h6060, 16'h1911, 24'h030406),
+                  g ? "MS-R east accepted" : "MS-R west accepted");
+      change_mode(g, 32'h0, linear_clear(32'h0), 300);
+    end
+    end_test();
+
+    begin_test("ring FS-R east to non-revertive bidirectional 1+1");
+    start_ring(0);
+    write_command(0, 32'h102);
+    expect_view(0, ring_forced_east(), "FS-R east accepted");
+    change_mode(0, 32'h2, linear_clear(32'h2), 300);
+    end_test();
+
+    begin_test("ring FS-R east to revertive 1+1, unidirectional and bidirectional");
+    for (int i = 0; i < 2; i++) begin
+      start_ring(0);
+      write_command(0, 32'h102);
+      expect_view(0, ring_forced_east(), "FS-R east accepted");
+      change_mode(0, i ? 32'h6 : 32'h4, linear_clear(i ? 32'h6 : 32'h4), 300);
+    end
+    end_test();
+
+    begin_test("1+1 forced switch to ring");
+    reset_all(1'b0);
+    receive(0, 8'h01, 8'h00, 8'h01, 8'h20);
+    cfg0 = 32'h6;
+    wait_cycles(8);
+    write_command(0, 32'h2);
+    expect_view(0, make_view(2'b01, 2'b01, 16'he1e1, 16'h1515, 24'hc2050e), "forced switch accepted");
+    change_mode(0, RING_NODE1, ring_idle(), 300);
+    end_test();
+
+    // Wait-to-restore of 100 ticks, so that it still runs for the whole watch
+    begin_test("1+1 wait-to-restore running when the group becomes a ring");
+    reset_all(1'b0);
+    receive(0, 8'h01, 8'h00, 8'h01, 8'h20);
+    timer0 = 32'd100;
+    cfg0 = 32'h4;
+    wait_cycles(8);
+    @(negedge clk);
+    fail_port(0, 1'b1);
+    wait_cycles(6);
+    expect_byte(sel_k1[7:0], 8'hc1, "K1 for SF on the working line");
+    @(negedge clk);
+    fail_port(0, 1'b0);
+    wait_cycles(6);
+    expect_byte(sel_k1[7:0], 8'h61, "K1 for wait-to-restore");
+    expect_bit(status0[15], 1'b1, "status bit 15 with wait-to-restore running");
+    expect_bit(sel_switch[0], 1'b1, "selector on the protection line during wait-to-restore");
+    change_mode(0, RING_NODE1, ring_idle(), 300);
+    end_test();
+
+    // The far end's long-path SF-R, bridged and switched, arrives on the
+    // east span while the west span fails and recovers.
+    begin_test("ring wait-to-restore running when the group becomes 1+1");
+    start_ring(0);
+    set_timer(0, 32'd100);
+    @(negedge clk);
+    fail_port(0, 1'b1);
+    receive(0, 8'h01, 8'h00, 8'hb1, 8'h0a);
+    wait_cycles(6);
+    expect_view(0, make_view(2'b01, 2'b01, 16'hb0b0, 16'h1a12, 24'h00050b), "switched west for SF-R");
+    @(negedge clk);
+    fail_port(0, 1'b0);
+    wait_cycles(6);
+    expect_view(0, make_view(2'b01, 2'b01, 16'h5050, 16'h1a12, 24'h008505), "wait-to-restore on the west span");
+    change_mode(0, 32'h4, make_view(2'b00, 2'b01, 16'h0000, 16'h1414, 24'h8004b0), 300);
+    end_test();
+
+    // A rejected command under a forced switch, and a rejected code with no
+    // command in effect, in group 1
+    begin_test("command, span and rejection cleared in the first status after a mode change");
+    start_ring(1);
+    write_command(1, 32'h102);
+    expect_view(1, ring_forced_east(), "FS-R east accepted");
+    write_command(1, 32'h003);
+    expect_view(1, make_view(2'b00, 2'b10, 16'hd2d2, 16'h1119, 24'h1a080d), "MS-R west rejected under FS-R east");
+    change_mode(1, 32'h4, linear_clear(32'h4), 300);
+    reset_all(1'b0);
+    receive(1, 8'h01, 8'h00, 8'h01, 8'h20);
+    wait_cycles(8);
+    write_command(1, 32'h6);
+    expect_view(1, make_view(2'b00, 2'b01, 16'h0000, 16'h1414, 24'hd00400), "command code 6 rejected");
+    change_mode(1, 32'h2, linear_clear(32'h2), 300);
     end_test();
 
     $display("%0d checks, %0d errors", checks, errors);
