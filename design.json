@@ -85,6 +85,7 @@
       "+test=mbist",
       "+test=aps",
       "+test=aps_holdoff",
+      "+test=aps_mode",
       "+test=counts"
     ]
   },

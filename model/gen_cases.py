@@ -943,6 +943,15 @@ def aps_holdoff():
     return run
 
 
+def aps_mode():
+    """Both groups as ring node 1 between idle neighbours 0 (west) and 2
+    (east), whose bytes stay on the lines when the groups become 1+1."""
+    west = [(0x01, 0x00)] * 8
+    east = [(0x01, 0x20)] * 8
+    far = {0: west, 1: east, 2: west, 3: east}
+    return aps_run("aps_mode", [11, 27, 4, 18], far, 97, frames=8)
+
+
 def counts():
     """B1 and B2 in the first frames after framing and after a reframe. The
     testbench also fills the DCC buffers of ports 0 and 1 in this run."""
@@ -1047,7 +1056,7 @@ def main():
         for w in range(sonet.FRAME_WORDS):
             out.write("%08x\n" % sonet.scramble_word(w))
     for make in (workload, framing, overhead, pointers, clamp, resets, sram, mbist, aps, aps_swapped, aps_holdoff,
-                 counts):
+                 aps_mode, counts):
         run = make()
         run.write()
         if hasattr(run, "dcc"):
