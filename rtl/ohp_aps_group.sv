@@ -70,9 +70,24 @@ module ohp_aps_group (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       wtr_expired[s] = wtr[s] && wtr_reached[s];
-      wtr_running[s] = wtr[s] && !wtr_expired[s];
+      wtr_running[s] = wtr[s] && !wtr_expired[s] && !mode_changed;
     end
   end
+
+  // The write that changes the mode clears the command, its span and
+  // wait-to-restore at the next edge. The units and the status word see
+  // them cleared in the cycle before that edge too, or the new mode would
+  // act for one cycle on the old mode's command. No wait-to-restore starts
+  // in that cycle either, since the edge clears it.
+  logic [2:0] command_in;
+  logic       command_side_in;
+  logic       rejected_in;
+  logic [1:0] last_fail_in;
+
+  assign command_in = mode_changed ? CMD_CLEAR : command;
+  assign command_side_in = command_side && !mode_changed;
+  assign rejected_in = rejected && !mode_changed;
+  assign last_fail_in = mode_changed ? 2'b00 : last_fail;
 
   // 1+1
   logic       linear_wtr_next;
@@ -97,10 +112,10 @@ module ohp_aps_group (
     .usable             (usable[1]),
     .rx_k1              (rx_k1[1]),
     .rx_k2              (rx_k2[1]),
-    .command            (command),
+    .command            (command_in),
     .write_command      (write_command),
     .wtr                (wtr_running[0]),
-    .last_fail          (last_fail[0]),
+    .last_fail          (last_fail_in[0]),
     .selected           (sel_switch[0]),
     .wtr_next           (linear_wtr_next),
     .selected_next      (linear_selected_next),
@@ -137,12 +152,12 @@ module ohp_aps_group (
     .usable        (usable),
     .rx_k1         (rx_k1),
     .rx_k2         (rx_k2),
-    .command       (command),
-    .command_side  (command_side),
+    .command       (command_in),
+    .command_side  (command_side_in),
     .write_command (write_command),
     .write_side    (write_side),
     .wtr           (wtr_running),
-    .last_fail     (last_fail),
+    .last_fail     (last_fail_in),
     .bridge        (sel_bridge),
     .switched      (sel_switch),
     .wtr_next      (ring_wtr_next),
@@ -295,9 +310,9 @@ module ohp_aps_group (
     status_next[12] = pass_next;
     status_next[14:13] = squelch_next;
     status_next[15] = |wtr_next;
-    status_next[18:16] = command;
-    status_next[19] = command_side;
-    status_next[20] = rejected;
+    status_next[18:16] = command_in;
+    status_next[19] = command_side_in;
+    status_next[20] = rejected_in;
     status_next[21] = !ring && mode_mismatch;
     status_next[22] = !ring && channel_mismatch;
     status_next[23] = ring ? ring_k_error : linear_k_error;
