@@ -10,8 +10,7 @@ GATESIM_TIMEOUT ?= 900
 GATESIM_DIR := checks/gatesim
 GATESIM_FAULTS := $(GATESIM_BUILD)/faults
 
-# The kit's cell models need its UDP file, which SIM_MODELS leaves out
-GATESIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_MODELS)
+GATESIM_MODELS := $(SIM_MODELS)
 
 GATESIM = timeout $(GATESIM_TIMEOUT) env SIMULATOR=$(SIMULATOR) THREADS=$(THREADS) tools/gatesim.sh
 GATESIM_NETLISTS = $(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST)
