@@ -19,7 +19,10 @@ source $flow_dir/extract.tcl
 # The tree is built to 125 ps on estimated wires. On these wires the top's
 # trunk read up to 153.6 ps at the slow corner, over the 150 ps clock-path
 # limit, so the ECO upsizes the driver of each tree net that reads over
-# 145 ps.
+# 145 ps. A size 16 driver has no larger size, so its loads over 250 um
+# away get a buf_16 halfway, as in the tree stage. A clock gate has one
+# size, and its net to the tree cell beside it is short unless the router
+# went round, so that net is routed again.
 set eco_clock_slew 0.145
 
 proc clock_slew_over {aim} {
@@ -36,27 +39,42 @@ proc clock_slew_over {aim} {
     return $over
 }
 
+# Returns the clock gates' nets to be routed again
 proc upsize_slow_clock_drivers {aim} {
     set sizes {1 2 4 8 16}
+    set handled {}
+    set reroute {}
     for {set round 1} {$round <= 3} {incr round} {
         set resized 0
         foreach entry [clock_slew_over $aim] {
             lassign $entry net worst
+            set name [get_full_name $net]
+            if {$name in $handled} continue
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
             set cell [expr {[llength $driver] == 1 ? [get_property [get_property $driver instance] ref_name] : "port"}]
             if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $cell -> family size] && $size < 16} {
                 set larger ${family}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
                 replace_cell [get_full_name [get_property $driver instance]] $larger
                 incr resized
+            } elseif {[regexp {_16$} $cell] && [split_clock_nets [list [list $net $cell $worst]]] > 0} {
+                puts [format "ECO: clock net %s (%s) at %.3f ns split halfway to its far loads" $name $cell $worst]
+                lappend handled $name
+                incr resized
+            } elseif {[string match *gcp* $cell]} {
+                puts [format "ECO: clock net %s (%s) at %.3f ns routed again" $name $cell $worst]
+                lappend handled $name
+                lappend reroute $name
             } else {
-                puts [format "ECO: clock net %s (%s) stays at %.3f ns" [get_full_name $net] $cell $worst]
+                puts [format "ECO: clock net %s (%s) stays at %.3f ns" $name $cell $worst]
+                lappend handled $name
             }
         }
-        puts "ECO: round $round, $resized clock tree drivers upsized for a slew of $aim ns"
+        puts "ECO: round $round, $resized clock tree drivers upsized or split for a slew of $aim ns"
         if {$resized == 0} {
             break
         }
     }
+    return $reroute
 }
 
 # A level whose port budgets depend on the clock arrivals sets them again
@@ -164,7 +182,7 @@ proc run_timing_eco {stage} {
     favour_timing_over_area
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    upsize_slow_clock_drivers $::eco_clock_slew
+    set reroute [upsize_slow_clock_drivers $::eco_clock_slew]
 
     # Only new and resized cells may move: the rest are locked while the
     # legalizer runs, then released.
@@ -184,6 +202,12 @@ proc run_timing_eco {stage} {
 
     set changed [changed_instances $before]
     set nets [instance_nets $changed]
+    foreach name $reroute {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
     puts "ECO: [llength $changed] cells new, resized or moved, [llength $nets] nets routed again"
     foreach net $nets {
         set wire [$net getWire]
