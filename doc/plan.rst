@@ -772,7 +772,10 @@ metal fill put in, and the fast corner, where hold binds, without it.
 Where hold is under 0.06 ns or setup under 0.32 ns (the specification's
 bars of +0.05 and +0.30 ns plus the largest optimism measured against the
 sign-off), or a clock tree net reads over 145 ps of slew against the
-150 ps limit, the ECO repairs timing, upsizes those tree drivers, lets
+150 ps limit, the ECO repairs timing and upsizes those tree drivers. A
+size 16 driver gets a ``buf_16`` halfway to each load over 250 um away, as
+in the tree stage, and a clock gate, which has one size, has its net routed
+again. The ECO then lets
 only new and resized cells move, and routes the nets on their pins again,
 repeating antenna repair until the route is clean. Otherwise the routed
 database passes through unchanged, because a session that has extracted
@@ -1082,7 +1085,7 @@ Routed timing and power are in the run record Closure.
 Functional repairs
 ~~~~~~~~~~~~~~~~~~
 
-Five faults found by simulation against the interface were repaired in
+Six faults found by simulation against the interface were repaired in
 the RTL, each with a test that fails on the RTL before the repair
 (testbench README, Runs and unit benches).
 
@@ -1097,6 +1100,10 @@ B2 check                B2 of the frame after the one in which OOF clears      t
 APS first stage         a hold-off time written while a fail or degrade was    a fail or degrade that is passed on stays passed on
                         acted on dropped it until the new time ran out         until it clears
 1+1 far-end decode      WTR and EXER off channel 1 set no bit 23               both are flagged as a channel that 1+1 never sends
+APS group               in the cycle after a write that changed the mode, the  in that cycle the units see no command, span or
+                        units still saw the old command, span and              wait-to-restore and none starts, and the status
+                        wait-to-restore, so a non-revertive 1+1 group was      word shows them cleared
+                        left on protection sending DNR
 APB bridge              a core reset cleared the pclk side's status            the status and the release of the core reset
                         synchronizer between pclk edges, so one state          synchronizer reach the state machine through
                         register could take the fall and another not, and      synchronizers reset by presetn alone; the request
