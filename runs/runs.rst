@@ -64,6 +64,11 @@ ohp_top     port budgets, whole        GDS       +0.474    0         +0.120    0
 ohp_port    release 1.3                GDS       +0.573    0         +0.085    0          0      548,622       port_budgets.rst, 684cbc2
 ohp_top     release 1.3                GDS       +0.474    0         +0.120    0          0      602,390       port_budgets.rst, 684cbc2
 ohp_top     fenced and pins delayed    GDS       +0.211    0         +0.104    --         --     --            repairs.rst, trial
+ohp_top     APS mode change, first     ECO       +0.347    0         +0.100    --         --     --            aps_mode.rst, trial
+ohp_top     APS mode change, ECO split ECO       +0.421    0         +0.103    --         --     --            aps_mode.rst, 203fcf5
+ohp_top     APS mode change, top only  GDS       +0.549    0         +0.100    --         --     595,206       aps_mode.rst, 203fcf5
+ohp_port    APS mode change, whole     GDS       +0.573    0         +0.085    0          0      548,622       aps_mode.rst, 3293e53
+ohp_top     APS mode change, whole     GDS       +0.549    0         +0.100    0          0      595,206       aps_mode.rst, 3293e53
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran
@@ -77,6 +82,10 @@ The rows "clamp enables fenced", "partition pins delayed" and "fenced and
 pins delayed" give the top's final stage (the last the ECO's second
 round) on trial layouts that were taken back; only the second was
 committed.
+The row "APS mode change, first" gives the timing ECO's second round on
+the first layout of the repaired RTL, whose ECO left two clock nets over
+145 ps; "top only" is the top's whole run that failed DRC, LVS and the
+levels check because no run of the partition had judged its GDS.
 The ECO rows of release 1.2 give the timing ECO's own figures on its
 wires after its repair; the row "integrated, one session" gives the top's
 final stage with all modes in one session, whose BIST mode the run record

@@ -17,16 +17,16 @@ ohp_port,wire_length_um,1.34747e+06
 ohp_top,bench_bus_latency_cycles,3
 ohp_top,bench_line_rate_mbps,9953
 ohp_top,bench_sf_to_select_cycles,3
-ohp_top,cell_area_um2,503413
+ohp_top,cell_area_um2,496229
 ohp_top,core_area_um2,6.3603e+06
 ohp_top,die_area_um2,6.44355e+06
-ohp_top,excepted_endpoints,784
+ohp_top,excepted_endpoints,788
 ohp_top,exceptions,16
-ohp_top,hold_slack_ns,0.119585
+ohp_top,hold_slack_ns,0.100019
 ohp_top,max_delays_ns,57.5
 ohp_top,period_ns,7.5
-ohp_top,power_mw,76.8743
-ohp_top,setup_slack_ns,0.473506
-ohp_top,synth_cells,12767
-ohp_top,timed_endpoints,44131
-ohp_top,wire_length_um,4.4364e+06
+ohp_top,power_mw,77.3589
+ohp_top,setup_slack_ns,0.549415
+ohp_top,synth_cells,12799
+ohp_top,timed_endpoints,44140
+ohp_top,wire_length_um,4.45619e+06
