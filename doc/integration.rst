@@ -12,9 +12,9 @@ and 3, ``VDD_SW`` for ports 2 and 3, which the chip switches off on a
 two-port card, and ``VSS``. This page is for the team that places the block on
 the chip.
 
-The figures on this page are those of release 1.3 (commit 684cbc2, whole
-sign-off runs on the files of 834e034) and its hand-off, unless they name
-another run. Section Release notes lists what changed since release 1.2
+The figures on this page are those of release 1.4 (commit ac989ea, whole
+sign-off runs on the files of 3293e53) and its hand-off, unless they name
+another run. Section Release notes lists what changed since release 1.3
 and the releases before it.
 
 .. figure:: ../runs/ohp_top_gds.png
@@ -185,13 +185,15 @@ layouts of the functional repairs (37fe5d1)             1.4 ps    out of ``u_por
                                                                   ``pm_delta[3]``, slow setup
 top laid out with its second port budgets (834e034)     1.4 ps    out of ``u_port0`` at
                                                                   ``pm_delta[3]``, slow setup
+top laid out for the APS mode change (203fcf5)          1.6 ps    out of ``u_port1`` at
+                                                                  ``pm_delta[3]``, slow setup
 ======================================================  ========  ============================
 
 With the mode arcs, the spread has stayed at or below 2.0 ps on every
 layout. The guard is twice that, 4 ps, so that the next layout may move
 the spread by as much again. The check prints how much of the guard is
 left (2.7 ps on the layouts of d03d3d3, 3.1 ps on those of release 1.2,
-2.6 ps on the current ones).
+2.4 ps on the current ones).
 When the layouts or the flat
 wires change, the guard is derived again from the same run, and it must
 change if what is left falls below the largest spread. The guard costs the
@@ -232,13 +234,13 @@ the current layouts stays inside the block's 1.35%:
 ========  ==========  ======  ===========
 rail      drop        limit   power
 ========  ==========  ======  ===========
-VDD       0.45%       1.35%   56.3 mW
+VDD       0.42%       1.35%   56.8 mW
 VDD_SW    0.05%       1.35%   20.5 mW
-VSS       0.80%       1.35%   76.9 mW
+VSS       0.76%       1.35%   77.4 mW
 ========  ==========  ======  ===========
 
 The figures are those of the top's whole run on these layouts (run record
-Port budgets of the top's flow); the rail powers split the workload
+APS mode change); the rail powers split the workload
 power by domain, the two switched partitions at 10.27 mW each. The worst
 VSS drop lies at a hold buffer at the die's east end.
 
@@ -481,7 +483,7 @@ the port registers, and at the top on the APS controller, the register
 file and the BER monitors (``ber0`` to ``ber3``). The rest (``area0`` and
 on) are spread over the level's rows. Each partition holds its own 13
 clusters, so the die has 4 x 273 spare cells in the partitions and 252 in
-the top. On the layouts of the spare cells run (run record Spare cells):
+the top. On the current layouts:
 
 .. include:: generated/spares.rst
 
@@ -502,12 +504,12 @@ Not checked and known limits
 * The sign-off's own extraction appears not to count the fill's coupling;
   the flow's extraction and the hand-off's models do.
 * The top's own sign-off takes the port budgets from a register near the
-  mean arrival of the top's registers, which are clocked 0.17 ns after the
+  mean arrival of the top's registers, which are clocked 0.10 ns after the
   partitions' on these layouts. A chip that times the block flat against
   the die's mean arrival reads less setup on the outputs and less hold on
-  the inputs: flat timing reads +0.322 ns of setup and +0.092 ns of hold,
-  the top's sign-off +0.474 and +0.120 ns. The top's flow repairs to both.
-* The block's hold at the fast corner is +0.120 ns.
+  the inputs: flat timing reads +0.421 ns of setup and +0.092 ns of hold,
+  the top's sign-off +0.549 and +0.100 ns. The top's flow repairs to both.
+* The block's hold at the fast corner is +0.100 ns.
 * The metal fill is floating metal. The models and flat timing count it
   as the extractor does at the slow and typical corners, and leave it out
   at the fast one. Its real effect lies between the two and was not
@@ -543,6 +545,40 @@ Not checked and known limits
 
 Release notes
 -------------
+
+Release 1.4 is commit ac989ea. From a clean checkout of it, ``make
+THREADS=4 finish-top views-port`` and then ``make THREADS=4
+SIGNOFF_FLAGS=--release signoff`` built both levels from the sources to
+GDS, gave SIGNOFF PASS in the release runs of ``ohp_port`` (30 checks) and
+``ohp_top`` (31 checks), and passed all 17 steps of the project's own
+checks, flat timing and the hand-off among them, in 66 minutes. Both levels' whole sign-off
+runs on the same layouts, with ``--record`` and without ``--only``, gave
+SIGNOFF PASS with DRC on the kit's extra rules too (862 rules, no marker)
+(run record APS mode change). What changed since release 1.3:
+
+* The RTL repairs one more functional fault (specification, section RTL
+  freeze). A write of APS_CFG that changes the mode clears the command,
+  its span and wait-to-restore, and the group now acts on them as cleared
+  from the first cycle of the new mode. Before, a ring node with a
+  command in effect that was made non-revertive 1+1 was left on the
+  protection line sending DNR, and a revertive group switched traffic for
+  one cycle.
+* The top was laid out again from synthesis with release 1.3's flow. Its
+  timing ECO now also splits a long clock net of a size 16 driver and
+  routes a clock gate's net again when either reads over 145 ps. Pins,
+  taps and outlines are unchanged, and the partition and its views are
+  release 1.3's. The hand-off folder below is built from these layouts.
+
+=================================  =========================  =========================
+figure                             release 1.3                release 1.4
+=================================  =========================  =========================
+top setup / hold                   +0.474 / +0.120 ns         +0.549 / +0.100 ns
+partition setup / hold             +0.573 / +0.085 ns         +0.573 / +0.085 ns
+flat setup / hold                  +0.322 / +0.092 ns         +0.421 / +0.092 ns
+worst clock-tree pin               126.3 ps                   142.6 ps
+IR drop, VDD / VDD_SW / VSS        0.45 / 0.05 / 0.80%        0.42 / 0.05 / 0.76%
+workload power, typical corner     76.87 mW                   77.36 mW
+=================================  =========================  =========================
 
 Release 1.3 is commit 684cbc2. From a clean checkout of it, ``make
 THREADS=4 SIGNOFF_FLAGS=--release signoff`` built both levels from the

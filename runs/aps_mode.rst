@@ -131,6 +131,26 @@ release 1.3). The worst VSS drop lies at an ECO hold buffer at the die's
 east end (``hold12156``). CI (``.ci/run``) passed 13 of 13 steps in 19
 minutes on a clean clone of 3293e53, with an empty home folder.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ac989ea, whose files differ from 3293e53 only in the
+records and generated tables. In a clean clone with an empty build folder
+and home, ``make THREADS=4 finish-top views-port`` built both layouts (19
+minutes, at 3293e53, while the recorded runs ran; the clone was then
+brought to ac989ea, which changes no layout input), and::
+
+    make THREADS=4 SIGNOFF_FLAGS=--release signoff
+
+ended with exit status 0 after 47 minutes: ``ohp_port`` SIGNOFF PASS, 30
+checks, record 17 of 17; ``ohp_top`` SIGNOFF PASS, 31 checks, record 18 of
+18; the 15 own-check steps beside the top's run and flat timing and the
+layout fault cases after it. The release runs' DRC ran 590 rules, since
+the sign-off leaves the kit's extra rules out of a release over 10,000
+cells; the whole runs above ran them. The final DEFs and the hand-off's
+DEF, LEF and Liberty views came out byte-identical to those of the whole
+runs.
+
 Not checked
 -----------
 

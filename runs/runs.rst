@@ -69,6 +69,8 @@ ohp_top     APS mode change, ECO split ECO       +0.421    0         +0.103    -
 ohp_top     APS mode change, top only  GDS       +0.549    0         +0.100    --         --     595,206       aps_mode.rst, 203fcf5
 ohp_port    APS mode change, whole     GDS       +0.573    0         +0.085    0          0      548,622       aps_mode.rst, 3293e53
 ohp_top     APS mode change, whole     GDS       +0.549    0         +0.100    0          0      595,206       aps_mode.rst, 3293e53
+ohp_port    release 1.4                GDS       +0.573    0         +0.085    0          0      548,622       aps_mode.rst, ac989ea
+ohp_top     release 1.4                GDS       +0.549    0         +0.100    0          0      595,206       aps_mode.rst, ac989ea
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran

@@ -18,91 +18,92 @@ logic cells, orange the SRAMs and red the bus pipeline's three stages. The
 routed partition alone, with its framer region, is in
 runs/ohp_port_gds.png.
 
-**Status: release 1.3, commit 684cbc2.** Release 1.3 is release 1.2 with
-five functional faults repaired in the RTL, each with a test that fails on
-the RTL of release 1.2 (run record Functional repairs, specification
-section RTL freeze). The partition was laid out again from synthesis with
-release 1.2's flow, and the top with the port budgets that its flow now
-also takes as the die reads them (specification, Layout stages; run
-record Port budgets of the top's flow). Every bar of the specification
-holds, flat timing through the partitions included (+0.322 ns of setup,
-+0.092 ns of hold). From a clean checkout of 684cbc2 with an empty build
-folder, `make THREADS=4 SIGNOFF_FLAGS=--release signoff` ended with exit
-status 0 in 83 minutes: SIGNOFF PASS in the release runs of `ohp_port`
-(30 checks, record 17 of 17) and `ohp_top` (31 checks, record 18 of 18),
-and all 17 own-check steps. Its final DEFs and hand-off views are
-byte-identical to those of the whole runs made with `--record` and without
-`--only` on the same files, which also ran DRC with the kit's extra rules
-(862 rules, and the density rules at the top) and found no marker; the
-release runs leave those rules out of a release over 10,000 cells (590
-rules). No ECO or metal change by hand was made, so no ECO script or patch
-is left over. Releases 1.2 (243090f), 1.1 (9979df5) and 1.0 (f9092a0)
-stay reachable. Nothing stands in signoff/pending.
+**Status: release 1.4, commit ac989ea.** Release 1.4 is release 1.3 with
+one more functional fault repaired in the RTL: a write of APS_CFG that
+changes the mode while a command is in effect no longer makes the group act
+on that command for a cycle in the new mode (run record APS mode change,
+specification section RTL freeze). The tests that show it fail on the RTL
+of release 1.3 in 8 unit tests and in the bench run `aps_mode`. The RTL
+reaches the top alone, so the top was laid out again from synthesis; the
+partition is release 1.3's. The top's timing ECO now also mends a clock
+net whose driver has no larger size, which the new clock tree needed.
+Every bar of the specification holds, flat timing through the partitions
+included (+0.421 ns of setup, +0.092 ns of hold). From a clean clone of ac989ea with an empty build folder and
+home, `make THREADS=4 finish-top views-port` (19 minutes, made while the
+recorded runs ran, at 3293e53, whose layout inputs are the same) and then
+`make THREADS=4 SIGNOFF_FLAGS=--release signoff` (47 minutes) ended with
+exit status 0: SIGNOFF PASS in the release runs of `ohp_port` (30
+checks, record 17 of 17) and `ohp_top` (31 checks, record 18 of 18), and
+all 17 own-check steps. Its final DEFs and hand-off DEF, LEF and Liberty
+views are byte-identical to those of the whole runs made with `--record`
+and without `--only`, which also ran DRC with the kit's extra rules (862
+rules, and the density rules at the top) and found no marker; the release
+runs leave those rules out of a release over 10,000 cells (590 rules). Releases
+1.3 (684cbc2), 1.2 (243090f), 1.1 (9979df5) and 1.0 (f9092a0) stay
+reachable. Nothing stands in signoff/pending.
 
-**Against release 1.2.** The repairs: counter 62 counts every byte of a
-dropped section DCC word; B2 is checked from the frame after the one in
-which OOF clears; a hold-off time written while a fail or degrade is acted
-on no longer drops it; APS_STATUS bit 23 flags WTR and EXER off channel 1
-in 1+1; and a core reset that meets an APB access can no longer hang the
-bus. The interface description states twenty more rules that it had left
-to the reader, and corrects the edge at which a core reset decides an APB
-access.
+The new layout was made by the flow; no ECO or metal change by hand was
+made for it or for the layout of release 1.3, so no ECO script or patch
+is left over from either.
 
-| figure | release 1.2 (243090f) | release 1.3 (684cbc2) | run |
+**Against release 1.3.** The APS repair, the new top layout and `make
+sim`, which now reads the kit's UDP file and runs again.
+
+| figure | release 1.3 (684cbc2) | release 1.4 (ac989ea) | run |
 |---|---|---|---|
-| workload power, die (typical corner) | 76.82 mW | 76.87 mW (goal at most 117.0 mW) | top whole run |
-| workload power, each partition | 10.38 mW | 10.27 mW | partition whole run |
-| workload power, top's own cells | 35.30 mW | 35.78 mW | top whole run, die less four partitions |
-| partition slack, every mode and corner | setup +0.411 ns, hold +0.099 ns | setup +0.573 ns, hold +0.085 ns | partition whole run |
-| top slack, every mode and corner | setup +0.821 ns, hold +0.109 ns | setup +0.474 ns, hold +0.120 ns | top whole run |
-| flat timing through the partitions | setup +0.340 ns, hold +0.082 ns | setup +0.322 ns, hold +0.092 ns (bars +0.30 and +0.05 ns) | `make check-flat-timing` |
-| clock-path slew (150 ps) | 147.4 ps | 126.3 ps | `make check-clock-slew` |
-| partition views against flat timing | 4 ps guard, largest spread 0.9 ps | 4 ps guard, largest spread 1.4 ps | `make check-views-timing` |
-| IR drop, top / partition | VDD 0.38%, VDD_SW 0.05%, VSS 0.73% / 0.042% | VDD 0.45%, VDD_SW 0.05%, VSS 0.80% / 0.041% (limits 1.35% and 0.25%) | whole runs |
-| mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 19 of 20 | whole runs |
-| coverage, partition / top | 98.2%, 96.9% / 96.1%, 94.4% | 98.8%, 97.6% / 96.6%, 94.9% | whole runs |
-| die-wide clock skew, slow corner (no bound) | 0.392 ns | 0.553 ns | `make check-floorplan-figures` |
+| workload power, die (typical corner) | 76.87 mW | 77.36 mW (goal at most 117.0 mW) | top whole run |
+| workload power, each partition | 10.27 mW | 10.27 mW | partition whole run |
+| workload power, top's own cells | 35.78 mW | 36.26 mW | top whole run, die less four partitions |
+| partition slack, every mode and corner | setup +0.573 ns, hold +0.085 ns | setup +0.573 ns, hold +0.085 ns | partition whole run |
+| top slack, every mode and corner | setup +0.474 ns, hold +0.120 ns | setup +0.549 ns, hold +0.100 ns | top whole run |
+| flat timing through the partitions | setup +0.322 ns, hold +0.092 ns | setup +0.421 ns, hold +0.092 ns (bars +0.30 and +0.05 ns) | `make check-flat-timing` |
+| clock-path slew (150 ps) | 126.3 ps | 142.6 ps | `make check-clock-slew` |
+| partition views against flat timing | 4 ps guard, largest spread 1.4 ps | 4 ps guard, largest spread 1.6 ps | `make check-views-timing` |
+| IR drop, top / partition | VDD 0.45%, VDD_SW 0.05%, VSS 0.80% / 0.041% | VDD 0.42%, VDD_SW 0.05%, VSS 0.76% / 0.041% (limits 1.35% and 0.25%) | whole runs |
+| mutants caught, partition / top | 27 of 30 and 19 of 20 / 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 / 26 of 30 and 19 of 20 | whole runs |
+| coverage, partition / top | 98.8%, 97.6% / 96.6%, 94.9% | 98.8%, 97.6% / 96.6%, 94.9% | whole runs |
+| die-wide clock skew, slow corner (no bound) | 0.553 ns | 0.458 ns | `make check-floorplan-figures` |
 
-The whole runs are those of the run record Port budgets of the top's
-flow, recorded in runs/signoff.csv.
+The whole runs are those of the run record APS mode change, recorded in
+runs/signoff.csv.
 
 ## Targets and results
 
-The whole runs are those of the run record Port budgets of the top's flow,
-made with `--record` and without `--only` on the files of 834e034.
+The whole runs are those of the run record APS mode change, made with
+`--record` and without `--only` on the files of 3293e53.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 834e034 |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 834e034 |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 834e034 |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 3293e53 |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 3293e53 |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 3293e53 |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | 834e034 |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 834e034 |
-| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | 834e034 |
-| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 834e034 |
-| top cells (own) | about 14,000 | 12,767 after synthesis, and 252 spare cells | top whole run | 834e034 |
-| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 834e034 |
-| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 834e034 |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 834e034 |
-| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 834e034 |
-| clock insertion, top | none set | the die's registers 3.02 to 3.57 ns after the pin at the slow corner, skew 0.553 ns | `make check-floorplan-figures` | 834e034 |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record Port budgets of the top's flow | 834e034 |
-| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | 834e034 |
-| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 834e034 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.474 ns, hold +0.120 ns, 76.87 mW | run record Port budgets of the top's flow | 834e034 |
-| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.474 ns, hold +0.120 ns, on the partitions' views | top whole run | 834e034 |
-| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.322 ns (slow, every mode), hold +0.092 ns (fast), on the own checks' extraction | `make check-flat-timing` | 834e034 |
-| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.4 ps on these layouts) | `make check-views-timing` | 834e034 |
-| clock-path slew | 150 ps (specification, Clock slew) | 126.3 ps worst at the slow corner, 58.7 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 834e034 |
-| top IR drop | at most 1.35% | VDD 0.45%, VDD_SW 0.05%, VSS 0.80%, at release 1.0's taps | top whole run | 834e034 |
-| workload power, typical corner | at most 117.0 mW (the top's goal) | 76.87 mW for the die, 35.78 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 834e034 |
-| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 834e034 |
-| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 834e034 |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 834e034 |
-| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 834e034 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 834e034 |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 834e034 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | 3293e53 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 3293e53 |
+| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | 3293e53 |
+| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 3293e53 |
+| top cells (own) | about 14,000 | 12,799 after synthesis, and 252 spare cells | top whole run | 3293e53 |
+| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 3293e53 |
+| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 3293e53 |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 3293e53 |
+| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 3293e53 |
+| clock insertion, top | none set | the die's registers 2.97 to 3.43 ns after the pin at the slow corner, skew 0.458 ns | `make check-floorplan-figures` | 3293e53 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record APS mode change | 3293e53 |
+| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | 3293e53 |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 3293e53 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.549 ns, hold +0.100 ns, 77.36 mW | run record APS mode change | 3293e53 |
+| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.549 ns, hold +0.100 ns, on the partitions' views | top whole run | 3293e53 |
+| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.421 ns (slow, every mode), hold +0.092 ns (fast), on the own checks' extraction | `make check-flat-timing` | 3293e53 |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.6 ps on these layouts) | `make check-views-timing` | 3293e53 |
+| clock-path slew | 150 ps (specification, Clock slew) | 142.6 ps worst at the slow corner, 79.4 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 3293e53 |
+| top IR drop | at most 1.35% | VDD 0.42%, VDD_SW 0.05%, VSS 0.76%, at release 1.0's taps | top whole run | 3293e53 |
+| workload power, typical corner | at most 117.0 mW (the top's goal) | 77.36 mW for the die, 36.26 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 3293e53 |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 3293e53 |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 3293e53 |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 3293e53 |
+| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 3293e53 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 3293e53 |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 3293e53 |
 
 The outlines are fixed at release 1.0's in the floorplan scripts and
 derived in the specification's section Sizes and margins. The RTL changes
@@ -153,10 +154,10 @@ report. The sign-off runs its checks in `SIGNOFF_JOBS` jobs (12):
 The faults are `gatesim-faults`, `layout-checks-faults` (which includes
 `check-fill-fault`, the fill step's density check on a die whose
 partitions hold no fill), `check-upf-fault`, `check-clamps-fault`, `check-spares-fault` and
-`check-handoff-fault`. In the release run of release 1.3 (run record Port
-budgets of the top's flow), from a clean checkout of 684cbc2, both levels
-gave SIGNOFF PASS with `--release` and all 17 own-check steps passed, in
-83 minutes in all; release 1.2's took 72 minutes, release 1.1's 80 and
+`check-handoff-fault`. In the release run of release 1.4 (run record APS
+mode change), from a clean checkout of ac989ea, both levels gave SIGNOFF
+PASS with `--release` and all 17 own-check steps passed, in 66 minutes
+with the layouts; release 1.3's took 83 minutes, release 1.2's 72, release 1.1's 80 and
 release 1.0's, at f9092a0, 120 minutes with the sign-off at four jobs.
 `make signoff SIGNOFF_FLAGS=--record` writes the runs' figures to
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes them release runs.
@@ -164,11 +165,11 @@ make redoes a stage only when the content of one of its committed inputs
 changes (stamps under `build/stamps`), so a fresh checkout keeps the
 results in its build folder.
 
-CI (`.ci/run`) passed all 13 steps in 20 minutes on a clean checkout of
-d38442a, with an empty home folder. The two levels' bench, coverage and
+CI (`.ci/run`) passed all 13 steps in 19 minutes on a clean checkout of
+3293e53, with an empty home folder. The two levels' bench, coverage and
 mutant runs take most of that time.
 
-Other targets: `make sim` (all bench runs in the simulator), `make sim-aps`
+Other targets: `make sim` (all 12 bench runs in the simulator), `make sim-aps`
 and `make sim-aps-direct` (the APS controller's unit testbenches), `make
 sim-bridge` (the APB bridge's unit testbench, with core resets at every
 phase of an access), `make cases` (regenerates
@@ -192,10 +193,12 @@ The layout flow ends each level with a timing ECO on the routed database
 both corners and repairs only where they miss its margins, in two rounds,
 the second judging the first one's repair on extracted wires. On the
 current layouts both rounds found the partition clean (+0.429 ns of setup,
-+0.085 ns of hold on its wires). At the top, with its second port budgets,
-the first round repaired setup and hold from +0.068 and +0.038 ns, the
-second setup from +0.254 ns, to +0.322 and +0.116 ns, and neither upsized
-a clock tree driver.
++0.085 ns of hold on its wires). At the top the first round repaired setup
+and hold from +0.114 and +0.067 ns, split the clock trunk
+`clknet_1_0_0_clk_core` (150.3 ps) with a `buf_16` halfway to each of its
+loads and routed a clock gate's net again (195 ps, the router had gone
+round), and the second round found the top clean at +0.421 and +0.103 ns
+with no clock net over 145 ps (run record APS mode change).
 
 ## Tools
 
@@ -231,7 +234,7 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   the output budgets at the fast corner too and the fast corner's lead
   the input hold budgets at the slow corner too. Output hold and input
   setup keep the SDC's budgets alone, which are the tighter ones while the
-  partitions' registers run ahead of the top's (0.17 ns on these layouts).
+  partitions' registers run ahead of the top's (0.10 ns on these layouts).
   The clamp enable registers still sit over 1,150 um west of their clamps;
   their paths were mended by sizing and buffering (run record Port
   budgets of the top's flow).
@@ -258,8 +261,9 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   0.48 ns below the sign-off's top setup figure, on a path inside the
   partitions.
 - No die-wide clock skew bound is specified. Over every register of the
-  die the skew is 0.553 ns at the slow corner on these layouts, against
-  0.392 ns in release 1.2 (`make check-floorplan-figures`).
+  die the skew is 0.458 ns at the slow corner on these layouts, against
+  0.553 ns in release 1.3 and 0.392 ns in release 1.2 (`make
+  check-floorplan-figures`).
 - The TopMetal2 straps keep exactly the 5 um of TM2.bR, with no margin.
 - The slew check's fault case is a lowered or missing limit, not a broken
   layout.
@@ -303,5 +307,23 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   ECO that renames one of those registers needs new files. The databases
   in the hand-off are the router's own format; the DEF is the portable
   form.
-- The top's worst VSS drop, 0.80% against the limit of 1.35%, lies at a
-  hold buffer of the timing ECO at the die's east end (`hold13368`).
+- A write of APS_CFG that changes the mode clears the command, its span
+  and wait-to-restore, but not the selector: a ring node switched for a
+  far end's request alone that is made non-revertive 1+1 stays on
+  protection with DNR. The interface does not say otherwise, and no test
+  covers it. No test changes the mode with a lockout, an exercise, a manual
+  switch to working or a pass-through in effect, or rewrites APS_CFG with
+  bits 2:0 unchanged, and the IRQ_STATUS group bit is not checked across a
+  mode change. The direct APS testbench takes the RTL's two edges from a
+  configuration change to the outputs as given (run record APS mode
+  change).
+- The partition's sign-off runs the top bench with its own list of runs,
+  which does not name `aps_mode`.
+- The top's tree stage put the new trunk `clknet_1_0_0_clk_core` at
+  121.3 ps on its scaled estimate, 29 ps under the ECO's wires, where 20 ps
+  had been the most seen (specification, Clock slew). The timing ECO
+  mended it by a split; the bound was not derived again. Routing a clock
+  gate's net again is a retry, which mended the one net it met and gives
+  no guarantee of a short route.
+- The top's worst VSS drop, 0.76% against the limit of 1.35%, lies at a
+  hold buffer of the timing ECO at the die's east end (`hold12156`).
