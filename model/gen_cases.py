@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generate the testbench's frame and check files in tests/cases/."""
 
+import itertools
 import os
 import random
 import sys
@@ -336,6 +337,32 @@ def adjust(run, port, frame, sts_list, kind, values, step_after=True):
         values[sts] = new
 
 
+I_POSITIONS = (9, 7, 5, 3, 1)
+D_POSITIONS = (8, 6, 4, 2, 0)
+
+
+def vote_masks(positions, count):
+    return [sum(1 << bit for bit in chosen) for chosen in itertools.combinations(positions, count)]
+
+
+def close_vote(run, port, frame, sts, mask):
+    """The frame's normal pointer with the bits of mask inverted. Three I (D) bits
+    stand for an increment (decrement) that lost two bits on the line, and the
+    next frames carry the new pointer. Two stand for a steady pointer with two
+    bit errors."""
+    spec = run.specs[port][frame]
+    old = spec.pointers[sts] & 0x3FF
+    spec.pointers[sts] = sonet.pointer_word("norm", old ^ mask)
+    if sonet.popcount(mask & sonet.I_BITS) >= 3:
+        new = (old + 1) % 783
+    elif sonet.popcount(mask & sonet.D_BITS) >= 3:
+        new = (old - 1) % 783
+    else:
+        return
+    for later in run.each(port, frame + 1):
+        later.pointers[sts] = sonet.pointer_word("norm", new)
+
+
 # Runs
 
 def workload():
@@ -531,7 +558,8 @@ def overhead():
 
 
 def pointers():
-    """Pointer justifications, NDF, LOP-P and AIS-P on single and concatenated STS-1s."""
+    """Pointer justifications, close votes, NDF, LOP-P and AIS-P on single and
+    concatenated STS-1s."""
     run = Run("pointers", 19, seed=41)
     run.offsets = [5, 12, 27, 18]
     values = [[(61 * sts + 97 * port + 5) % 783 for sts in range(48)] for port in range(PORTS)]
@@ -557,6 +585,21 @@ def pointers():
     run.set_pointers(0, 11, 13, range(44, 48), "ais")
     run.set_pointers(0, 14, 14, range(44, 48), "ndf", 123)
     run.set_pointers(0, 15, None, range(44, 48), "norm", 123)
+
+    # Close votes where an adjustment is allowed: two inverted bits, then three
+    # in the next frame. Each of the ten masks of two and of three I bits and of
+    # D bits is used once. A channel that takes two I bits takes a decrement
+    # next, and two D bits an increment. With both of one kind, a vote that
+    # miscounts a bit could take a false adjustment and then miss the real one,
+    # which would leave the pointer right.
+    steady = [mask for pair in zip(vote_masks(I_POSITIONS, 2), vote_masks(D_POSITIONS, 2)) for mask in pair]
+    justified = [mask for pair in zip(vote_masks(D_POSITIONS, 3), vote_masks(I_POSITIONS, 3)) for mask in pair]
+    slots = ([(sts, 16) for sts in range(8, 16)] + [(sts, 13) for sts in range(32, 36)] +
+             [(sts, 15) for sts in range(36, 44)])
+    for (sts, frame), two, three in zip(slots, steady, justified):
+        close_vote(run, 0, frame, sts, two)
+        close_vote(run, 0, frame + 1, sts, three)
+
     for spec in run.each(0, 5):
         spec.spe_ones = sum(1 << sts for sts in range(48) if spec.pointers[sts] == 0xFFFF)
 
@@ -615,7 +658,7 @@ def pointers():
 
     start(run)
 
-    watch = {0: [0, 7, 8, 15, 16, 23, 24, 31, 32, 35, 36, 43, 44, 47],
+    watch = {0: [0, 7, 16, 23, 24, 31, 44, 47] + [sts for sts, _ in slots],
              1: [0, 1, 2, 12, 14, 24, 25, 27, 28, 29, 30, 45, 47],
              2: [0, 11, 12, 23, 24, 30, 35, 36, 37, 47],
              3: [0, 1, 24, 47]}
