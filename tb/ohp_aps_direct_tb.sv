@@ -108,6 +108,74 @@ module ohp_aps_direct_tb;
     repeat (n) @(posedge clk);
   endtask
 
+  // Change flag and unknown outputs, watched in every test once reset ends.
+  // The flag must rise within CHANGE_EDGES edges of a change of a group's
+  // selector outputs or status bits 23:0, and be low once they have held
+  // for STEADY_EDGES edges.
+  localparam int CHANGE_EDGES = 3;
+  localparam int STEADY_EDGES = 4;
+
+  logic [28:0] watched_last [2];
+  int steady_edges [2] = '{0, 0};
+  int flag_wait [2] = '{0, 0};
+  string monitor_test = "";
+  int monitor_reports = 0;
+
+  function automatic logic [28:0] watched(input int g);
+    return {sel_switch[2 * g +: 2], sel_bridge[2 * g +: 2], sel_pass[g], (g == 0) ? status0[23:0] : status1[23:0]};
+  endfunction
+
+  // Only the first three failures of a test are printed, but all count
+  task automatic monitor_fail(input string what);
+    if (monitor_test != test_name) begin
+      monitor_test = test_name;
+      monitor_reports = 0;
+    end
+    monitor_reports++;
+    if (monitor_reports <= 3) fail_check(what);
+    else errors++;
+  endtask
+
+  always @(negedge clk) begin
+    logic [28:0] now;
+    if (!rst_n) begin
+      for (int g = 0; g < 2; g++) begin
+        watched_last[g] = watched(g);
+        steady_edges[g] = STEADY_EDGES;
+        flag_wait[g] = 0;
+      end
+    end else begin
+      checks++;
+      if ($isunknown({group_change, sel_switch, sel_bridge, sel_pass, sel_k1, sel_k2, status0[23:0], status1[23:0]}))
+        monitor_fail($sformatf("unknown output: change %b switch %b bridge %b pass %b k1 %h k2 %h status %h %h",
+                               group_change, sel_switch, sel_bridge, sel_pass, sel_k1, sel_k2, status0[23:0],
+                               status1[23:0]));
+      for (int g = 0; g < 2; g++) begin
+        now = watched(g);
+        if (flag_wait[g] > 0) begin
+          if (group_change[g] === 1'b1) begin
+            flag_wait[g] = 0;
+          end else begin
+            flag_wait[g]--;
+            if (flag_wait[g] == 0)
+              monitor_fail($sformatf("group %0d change flag not raised within %0d edges of a change", g,
+                                     CHANGE_EDGES));
+          end
+        end
+        if (now !== watched_last[g]) begin
+          steady_edges[g] = 0;
+          flag_wait[g] = CHANGE_EDGES;
+        end else if (steady_edges[g] < STEADY_EDGES) begin
+          steady_edges[g]++;
+        end
+        if (steady_edges[g] >= STEADY_EDGES && group_change[g] !== 1'b0)
+          monitor_fail($sformatf("group %0d change flag %b with outputs and status held for %0d edges", g,
+                                 group_change[g], STEADY_EDGES));
+        watched_last[g] = now;
+      end
+    end
+  end
+
   // Every port up, or every port failed as the partitions report before
   // they frame
   task automatic reset_all(input logic failed);
