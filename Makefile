@@ -246,8 +246,9 @@ check-floorplan-fault: $(PORT_LAYOUT)/placed.def
 check-levels:
 	$(MAKE) --no-print-directory -k -j 2 check-port check-top THREADS=7
 
-# What CI runs at every landing
-CI_STEPS := sim-aps sim-aps-direct sim-bridge check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
+# What CI runs at every landing. The top's bench runs here in four states,
+# where an undriven bit shows, as well as in the sign-off's two-state bench.
+CI_STEPS := sim-aps sim-aps-direct sim-bridge sim check-levels synth-port place-port equiv-port early-port check-floorplan check-floorplan-fault abstract-port synth-top early-top
 ci:
 	scripts/steps.sh $(CI_STEPS)
 

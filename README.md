@@ -117,6 +117,8 @@ needs. It runs each step and fails if any fails:
 
 - the unit testbenches of the APS controller and of the APB bridge in the
   simulator (`make sim-aps`, `make sim-aps-direct`, `make sim-bridge`);
+- all 12 runs of the top's testbench in the simulator (`make sim`), in four
+  states, where an undriven bit shows that Verilator's two states hide;
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels,
   side by side with seven threads each (the bench in Verilator, 90% line
   and branch coverage, the mutant bars);
