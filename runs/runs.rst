@@ -65,12 +65,14 @@ ohp_port    release 1.3                GDS       +0.573    0         +0.085    0
 ohp_top     release 1.3                GDS       +0.474    0         +0.120    0          0      602,390       port_budgets.rst, 684cbc2
 ohp_top     fenced and pins delayed    GDS       +0.211    0         +0.104    --         --     --            repairs.rst, trial
 ohp_top     APS mode change, first     ECO       +0.347    0         +0.100    --         --     --            aps_mode.rst, trial
-ohp_top     APS mode change, ECO split ECO       +0.421    0         +0.103    --         --     --            aps_mode.rst, 203fcf5
+ohp_top     APS mode change, split     ECO       +0.421    0         +0.103    --         --     --            aps_mode.rst, 203fcf5
 ohp_top     APS mode change, top only  GDS       +0.549    0         +0.100    --         --     595,206       aps_mode.rst, 203fcf5
 ohp_port    APS mode change, whole     GDS       +0.573    0         +0.085    0          0      548,622       aps_mode.rst, 3293e53
 ohp_top     APS mode change, whole     GDS       +0.549    0         +0.100    0          0      595,206       aps_mode.rst, 3293e53
 ohp_port    release 1.4                GDS       +0.573    0         +0.085    0          0      548,622       aps_mode.rst, ac989ea
 ohp_top     release 1.4                GDS       +0.549    0         +0.100    0          0      595,206       aps_mode.rst, ac989ea
+ohp_port    bench gaps, whole          GDS       +0.573    0         +0.085    0          0      548,622       bench_gaps.rst, 91a1a3e
+ohp_top     bench gaps, whole          GDS       +0.549    0         +0.100    0          0      595,206       bench_gaps.rst, 91a1a3e
 ==========  =========================  ========  ========  ========  ========  =========  =====  ============  ===================
 
 The ECO row's DRC is the router's count after fill, since the sign-off ran

@@ -42,6 +42,14 @@ runs leave those rules out of a release over 10,000 cells (590 rules). Releases
 1.3 (684cbc2), 1.2 (243090f), 1.1 (9979df5) and 1.0 (f9092a0) stay
 reachable. Nothing stands in signoff/pending.
 
+Since release 1.4 the testbench holds three more tests, for one-line
+faults in the pointer interpreter's majority vote, the APS status word and
+the March C- engine that passed every test before (run record Bench gaps).
+One of them shows only in four states, so CI now runs the top's testbench
+in the simulator as well. The RTL and the layouts are release 1.4's. Whole
+runs with `--record` on the files of 91a1a3e gave SIGNOFF PASS at both
+levels with every figure of release 1.4.
+
 The new layout was made by the flow; no ECO or metal change by hand was
 made for it or for the layout of release 1.3, so no ECO script or patch
 is left over from either.
@@ -69,41 +77,43 @@ runs/signoff.csv.
 
 ## Targets and results
 
-The whole runs are those of the run record APS mode change, made with
-`--record` and without `--only` on the files of 3293e53.
+The whole runs are those of the run record Bench gaps, made with
+`--record` and without `--only` on the files of 91a1a3e. Every figure
+equals that of release 1.4's recorded runs (run record APS mode change,
+3293e53).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 3293e53 |
-| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 3293e53 |
-| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 3293e53 |
+| line rate, four ports | at least 9,953 Mb/s | 9,953 Mb/s | bench `test=workload`, whole runs of both levels | 91a1a3e |
+| bus latency | exactly 3 cycles | 3 | bench `test=workload`, whole runs | 91a1a3e |
+| signal fail to selector | at most 5 cycles | 3 | bench `test=aps`, whole runs | 91a1a3e |
 | pointer settle, 4 lanes | 200 / 4 + 12 = 62 cycles | at most 60, APB read included | bench `test=pointers` | 7d3602d |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | 3293e53 |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 3293e53 |
-| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | 3293e53 |
-| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 3293e53 |
-| top cells (own) | about 14,000 | 12,799 after synthesis, and 252 spare cells | top whole run | 3293e53 |
-| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 3293e53 |
-| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 3293e53 |
-| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 3293e53 |
-| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 3293e53 |
-| clock insertion, top | none set | the die's registers 2.97 to 3.43 ns after the pin at the slow corner, skew 0.458 ns | `make check-floorplan-figures` | 3293e53 |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record APS mode change | 3293e53 |
-| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | 3293e53 |
-| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 3293e53 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.549 ns, hold +0.100 ns, 77.36 mW | run record APS mode change | 3293e53 |
-| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.549 ns, hold +0.100 ns, on the partitions' views | top whole run | 3293e53 |
-| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.421 ns (slow, every mode), hold +0.092 ns (fast), on the own checks' extraction | `make check-flat-timing` | 3293e53 |
-| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.6 ps on these layouts) | `make check-views-timing` | 3293e53 |
-| clock-path slew | 150 ps (specification, Clock slew) | 142.6 ps worst at the slow corner, 79.4 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 3293e53 |
-| top IR drop | at most 1.35% | VDD 0.42%, VDD_SW 0.05%, VSS 0.76%, at release 1.0's taps | top whole run | 3293e53 |
-| workload power, typical corner | at most 117.0 mW (the top's goal) | 77.36 mW for the die, 36.26 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 3293e53 |
-| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 3293e53 |
-| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 3293e53 |
-| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 3293e53 |
-| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 3293e53 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 3293e53 |
-| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 3293e53 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top whole run | 91a1a3e |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | partition whole run | 91a1a3e |
+| coverage, both levels | 90% lines and branches | 98.8% lines, 97.6% branches (partition), 96.6% lines, 94.9% branches (top) | whole runs | 91a1a3e |
+| partition cells | about 18,000 | 18,134 (`POINTER_LANES` = 4), and 273 spare cells | partition whole run | 91a1a3e |
+| top cells (own) | about 14,000 | 12,799 after synthesis, and 252 spare cells | top whole run | 91a1a3e |
+| clock gating | full scan and clock gating | RTL gates over the banks that change a few times a frame at both levels, and the gates that synthesis infers, test enable on `scan_en` (specification, section RTL freeze) | `make synth-top`, `make synth-port` | 91a1a3e |
+| partition utilization | 52% at the start | 52.0% (floorplan), 52.4% after the scan swap | layout log, `make check-floorplan-figures` | 91a1a3e |
+| channels between partitions | at most 30 um | 20.16, 19.68, 20.16 um | `make check-floorplan-figures` | 91a1a3e |
+| outline, pins and taps | release 1.0's | partition 1,072.80 x 1,073.52 um, top 4,521.60 x 1,425.06 um, every pin and tap shape of both levels equal to release 1.0's hand-off LEFs | `make check-floorplan-figures` | 91a1a3e |
+| clock insertion, top | none set | the die's registers 2.97 to 3.43 ns after the pin at the slow corner, skew 0.458 ns | `make check-floorplan-figures` | 91a1a3e |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.573 ns, hold +0.085 ns, no DRC marker in 862 rules, LVS clean | run record Bench gaps | 91a1a3e |
+| partition IR drop | at most 0.25% | 0.041% at 10.27 mW | partition whole run | 91a1a3e |
+| partition die area | at most 1,152,000 um2 | 1,151,672 um2 (1,072.80 x 1,073.52 um) | partition whole run | 91a1a3e |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.549 ns, hold +0.100 ns, 77.36 mW | run record Bench gaps | 91a1a3e |
+| top slack, every mode and corner | at least +0.30 ns setup and +0.05 ns hold | setup +0.549 ns, hold +0.100 ns, on the partitions' views | top whole run | 91a1a3e |
+| flat timing through the partitions | at least +0.30 ns setup and +0.05 ns hold | setup +0.421 ns (slow, every mode), hold +0.092 ns (fast), on the own checks' extraction | `make check-flat-timing` | 91a1a3e |
+| partition views against flat timing | as pessimistic as flat timing | every pin at or below flat timing, every mode, slow and fast, with a guard band of 4 ps derived from a largest spread of 2.0 ps (1.6 ps on these layouts) | `make check-views-timing` | 91a1a3e |
+| clock-path slew | 150 ps (specification, Clock slew) | 142.6 ps worst at the slow corner, 79.4 ps at the fast, every tree pin of the die, every mode, on the own checks' extraction | `make check-clock-slew` | 91a1a3e |
+| top IR drop | at most 1.35% | VDD 0.42%, VDD_SW 0.05%, VSS 0.76%, at release 1.0's taps | top whole run | 91a1a3e |
+| workload power, typical corner | at most 117.0 mW (the top's goal) | 77.36 mW for the die, 36.26 mW of it the top's own cells and 10.27 mW each partition; the 1,344 spare cells leak about 0.18 uW | whole runs | 91a1a3e |
+| top die area | at most 6,444,000 um2 | 6,443,551 um2 (4,521.60 x 1,425.06 um) | top whole run | 91a1a3e |
+| top DRC, LVS | clean | no DRC marker in 862 rules and the density rules, LVS clean | top whole run | 91a1a3e |
+| scan chains | 11, none ending on a synchronizer's first stage | 11 shift intact through the gated banks, also with 1s in the reset and clamp registers, no spare flop on a chain; the sign-off's crossings check passes | `make gatesim-scan`, whole runs | 91a1a3e |
+| unpowered four-state simulation | top registers known | all 4,490 top registers and every output known at the end, the same set with ports 2 and 3 powered and clamped; ports 0 and 1 and the bus pass data, BIST ends | `make gatesim-unpowered` | 91a1a3e |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest 5.000 um | `make check-tm2-spacing` | 91a1a3e |
+| antenna rules on nets across the partitions' edges | the kit's rule values (Ant.b 200) | no marker in 31 rules, diode credited per layer | `make check-antenna-strict` | 91a1a3e |
 
 The outlines are fixed at release 1.0's in the floorplan scripts and
 derived in the specification's section Sizes and margins. The RTL changes
@@ -315,12 +325,20 @@ are KLayout (pictures, the GDS merge, the TopMetal2 measurement), Verilator
   protection with DNR. The interface does not say otherwise, and no test
   covers it. No test changes the mode with a lockout, an exercise, a manual
   switch to working or a pass-through in effect, or rewrites APS_CFG with
-  bits 2:0 unchanged, and the IRQ_STATUS group bit is not checked across a
-  mode change. The direct APS testbench takes the RTL's two edges from a
+  bits 2:0 unchanged. The direct APS testbench takes the RTL's two edges from a
   configuration change to the outputs as given (run record APS mode
   change).
 - The partition's sign-off runs the top bench with its own list of runs,
   which does not name `aps_mode`.
+- An undriven register bit shows only in four states, so the faults of
+  that kind are caught by `make sim` and the direct APS testbench and not
+  by the sign-off's bench, which runs in Verilator. The mbist run's cut
+  leaves ones in the upper half of each SRAM only, and the aps_mode run's
+  quiet window reads APS_STATUS at its ends only. The pointers run's close
+  votes invert I bits or D bits alone, on single STS-1s. The reference
+  model lets a new pointer end a run of invalid pointers toward LOP-P,
+  where the RTL counts it as one of the eight; no run mixes the two (run
+  record Bench gaps, testbench notes).
 - The top's tree stage put the new trunk `clknet_1_0_0_clk_core` at
   121.3 ps on its scaled estimate, 29 ps under the ECO's wires, where 20 ps
   had been the most seen (specification, Clock slew). The timing ECO
