@@ -177,9 +177,9 @@ make redoes a stage only when the content of one of its committed inputs
 changes (stamps under `build/stamps`), so a fresh checkout keeps the
 results in its build folder.
 
-CI (`.ci/run`) passed all 13 steps in 19 minutes on a clean checkout of
-3293e53, with an empty home folder. The two levels' bench, coverage and
-mutant runs take most of that time.
+CI (`.ci/run`) passed all 14 steps in 25 minutes on a clean checkout of
+499aaf9, with an empty home folder. The two levels' bench, coverage and
+mutant runs take most of that time (20 minutes), and `make sim` 2.
 
 Other targets: `make sim` (all 12 bench runs in the simulator), `make sim-aps`
 and `make sim-aps-direct` (the APS controller's unit testbenches), `make
