@@ -606,11 +606,14 @@ selector outputs or status word change.
 A command is accepted when it is a clear, when it repeats the command in
 effect, or when it outranks every request the group serves (in a ring, every
 request the node sees). Otherwise it is rejected and status bit 20 is set,
-until the next accepted command or a write that changes APS_CFG bits 2:0. A
-forced switch and a lockout stay until cleared. A clear (APS_CMD 0) leaves a
-running wait-to-restore alone. A manual switch or exercise is dropped when a
-higher request is served (in a ring, seen), also one that was still in
-flight from the far end when it was written.
+until the next accepted command or a write that changes APS_CFG bits 2:0.
+Of equal priorities the request for channel 1 ranks higher, so in 1+1 a
+manual switch replaces a manual switch to working, local or far, and a manual
+switch to working is rejected while a manual switch is served. A forced
+switch and a lockout stay until cleared. A clear (APS_CMD 0) leaves a running
+wait-to-restore alone. A manual switch or exercise is dropped when a higher
+request is served (in a ring, seen), also one that was still in flight from
+the far end when it was written.
 
 Selector outputs
 ~~~~~~~~~~~~~~~~
@@ -776,8 +779,8 @@ requests                           outcome
 equal 1+1 priorities at both ends  the request for channel 1 is served at both
                                    ends; a manual switch to working against a
                                    manual switch to protection is dropped
-command written while a higher     rejected, status bit 20
-request is served
+command written while a request    rejected, status bit 20
+it does not outrank is served
 manual switch or exercise and a    the command is dropped, even when the request
 higher far-end request             turns out to have been stale
 two ring requests that coexist     both spans are switched; the ring is segmented
