@@ -48,7 +48,10 @@ the March C- engine that passed every test before (run record Bench gaps).
 One of them shows only in four states, so CI now runs the top's testbench
 in the simulator as well. The RTL and the layouts are release 1.4's. Whole
 runs with `--record` on the files of 91a1a3e gave SIGNOFF PASS at both
-levels with every figure of release 1.4.
+levels with every figure of release 1.4. The interface description now
+says that of equal 1+1 priorities the request for channel 1 ranks higher
+for a written command too (section APS registers), as the RTL has always
+done.
 
 The new layout was made by the flow; no ECO or metal change by hand was
 made for it or for the layout of release 1.3, so no ECO script or patch
